@@ -1,0 +1,359 @@
+Sainfoin-HD specification
+=========================
+
+Sainfoin-HD is the time-stamp-ordering hit dispatcher of the track-finding
+processor. It takes 64-bit hit words from eight detector-layer links, looks up
+in a table per link which track-engine cells a hit can reach, sends up to two
+copies of each hit through a replicating radix-2 butterfly to eight outputs,
+and hands each output's copies to the track-engine array in bunch-crossing
+stamp order, one stamp after the other, each closed by an end-of-event slot.
+
+The block is hardened in ASAP7 as one top level, ``sainfoin_hd``, over four
+copies of one partition, ``sfh_ingress``. Each partition serves two links.
+The top holds the eight lookup SRAMs, the last two butterfly stages, the
+eight reorder buffers, the clock generator and the register engine.
+
+This page is the reference for the RTL, the testbench and the Python model.
+Ports and registers, with the outcome of every collision, are in the
+interface description (``doc/interface.rst``).
+
+Data formats
+------------
+
+Link word (64 bits, on ``rx{k}_data``):
+
+============ ======= ====================================================
+field        bits    meaning
+============ ======= ====================================================
+kind         63:62   ``01`` hit, ``10`` end-of-event, ``00`` and ``11`` malformed
+stamp        61:50   bunch-crossing stamp, modulo 4096
+layer        49:46   detector layer
+u            45:30   first coordinate
+v            29:14   second coordinate
+(ignored)    13:0    not stored
+============ ======= ====================================================
+
+Lookup entry (64 bits, one per bin and link): route A in bits 31:0 and route B
+in bits 63:32. Each route holds an output mask in bits 7:0, a cell mask in
+bits 23:8 and reserved bits 31:24, which are ignored. A route with an empty
+output mask makes no copy.
+
+Copy (64 bits): stamp 63:52, layer 51:48, u 47:32, v 31:16, cell mask 15:0.
+The cell mask is the route's cell mask, which applies to every output in the
+route's output mask.
+
+Network flit: ``valid``, ``kind`` (0 copy, 1 watermark), a destination mask
+and 64 data bits. The mask is 8 bits wide into stage 1, 4 bits after stage 1
+and 2 bits after stage 2. A copy flit carries a copy. A watermark flit
+carries the watermark stamp W in bits 11:0, the loss horizon in bits 23:12
+and the horizon's valid bit in bit 24; its other bits and its mask are 0.
+
+Array slot (64 bits): a copy, or an end-of-event slot with the stamp in
+bits 63:52, the incomplete flag in bit 51 and the copy count (0 to 16) in
+bits 50:46, other bits 0.
+
+Stamp arithmetic
+~~~~~~~~~~~~~~~~
+
+Stamps are compared modulo 4096 within half the range: stamp a is newer than
+stamp b when ``(a - b) mod 4096`` lies in 1 to 2047. "At or past" means equal
+or newer. "Newest" and "oldest" of a set follow this order. Every stamp
+difference below is modulo 4096.
+
+Clocks and resets
+-----------------
+
+``clk_fast`` enters at the top and feeds the clock generator ``sfh_clkgen``.
+A 2-bit phase counter runs on the ungated ``clk_fast`` root and is held at 0
+while the core reset is asserted and while ``scan_en`` is 1. Three
+integrated clock gates (``sfh_clock_gate``) are driven from the same root:
+
+========== ======================================= ====================
+clock      gate enable (from the phase counter)     period
+========== ======================================= ====================
+clk_fast   ``fast_enable``, a register set to 1     0.8889 ns
+clk_div2   phase bit 0 is 0                         1.7778 ns
+clk_div4   phase is 0                               3.5556 ns
+========== ======================================= ====================
+
+So after the core reset or a scan shift ends, ``clk_div2`` and ``clk_div4``
+rise together on the first ``clk_fast`` edge, and every fourth edge after it.
+``fast_enable`` is loaded with 1 on every edge. It exists so that all three
+clocks pass through matched gates. It is kept off the scan chains, like the
+phase counter, so that no shift pattern can close the ``clk_fast`` gate. In
+shift mode (``test_mode`` = 1, ``scan_en`` = 1) the test enable opens all
+three gates.
+
+``arr_clk`` is the gated ``clk_div4`` forwarded to the array beside the array
+link, so that the array samples its beats on the same edge that launches
+them. ``arr_phase`` toggles each ``clk_div4`` cycle and ``arr_ready`` is 1
+once the core is out of reset.
+
+Resets:
+
+``rst_n``
+   Synchronised to ``clk_fast`` in ``sfh_clkgen`` (two flops with
+   asynchronous assertion), then one more register whose release happens
+   while the phase counter is held at 0. The result, ``core_rst_n``, goes to
+   every partition as a synchronous reset. Each level, the top included,
+   re-registers it once per clock domain (``clk_fast``, ``clk_div2``,
+   ``clk_div4``) before fan-out, so that every level and domain leaves reset
+   on the same ``clk_fast`` edge, which is a ``clk_div4`` edge. It clears the
+   pipelines, the network, the reorder buffers, the configuration, the
+   counters and the register engine's side of the APB handshake, and holds
+   both sides of every link FIFO in reset.
+``lnk_rst_n{k}``
+   Synchronised into ``lnk_clk{k}`` for the FIFO's write side and into
+   ``clk_div2`` for its read side and the link's stamp checker. Either side
+   is also held by the core reset (a second synchroniser from ``core_rst_n``
+   into ``lnk_clk{k}``). Link k takes no word while either side is in reset.
+   Other links go on.
+``presetn``
+   Synchronised into ``pclk``. Resets the APB slave and its half of the
+   handshake. Core state is kept.
+
+Flops have synchronous resets, except in the synchronisers.
+
+Ingress partition
+-----------------
+
+Each partition serves links 2p and 2p+1 with two identical lanes and one
+stage-1 switch.
+
+Link FIFO
+~~~~~~~~~
+
+``sfh_link_fifo`` holds ``FIFO_DEPTH`` words (16 planned, 12 to 24 accepted)
+of 51 bits: link word bits 63:14 and a lost flag. It is written on
+``lnk_clk{k}`` when ``rx{k}_valid`` is 1 and the write side is out of reset.
+A word that arrives while the FIFO is full is dropped, counted in the
+``lnk_clk{k}`` domain (``OVERFLOW``) and marks the next word that is written
+(lost flag = 1). Pointers cross as Gray codes through two-flop synchronisers.
+
+The read side is on ``clk_div2``. While the dispatcher is stopped (RUN = 0)
+or the link is disabled, the read side takes one word each cycle and
+discards it (``DISCARDED``), so that a new run sees only current words.
+While running and enabled, a word is issued only if the lane's copy-pair
+buffer has room for it and for every word already issued and not yet
+written there.
+
+Stamp checker
+~~~~~~~~~~~~~
+
+``sfh_stamp_check`` keeps, per link, the stamp of the last end-of-event
+word accepted (``last``), a ``joined`` flag and a loss horizon with a valid
+bit. Setting RUN sets ``last`` to START_STAMP - 1, clears ``joined`` and the
+horizon.
+
+Joining at a run start. Until the link has joined, every word is discarded
+and counted (``DISCARDED``). The first word whose stamp is newer than
+``last`` joins the link and is then handled as below. The join is clean when
+the last word discarded before it was the end-of-event word of ``last``
+(START_STAMP - 1). Otherwise earlier words of the joining word's stamp may
+have been missed, and the horizon is raised to the joining word's stamp.
+
+Joining after a link reset. A link whose read side leaves reset during a run
+has lost its ``last``. It discards words until its first end-of-event word,
+with stamp e, which joins it: ``last`` becomes e, the horizon is raised to e
+and a watermark W = e goes out.
+
+Once joined:
+
+* a hit newer than ``last`` is accepted;
+* an end-of-event word newer than ``last`` is accepted, sets ``last`` to its
+  stamp and makes a watermark with W = its stamp;
+* a hit or end-of-event word that is not newer than ``last`` is dropped and
+  counted (``STAMP_ERRORS``), and its stamp raises the horizon;
+* a malformed word is dropped and counted (``MALFORMED``), and ``last`` + 1
+  raises the horizon;
+* a word with the lost flag raises the horizon to its own stamp (for a
+  malformed word, to ``last`` + 1), whatever else happens to it.
+
+"Raises the horizon to s" means: if the horizon is not valid, it becomes s
+and valid; otherwise it becomes the newer of the two. Every watermark carries
+the horizon, and the checker clears the horizon's valid bit when it sends a
+watermark at or past it.
+
+Binning and lookup
+~~~~~~~~~~~~~~~~~~
+
+``sfh_binning`` computes the lookup address of a hit from u and the link's
+``BIN`` register (offset in bits 15:0, shift in bits 19:16, 0 to 8):
+``bin = (u - offset) >> shift``, where ``u - offset`` is a 16-bit
+difference and a result above 255 is clamped to 255. The address goes out on
+``lut{k}_addr`` with ``lut{k}_req`` = 1. The lookup SRAM at the top is read
+on the next ``clk_div2`` edge, and the partition registers ``lut{k}_rdata``
+on the edge after that. The word's other fields travel alongside.
+End-of-event words make no lookup request.
+
+Replicator and copy-pair buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sfh_replicator`` builds, from a hit and its lookup entry, copy A from route
+A and copy B from route B. A route with an empty output mask makes no copy.
+A hit with no copy is dropped and counted (``NO_ROUTE``); ``HITS`` counts
+every hit accepted by the stamp checker. An end-of-event word becomes one
+watermark flit. The result is one entry of the lane's copy-pair buffer (five
+entries, each holding up to two flits). The buffer is written on
+``clk_div2`` and read on ``clk_fast``; its pointers have one writer each and
+are read across as timed synchronous paths.
+
+Last ingress stage
+~~~~~~~~~~~~~~~~~~
+
+On ``clk_fast`` each lane takes the flits of the buffer's head entry one per
+cycle, copy A first, into its output register, which is an input of the
+stage-1 switch. The lane needs a credit for each flit. The latency from the
+FIFO output register to this register is 11 ``clk_fast`` cycles for copy A
+and 12 for copy B, without contention.
+
+Network
+-------
+
+Every switch is ``sfh_switch``: two inputs, two outputs, one ``clk_fast``
+cycle from input to output register.
+
+Routing. Input flit mask m has width W (8, 4 or 2). Output 0 serves the lower
+half of the mask and output 1 the upper half; the flit goes to each output
+whose half of m has a bit set, with that half as its new mask. Stage 1 (in
+each partition, inputs links 2p and 2p+1) splits on output bit 2, stage 2
+(top, inputs the same half from two partitions) on bit 1, stage 3 (top,
+inputs one stage-2 output from each partition pair) on bit 0. Output
+``j = 4h + 2b1 + b0``.
+
+Buffers and credits. Each input has a buffer of ``DEPTH`` entries, bypassed
+when empty, so a flit can go from the previous output register to this
+switch's output register in one cycle. A sender holds one credit per free
+entry of the receiver's buffer, sends only with a credit, and gets a credit
+back one registered cycle after the receiver retires an entry. The loop of
+each hop and the depth that carries one flit per cycle:
+
+============================== ==================== ===== =====
+hop                            credit path          loop  depth
+============================== ==================== ===== =====
+last ingress stage to stage 1  register              2     2
+stage 1 to stage 2             register at the top,  3     3
+                               register in partition
+stage 2 to stage 3             register              2     2
+stage 3 to reorder input       none (always taken)   -     -
+============================== ==================== ===== =====
+
+A repeater stage between stages 2 and 3, if ever needed, adds one cycle to
+that loop and one entry to the stage-3 buffers.
+
+Replication and arbitration. A copy whose mask spans both outputs goes to
+both when both can take it. If only one can, the copy goes there, and the
+rest of its mask stays at the head of its input. An input's head retires only
+when every destination is served, so copies from one link to one output stay
+in order. Each output arbitrates round-robin between the inputs that want it.
+An output can take a flit when it has a credit and sends no watermark in that
+cycle.
+
+Watermarks. Each switch keeps the last watermark of each input and, per
+output, the last watermark it sent. A watermark flit at the head of an input
+is consumed in one cycle without using an output: it updates that input's
+stored watermark and horizon. The switch's watermark is the oldest of its
+enabled inputs' watermarks. An input is enabled when any of the links behind
+it is enabled (a static setting). When the switch's watermark is newer than
+the last one sent on an output, a watermark flit is due there. It goes out
+when no copy wins that output, and at the latest in the next cycle, in which
+it wins over copies. It carries the newest valid horizon of the switch's
+inputs. A stored input horizon is cleared once a watermark at or past it has
+gone out on both outputs.
+
+Run start. Setting RUN sets every stored watermark to START_STAMP - 1 and
+clears every stored horizon. While RUN is 0, each switch retires every input
+head without sending it, so the network empties within a few cycles of RUN
+clearing. Credits are never reset by RUN.
+
+Reorder buffer
+--------------
+
+Each output j has ``sfh_rob``: a 128x64 two-clock SRAM (``sfh_rob_ram``,
+written on ``clk_fast``, read on ``clk_div2``), a slot controller on
+``clk_fast``, the drain on ``clk_div2`` and the array packer on
+``clk_div4``.
+
+Window. D is the oldest stamp not yet drained. The window is D to D + 7, and
+slot i (0 to 7) holds the stamp of the window that is i modulo 8. Each slot
+has 16 entries, at SRAM address ``{i, entry}``, and a count.
+
+Copies. A copy with stamp s arriving from stage 3 is registered beside the
+SRAM and, one cycle later, written at ``{s mod 8, count}`` unless it is
+dropped. It is dropped and counted as:
+
+* ``LATE`` when D is newer than s;
+* ``EARLY`` when s is newer than D + 7, or while the output is stalled;
+* ``CLOSED`` when s is in the window and not newer than the output's
+  watermark;
+* ``FULL`` when its slot already holds 16 copies.
+
+Otherwise it is written and counted (``COPIES``). Early and full drops raise
+the output's horizon to s.
+
+Watermarks. The output keeps the last watermark W it received and a horizon
+with a valid bit. A watermark flit sets W and, if its horizon is valid,
+raises the output's horizon. Stamp D is closed when W is at or past D.
+
+Drain. When D is closed, the drain reads D's copies in arrival order, one
+per ``clk_div2`` cycle, then sends the end-of-event slot of D (stamp, count,
+incomplete flag), frees the slot and moves to D + 1 without an idle cycle.
+Stamp D is incomplete when the output's horizon is valid and at or past D.
+The horizon's valid bit is cleared when D moves past it. ``STAMPS`` counts
+stamps drained and ``INCOMPLETE`` those flagged.
+
+Newest stamp and stall. The output keeps N, the newest stamp of any copy
+that reached it, and never lets it fall behind D - 1. When N - D reaches
+2040 (within 8 stamps of D + 2048), the output stalls: it sets its sticky
+bit in ``STATUS``, drops every later copy as early, discards its slots and
+closes no stamp until RUN is cleared and set again. This keeps stamps from
+aliasing across the wrap when one link is silent for half a wrap.
+
+Array link. The drain's slots go two per ``clk_div4`` beat
+(``arr{j}_data[63:0]`` first, ``[127:64]`` second, each with its bit of
+``arr{j}_valid`` and ``arr{j}_eoe``). A beat goes out when the credit counter
+is above 0 and at least one slot is ready; it then carries one or two slots.
+The counter resets to 0, drops by one per beat and rises by one per
+``clk_div4`` cycle in which ``arr{j}_credit`` is 1. ``BEATS`` counts beats.
+
+Run start and stop. Setting RUN loads D = START_STAMP, W = START_STAMP - 1,
+N = START_STAMP - 1, clears every slot, the horizon and the stall. While RUN
+is 0 the output ignores network flits and counts nothing; clearing RUN
+stops the drain after the current beat.
+
+Registers
+---------
+
+APB (``pclk``) reaches the register engine (``clk_div4``) over a four-phase
+request and acknowledge handshake. Address, direction and write data are
+held stable while the request is up. After its own reset each side waits
+until it sees the other side idle. The APB side answers PSLVERR, without
+effect, while the core side is in reset, and the core side drops a request
+whose level falls before it is served. The register map is in the interface
+description. Counters are 32 bits, saturate at all ones, count in their
+event's clock and clear when written. Tables, link enables, START_STAMP and
+the BIN registers can be written only while RUN is 0; otherwise the access
+ends with PSLVERR and has no effect.
+
+Latency
+-------
+
+From the FIFO output register to the reorder SRAM write, in ``clk_fast``
+cycles, without contention. The trigger allows 19.
+
+=========================================== ========= ======= =======
+step                                         clock     copy A  copy B
+=========================================== ========= ======= =======
+FIFO output register                         clk_div2  0       0
+stamp check                                  clk_div2  2       2
+binning, lookup address register             clk_div2  4       4
+lookup SRAM read                             clk_div2  6       6
+lookup data register                         clk_div2  8       8
+replicator into the copy-pair buffer         clk_div2  10      10
+last ingress stage                           clk_fast  11      12
+stage 1 output register                      clk_fast  12      13
+stage 2 output register                      clk_fast  13      14
+stage 3 output register                      clk_fast  14      15
+reorder input register                       clk_fast  15      16
+reorder SRAM write                           clk_fast  16      17
+=========================================== ========= ======= =======
