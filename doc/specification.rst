@@ -357,3 +357,19 @@ stage 3 output register                      clk_fast  14      15
 reorder input register                       clk_fast  15      16
 reorder SRAM write                           clk_fast  16      17
 =========================================== ========= ======= =======
+
+Scan
+----
+
+Flops are replaced by scan flops after the floorplan and stitched by
+location after the first global placement. A chain holds at most 1,000
+flops and never mixes the core group (``clk_fast``, ``clk_div2``,
+``clk_div4``), a ``lnk_clk`` or ``pclk``. The clock generator's phase
+counter and ``fast_enable`` register stay off the chains, as do the reset
+synchronisers' asynchronous flops, and no chain ends on a synchroniser's
+first stage. A partition has ten chains (``scan_in[9:0]``): one for each
+link's ``lnk_clk`` flops and eight for its core group. The top has 54: the
+partitions' forty, passed through at ``scan_in[10p +: 10]``, thirteen for
+its own core group and one for ``pclk``. In shift mode ``test_mode`` and
+``scan_en`` are 1, every clock port runs at 100 MHz and the clock gates are
+open.
