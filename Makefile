@@ -1,0 +1,145 @@
+# Sainfoin-HD build, from RTL to sign-off
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := test
+
+BUILD := build
+BUILD_REAL = $(shell readlink -f $(BUILD))
+
+include tools/tools.mk
+include flow/layout.mk
+
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+TOP_SOURCES := $(call json_list,design.json,files)
+INGRESS_SOURCES := $(call json_list,designs/sfh_ingress.json,files)
+
+INGRESS_SYNTH := $(BUILD)/sfh_ingress/synth
+TOP_SYNTH := $(BUILD)/sainfoin_hd/synth
+INGRESS_VIEWS := $(BUILD)/sfh_ingress/views
+
+# Names that flow/layout.mk provides; these defaults apply until it does
+LAYOUT_CI_TARGETS ?= ingress-place floorplan-check
+LAYOUT_INGRESS_TARGETS ?= layout-ingress views-ingress
+LAYOUT_TOP_TARGETS ?= layout-top
+INGRESS_CI_NETLIST ?= $(BUILD)/sfh_ingress/layout/3_place.v
+
+.PHONY: FORCE help synth-ingress synth-top early early-ingress early-top equiv model test \
+  test-bench test-layout signoff signoff-ingress signoff-top handoff
+
+help:
+	@echo "synth-ingress synth-top early equiv model test signoff handoff"
+
+# Content stamps
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# one of them changes, so a stage is redone on content rather than on dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis, partition
+INGRESS_SYNTH_INPUTS := $(INGRESS_SOURCES) designs/sfh_ingress.json $(SYNTH_INPUTS) \
+  constraints/sfh_ingress.func.sdc constraints/sfh_ingress.ports.sdc
+
+$(INGRESS_SYNTH)/inputs.sha256: FORCE
+	$(call content_stamp,$(INGRESS_SYNTH_INPUTS))
+
+$(INGRESS_SYNTH)/sfh_ingress.v: $(INGRESS_SYNTH)/inputs.sha256
+	$(call synthesize,sfh_ingress,$(INGRESS_SYNTH),constraints/sfh_ingress.func.sdc,-,$(INGRESS_SOURCES))
+
+synth-ingress: $(INGRESS_SYNTH)/sfh_ingress.v
+
+# Synthesis, top
+# The partition stays a black box, timed by its slow view once the layout has
+# written one.
+SYNTH_BLOCK_LIBS = $(wildcard $(INGRESS_VIEWS)/sfh_ingress_slow.lib)
+TOP_SYNTH_INPUTS = $(TOP_SOURCES) design.json $(SYNTH_INPUTS) $(SYNTH_BLOCK_LIBS) \
+  constraints/sainfoin_hd.func.sdc constraints/sainfoin_hd.ports.sdc
+
+$(TOP_SYNTH)/inputs.sha256: FORCE
+	$(call content_stamp,$(TOP_SYNTH_INPUTS))
+
+$(TOP_SYNTH)/sainfoin_hd.v: $(TOP_SYNTH)/inputs.sha256
+	$(call synthesize,sainfoin_hd,$(TOP_SYNTH),constraints/sainfoin_hd.func.sdc,sfh_ingress,$(TOP_SOURCES))
+
+synth-top: $(TOP_SYNTH)/sainfoin_hd.v
+
+# Early sign-off: constraints of both modes on the synthesised netlists
+early: early-ingress early-top
+
+early-ingress: $(INGRESS_SYNTH)/sfh_ingress.v
+	signoff run signoff/sfh_ingress.toml --early $< --out $(BUILD)/signoff/sfh_ingress.early
+
+early-top: $(TOP_SYNTH)/sainfoin_hd.v
+	signoff run signoff/sainfoin_hd.toml --early $< --out $(BUILD)/signoff/sainfoin_hd.early
+
+# Equivalence of the partition's last CI netlist with its RTL
+# It runs in the real build folder, since the checker refuses a path through
+# the build link.
+EQUIV_INPUTS = $(INGRESS_CI_NETLIST) $(INGRESS_SYNTH)/sfh_ingress.v $(INGRESS_SOURCES) \
+  tools/equiv_job.yaml.in tools/drop_outputs.py tools/tools.mk
+
+$(BUILD)/sfh_ingress/equiv.sha256: FORCE $(INGRESS_CI_NETLIST) $(INGRESS_SYNTH)/sfh_ingress.v
+	$(call content_stamp,$(EQUIV_INPUTS))
+
+INGRESS_CLOCKS := clk_fast clk_div2 clk_div4 lnk_clk0 lnk_clk1
+INGRESS_RESETS := rst_n=0 lnk_rst_n0=0 lnk_rst_n1=0
+
+$(BUILD)/sfh_ingress/equiv.pass: $(BUILD)/sfh_ingress/equiv.sha256
+	$(call prove_equivalence,sfh_ingress,$(BUILD_REAL)/sfh_ingress/equiv,$(INGRESS_CI_NETLIST),$(INGRESS_SYNTH)/stages,$(INGRESS_SOURCES),$(INGRESS_CLOCKS),$(INGRESS_RESETS),scan_out)
+	cp $< $@
+
+equiv: $(BUILD)/sfh_ingress/equiv.pass
+
+# Protocol models, outside CI
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model/model.mk is missing"; exit 1
+endif
+
+# CI
+# Every part runs, and the target fails if any of them failed.
+test-bench:
+	signoff run signoff/sainfoin_hd.toml --only lock,design,bench
+
+test-layout:
+	$(MAKE) --no-print-directory $(LAYOUT_CI_TARGETS)
+
+test:
+	@failed=""; \
+	for part in test-bench test-layout equiv early-ingress early-top; do \
+	  echo "== $$part"; \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make test failed:$$failed"; exit 1; fi; \
+	echo "make test passed"
+
+# Whole sign-off, partition first
+signoff-ingress: synth-ingress
+	$(MAKE) --no-print-directory $(LAYOUT_INGRESS_TARGETS)
+	signoff run signoff/sfh_ingress.toml
+
+signoff-top: signoff-ingress
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory $(LAYOUT_TOP_TARGETS)
+	signoff run signoff/sainfoin_hd.toml
+
+signoff: signoff-top
+
+# Hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
+HANDOFF := $(BUILD)/handoff
+
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sfh_ingress $(HANDOFF)/sainfoin_hd
+	cp $(INGRESS_VIEWS)/sfh_ingress.gds $(INGRESS_VIEWS)/sfh_ingress.lef $(INGRESS_VIEWS)/sfh_ingress_*.lib $(HANDOFF)/sfh_ingress/
+	cp $(BUILD)/sainfoin_hd/layout/final.gds $(HANDOFF)/sainfoin_hd/sainfoin_hd.gds
+	for level in sfh_ingress sainfoin_hd; do \
+	  cp $(BUILD)/signoff/$$level/layout/final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp $(BUILD)/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/ && \
+	  cp constraints/$$level.*.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
