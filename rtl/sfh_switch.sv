@@ -1,5 +1,14 @@
-// 2x2 replicating butterfly switch (stub: ports fixed, body to come)
-module sfh_switch #(
+// 2x2 replicating butterfly switch
+//
+// Each input head asks for the outputs whose half of its mask is set, and each
+// output picks one asking copy round-robin, so a copy spanning both outputs
+// can go to both in one cycle or keep its unserved half at the head. Watermark
+// flits at a head are absorbed into per-input state, and the switch sends the
+// oldest enabled input watermark on each output whenever it moves forward,
+// carrying the newest stored loss horizon.
+module sfh_switch
+  import sfh_pkg::*;
+#(
   parameter int MASK_W = 8,
   parameter int DEPTH = 2,
   parameter int CREDITS = 2
@@ -20,4 +29,275 @@ module sfh_switch #(
   output logic [1:0][63:0]              out_data,
   input  logic [1:0]                    out_credit
 );
+
+  localparam int HALF = MASK_W / 2;
+
+  // run control
+  logic       run_q;
+  logic       run_prev;
+  logic       run_start;
+  logic [11:0] start_prev;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_q <= 1'b0;
+      run_prev <= 1'b0;
+      start_prev <= '0;
+    end else begin
+      run_q <= run;
+      run_prev <= run_q;
+      start_prev <= start_stamp - 12'd1;
+    end
+  end
+
+  assign run_start = run_q && !run_prev;
+
+  // input buffers
+  logic [1:0]             head_valid;
+  logic [1:0]             head_kind;
+  logic [1:0][MASK_W-1:0] head_mask;
+  logic [1:0][63:0]       head_data;
+  logic [1:0][1:0]        head_want;
+  logic [1:0]             retire;
+  logic [1:0][1:0]        grant;
+
+  for (genvar i = 0; i < 2; i++) begin : g_input
+    sfh_switch_buffer #(
+      .MASK_W(MASK_W),
+      .DEPTH(DEPTH)
+    ) u_buffer (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(in_valid[i]),
+      .in_kind(in_kind[i]),
+      .in_mask(in_mask[i]),
+      .in_data(in_data[i]),
+      .in_credit(in_credit[i]),
+      .head_valid(head_valid[i]),
+      .head_kind(head_kind[i]),
+      .head_mask(head_mask[i]),
+      .head_data(head_data[i]),
+      .head_want(head_want[i]),
+      .retire(retire[i]),
+      .served(grant[i])
+    );
+  end
+
+  // output credits
+  logic [1:0] credit_ok;
+  logic [1:0] send;
+
+  for (genvar h = 0; h < 2; h++) begin : g_credit
+    if (CREDITS == 0) begin : g_free
+      assign credit_ok[h] = 1'b1;
+
+      // A receiver that always accepts must tie its credit input low.
+      a_no_credit: assert property (@(posedge clk) disable iff (!rst_n)
+        !out_credit[h]);
+    end else begin : g_count
+      localparam int CREDIT_W = $clog2(CREDITS + 1);
+
+      logic [CREDIT_W-1:0] credits;
+      logic [CREDIT_W-1:0] credits_next;
+      logic                credits_left;
+
+      // The returned pulse is used in the cycle it arrives, which keeps the
+      // credit loop at the hop lengths the buffer depths are sized for.
+      assign credit_ok[h] = credits_left || out_credit[h];
+      assign credits_next = credits + CREDIT_W'(out_credit[h]) - CREDIT_W'(send[h]);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          credits <= CREDIT_W'(CREDITS);
+          credits_left <= 1'b1;
+        end else begin
+          credits <= credits_next;
+          credits_left <= credits_next != '0;
+        end
+      end
+
+      a_credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
+        credits <= CREDIT_W'(CREDITS));
+      a_send_credit: assert property (@(posedge clk) disable iff (!rst_n)
+        send[h] |-> credits != '0 || out_credit[h]);
+    end
+  end
+
+  // stored input watermarks and horizons
+  logic [1:0][11:0] input_mark;
+  logic [1:0][11:0] input_horizon;
+  logic [1:0]       input_horizon_valid;
+  logic [1:0][1:0]  horizon_sent;
+  logic [11:0]      switch_mark;
+  logic [1:0][11:0] last_mark;
+  logic [1:0]       mark_send;
+
+  logic [1:0] absorb;
+  logic [1:0] horizon_in;
+  logic [1:0] horizon_covered;
+
+  for (genvar i = 0; i < 2; i++) begin : g_mark
+    logic [1:0] sent_next;
+    logic       take_horizon;
+
+    assign absorb[i] = run_q && head_valid[i] && head_kind[i] == KIND_WATERMARK;
+    assign horizon_in[i] = absorb[i] && head_data[i][24];
+    assign horizon_covered[i] = input_horizon_valid[i] && !stamp_newer(input_horizon[i], switch_mark);
+    assign take_horizon = !input_horizon_valid[i] || stamp_newer(head_data[i][23:12], input_horizon[i]);
+    assign sent_next = horizon_sent[i] | (mark_send & {2{horizon_covered[i]}});
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        input_mark[i] <= '0;
+        input_horizon[i] <= '0;
+        input_horizon_valid[i] <= 1'b0;
+        horizon_sent[i] <= '0;
+      end else if (run_start) begin
+        input_mark[i] <= start_prev;
+        input_horizon_valid[i] <= 1'b0;
+        horizon_sent[i] <= '0;
+      end else begin
+        if (absorb[i]) begin
+          input_mark[i] <= head_data[i][11:0];
+        end
+
+        // A horizon that arrives while a watermark leaves was not in that
+        // watermark, so it restarts the count of outputs it has reached.
+        if (horizon_in[i]) begin
+          if (take_horizon) begin
+            input_horizon[i] <= head_data[i][23:12];
+          end
+          input_horizon_valid[i] <= 1'b1;
+          horizon_sent[i] <= '0;
+        end else if (sent_next == 2'b11) begin
+          input_horizon_valid[i] <= 1'b0;
+          horizon_sent[i] <= '0;
+        end else begin
+          horizon_sent[i] <= sent_next;
+        end
+      end
+    end
+  end
+
+  // Upstream watermarks never move back, which lets the due test below
+  // compare for inequality only.
+  for (genvar i = 0; i < 2; i++) begin : g_mark_check
+    a_input_forward: assert property (@(posedge clk) disable iff (!rst_n)
+      absorb[i] && !run_start |-> !stamp_newer(input_mark[i], head_data[i][11:0]));
+  end
+
+  // switch watermark
+  logic [11:0] oldest_mark;
+
+  always_comb begin
+    oldest_mark = switch_mark;
+    if (in_enable == 2'b11) begin
+      oldest_mark = stamp_newer(input_mark[0], input_mark[1]) ? input_mark[1] : input_mark[0];
+    end else if (in_enable[0]) begin
+      oldest_mark = input_mark[0];
+    end else if (in_enable[1]) begin
+      oldest_mark = input_mark[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      switch_mark <= '0;
+    end else if (run_start) begin
+      switch_mark <= start_prev;
+    end else begin
+      switch_mark <= oldest_mark;
+    end
+  end
+
+  // outgoing horizon
+  logic        horizon_valid;
+  logic [11:0] horizon;
+
+  always_comb begin
+    horizon_valid = |input_horizon_valid;
+    horizon = input_horizon[0];
+    if (input_horizon_valid == 2'b10) begin
+      horizon = input_horizon[1];
+    end else if (input_horizon_valid == 2'b11 && stamp_newer(input_horizon[1], input_horizon[0])) begin
+      horizon = input_horizon[1];
+    end
+  end
+
+  // requests
+  logic [1:0][1:0] request;
+
+  for (genvar i = 0; i < 2; i++) begin : g_request
+    assign request[i] = {2{run_q && head_valid[i] && head_kind[i] == KIND_COPY}} & head_want[i];
+  end
+
+  // arbitration per output
+  logic [1:0] priority_one;
+  logic [1:0] mark_due;
+  logic [1:0] mark_late;
+  logic [1:0] copy_ok;
+
+  for (genvar h = 0; h < 2; h++) begin : g_arbiter
+
+    // Inequality keeps the modulo compare off this path.
+    assign mark_due[h] = run_q && !run_start && switch_mark != last_mark[h];
+    assign mark_send[h] = mark_due[h] && credit_ok[h] && (mark_late[h] || !(request[0][h] || request[1][h]));
+    assign copy_ok[h] = credit_ok[h] && !mark_send[h];
+
+    assign grant[0][h] = copy_ok[h] && request[0][h] && (!request[1][h] || !priority_one[h]);
+    assign grant[1][h] = copy_ok[h] && request[1][h] && (!request[0][h] || priority_one[h]);
+    assign send[h] = mark_send[h] || grant[0][h] || grant[1][h];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        priority_one[h] <= 1'b0;
+        mark_late[h] <= 1'b0;
+        last_mark[h] <= '0;
+      end else begin
+        if (grant[0][h] || grant[1][h]) begin
+          priority_one[h] <= grant[0][h];
+        end
+        mark_late[h] <= mark_due[h] && !mark_send[h];
+        if (run_start) begin
+          last_mark[h] <= start_prev;
+        end else if (mark_send[h]) begin
+          last_mark[h] <= switch_mark;
+        end
+      end
+    end
+
+    // output register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid[h] <= 1'b0;
+        out_kind[h] <= KIND_COPY;
+        out_mask[h] <= '0;
+        out_data[h] <= '0;
+      end else begin
+        out_valid[h] <= send[h];
+        if (mark_send[h]) begin
+          out_kind[h] <= KIND_WATERMARK;
+          out_mask[h] <= '0;
+          out_data[h] <= {39'd0, horizon_valid, horizon, switch_mark};
+        end else if (grant[1][h]) begin
+          out_kind[h] <= KIND_COPY;
+          out_mask[h] <= head_mask[1][h*HALF +: HALF];
+          out_data[h] <= head_data[1];
+        end else if (grant[0][h]) begin
+          out_kind[h] <= KIND_COPY;
+          out_mask[h] <= head_mask[0][h*HALF +: HALF];
+          out_data[h] <= head_data[0];
+        end
+      end
+    end
+
+    a_mark_forward: assert property (@(posedge clk) disable iff (!rst_n)
+      mark_send[h] |-> stamp_newer(switch_mark, last_mark[h]));
+  end
+
+  // head retirement
+  for (genvar i = 0; i < 2; i++) begin : g_retire
+    assign retire[i] = !run_q || head_kind[i] == KIND_WATERMARK || (head_want[i] & ~grant[i]) == 2'b00;
+  end
+
 endmodule
