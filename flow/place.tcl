@@ -1,0 +1,20 @@
+# Placement stage: timing-driven global placement, scan stitching, a second
+# pass with the chains in, repair of slew and load, legal placement
+
+source $::env(FLOW_DIR)/load.tcl
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
+
+source $::env(FLOW_DIR)/report_place.tcl

@@ -1,0 +1,49 @@
+# Top level sainfoin_hd
+
+export DESIGN_NAME = sainfoin_hd
+export PARTITION = sfh_ingress
+
+# macros, the partition from its abstract
+PARTITION_LEF ?= $(abspath build/sfh_ingress/layout/sfh_ingress.lef)
+PARTITION_LIB ?= $(abspath build/sfh_ingress/layout/sfh_ingress_slow.lib)
+export LOOKUP_SRAM = fakeram_256x64
+export REORDER_SRAM = fakeregfile_128x64
+export REORDER_INDEX_REGEX = (\d+)
+export MACRO_LEFS = $(PARTITION_LEF) \
+                    $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIBS = $(PARTITION_LIB) \
+                    $(LIB_NLDM)/fakeram_256x64.lib \
+                    $(LIB_NLDM)/fakeregfile_128x64.lib
+
+# floorplan
+export TOP_UTILIZATION = 56
+export SOUTH_GAP = 2.16
+export CHANNEL_HEIGHT = 10
+export CHANNEL_LIMIT = 10
+export CORE_MARGIN = 0.54
+export MAX_ROUTING_LAYER = M7
+export OUTLINE_TCL = $(FLOW_DIR)/outline_top.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_top.tcl
+
+# pins
+export PIN_PITCH_TRACKS = 3
+export PINS_TCL = $(FLOW_DIR)/pins_top.tcl
+export PINS_NORTH = arr_clk arr_phase arr_ready arr0_* arr1_* arr2_* arr3_* arr4_* arr5_* arr6_* arr7_*
+export PINS_NORTH_LAYERS = M5 M7
+export PINS_WEST = clk_fast rst_n pclk presetn apb_* test_mode scan_en scan_in* scan_out*
+export PINS_WEST_LAYERS = M4 M6
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export IMAGE_RESOLUTION = 0.25
+
+# scan: partition p passes its chains through scan_in and scan_out 10p to
+# 10p+9, the top's own flops take 40 to 52 (core) and 53 (pclk). The phase
+# counter and the fast gate's enable stay plain flops, so that no shift
+# pattern can close a clock gate.
+export SCAN_GROUPS = clk_fast:40-52 pclk:53
+export SCAN_EXCLUDE = *u_clkgen.phase* *u_clkgen.fast_enable*

@@ -1,0 +1,168 @@
+# Stitch the scan flops into chains by location. Flops are grouped by the
+# clock port behind their clock pin, each group gets the chains that
+# SCAN_GROUPS gives it, and a group is cut into strips of equal count, one
+# strip a chain, ordered bottom to top.
+
+set block [ord::get_db_block]
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+# Chains of each group
+set group_of_port [dict create]
+set chains_of_group [dict create]
+foreach entry $::env(SCAN_GROUPS) {
+  lassign [split $entry :] ports range
+  lassign [split $range -] first last
+  if {$last eq ""} {
+    set last $first
+  }
+  set chains {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend chains $chain
+  }
+  dict set chains_of_group $ports $chains
+  foreach port [split $ports ,] {
+    dict set group_of_port $port $ports
+  }
+}
+
+# Scan flops by group
+set flops [dict create]
+set group_of_flop [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL"} {
+    continue
+  }
+  set port [clock_port [$inst findITerm CLK]]
+  if {![dict exists $group_of_port $port]} {
+    error "scan flop [$inst getName] is clocked from '$port', which no scan group takes"
+  }
+  set group [dict get $group_of_port $port]
+  lassign [$inst getLocation] x y
+  dict lappend flops $group [list $x $y $inst]
+  dict set group_of_flop [$inst getName] $group
+}
+
+# A flop whose data comes from a flop of another group, straight or through
+# inverters and buffers, is the first stage of a synchroniser, and must not
+# end a chain.
+proc first_stage {inst group_of_flop} {
+  set group [dict get $group_of_flop [$inst getName]]
+  set iterm [$inst findITerm D]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set name [$driver getName]
+    if {[dict exists $group_of_flop $name]} {
+      return [expr {[dict get $group_of_flop $name] ne $group}]
+    }
+    set iterm [$driver findITerm A]
+    if {$iterm eq "NULL" || [$driver findITerm B] ne "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+set report [open $::env(RESULTS_DIR)/reports/scan_chains.txt w]
+dict for {group members} $flops {
+  set chains [dict get $chains_of_group $group]
+  set count [llength $chains]
+  set members [lsort -integer -index 0 $members]
+  set total [llength $members]
+  set start 0
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [lindex $chains $index]
+    set end [expr {($index + 1) * $total / $count}]
+    set strip [lsort -integer -index 1 [lrange $members $start [expr {$end - 1}]]]
+    set start $end
+    if {[llength $strip] > $::env(SCAN_MAX_LENGTH)} {
+      error "chain $chain of group $group would hold [llength $strip] flops"
+    }
+
+    # Move a synchroniser's first stage off the end of the chain
+    set order {}
+    foreach item $strip {
+      lappend order [lindex $item 2]
+    }
+    set last [expr {[llength $order] - 1}]
+    for {set pick $last} {$pick >= 0 && [first_stage [lindex $order $pick] $group_of_flop]} {incr pick -1} {}
+    if {$pick < 0} {
+      error "chain $chain holds only synchroniser first stages"
+    }
+    if {$pick != $last} {
+      set moved [lindex $order $pick]
+      set order [lreplace $order $pick $pick]
+      lappend order $moved
+    }
+
+    # Wire scan_in, the flops, scan_out
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_net_[$inst getId]"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$out_port getNet]
+    $out_port disconnect
+    foreach iterm [$tie_net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R} && [llength [$tie_net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
+      odb::dbNet_destroy $tie_net
+    }
+    $out_port connect $previous
+    puts $report "chain $chain group $group flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+  }
+}
+close $report

@@ -1,0 +1,29 @@
+# Ingress partition sfh_ingress
+
+export DESIGN_NAME = sfh_ingress
+
+# floorplan
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 1.286
+export CORE_MARGIN = 0.54
+export MAX_ROUTING_LAYER = M5
+
+# pins
+export PIN_LAYERS = M3 M5
+export PIN_PITCH_TRACKS = 3
+export PIN_TRACK_LAYER = M5
+export PINS_SOUTH = lnk_clk0 lnk_rst_n0 rx0_valid rx0_data* lnk_clk1 lnk_rst_n1 rx1_valid rx1_data*
+export PINS_NORTH = lut0_* cfg_* clk_fast clk_div2 clk_div4 rst_n test_mode scan_en scan_in* scan_out* lut1_* net0_* net1_*
+
+export OUTLINE_TCL = $(FLOW_DIR)/outline_partition.tcl
+export PINS_TCL = $(FLOW_DIR)/pins_partition.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
+
+# placement
+export PLACE_DENSITY = 0.66
+export IMAGE_RESOLUTION = 0.12
+
+# scan: two link chains and eight core chains
+export SCAN_GROUPS = lnk_clk0:0 lnk_clk1:1 clk_fast,clk_div2,clk_div4:2-9

@@ -1,0 +1,62 @@
+# Layout stages of one level, run as: make -f flow/stages.mk LEVEL=NAME TARGET
+# A stage is redone only when the content of one of its inputs changes.
+
+LEVEL ?= sfh_ingress
+FLOW_DIR := $(abspath flow)
+export FLOW_DIR
+
+include flow/settings.mk
+include flow/$(LEVEL).mk
+
+PNR ?= openroad
+export RESULTS_DIR := $(abspath build/$(LEVEL)/layout)
+export NETLIST ?= $(abspath build/$(LEVEL)/synth/$(LEVEL).v)
+export SDC_FILE ?= $(abspath constraints/$(LEVEL).func.sdc)
+LOGS := $(RESULTS_DIR)/logs
+REPORTS := $(RESULTS_DIR)/reports
+
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
+  flow/load.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pin_order.tcl $(OUTLINE_TCL) $(PINS_TCL) $(PDN_TCL) \
+  $(MACRO_PLACEMENT_TCL) $(MACRO_LEFS) $(MACRO_LIBS)
+PLACE_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
+  flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(MACRO_LIBS)
+
+.PHONY: floorplan place abstract image check FORCE
+.DELETE_ON_ERROR:
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+place: $(RESULTS_DIR)/3_place.odb
+abstract: $(RESULTS_DIR)/$(LEVEL).lef
+
+# Content stamps: rewritten only when a checksum of the inputs differs
+define stamp
+	@mkdir -p $(RESULTS_DIR) $(LOGS) $(REPORTS)
+	@md5sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(RESULTS_DIR)/floorplan.inputs: FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(RESULTS_DIR)/place.inputs: FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/floorplan.inputs
+	$(PNR) -exit $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/place.inputs
+	LOAD_DB=$(RESULTS_DIR)/2_floorplan.odb $(PNR) -exit $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/3_place.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RESULTS_DIR)/$(LEVEL).lef: $(RESULTS_DIR)/3_place.odb flow/abstract.tcl
+	LOAD_DB=$(RESULTS_DIR)/3_place.odb $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log; test $${PIPESTATUS[0]} -eq 0
+
+# Picture of the placed level for runs/, drawn by OpenROAD's viewer
+OPENROAD ?= openroad
+image: $(RESULTS_DIR)/3_place.odb flow/image.tcl
+	IMAGE_DEF=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$(abspath runs/$(LEVEL)_placed.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit $(FLOW_DIR)/image.tcl > $(LOGS)/image.log 2>&1
+
+check: $(RESULTS_DIR)/3_place.odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS_DIR)/3_place.def \
+	  --settings flow/settings.mk flow/$(LEVEL).mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(MACRO_LEFS)
+
+SHELL := /bin/bash
