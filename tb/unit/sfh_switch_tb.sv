@@ -291,7 +291,7 @@ module sfh_switch_tb;
               end
             end
           end
-          foreach (net_horizon_pending[j][n]) begin
+          for (int n = 0; n < net_horizon_pending[j].size(); n++) begin
             if (at_or_past(mark, net_horizon_pending[j][n])) begin
               fail($sformatf("output %0d watermark %0d passed horizon %0d unflagged", j, mark,
                              net_horizon_pending[j][n]));
@@ -486,7 +486,7 @@ module sfh_switch_tb;
             fail($sformatf("single output %0d watermark %0d ahead of input %0d at %0d", h, mark, i,
                            one_source_mark[i]));
           end
-          foreach (one_expected[h][i][n]) begin
+          for (int n = 0; n < one_expected[h][i].size(); n++) begin
             if (at_or_past(mark, one_expected[h][i][n][59:48])) begin
               fail($sformatf("single output %0d watermark %0d overtook a copy of stamp %0d", h, mark,
                              one_expected[h][i][n][59:48]));
@@ -508,7 +508,7 @@ module sfh_switch_tb;
           end
         end
       end
-      foreach (one_horizon_pending[h][n]) begin
+      for (int n = 0; n < one_horizon_pending[h].size(); n++) begin
         if (one_horizon_birth[h][n] < cycle - 1 && at_or_past(mark, one_horizon_pending[h][n])) begin
           fail($sformatf("single output %0d watermark %0d passed horizon %0d unflagged", h, mark,
                          one_horizon_pending[h][n]));
@@ -664,6 +664,20 @@ module sfh_switch_tb;
     one_wait_idle(3000);
     repeat (50) @(posedge clk);
     net_check_complete();
+    begin
+      int delivered;
+      int marks;
+
+      delivered = 0;
+      marks = 0;
+      for (int j = 0; j < 8; j++) begin
+        marks += net_marks_seen[j];
+        for (int k = 0; k < 8; k++) delivered += net_received[j][k];
+      end
+      $display("network copies delivered = %0d, watermarks delivered = %0d", delivered, marks);
+      $display("single switch copies delivered = %0d, watermarks delivered = %0d", one_copies[0] + one_copies[1],
+               one_marks[0] + one_marks[1]);
+    end
     for (int j = 0; j < 8; j++) begin
       expect_equal($sformatf("network output %0d last watermark", j), int'(net_sink_mark[j]), 159);
     end
