@@ -36,7 +36,9 @@ module sfh_clkgen (
 
   assign core_rst_n = core_reset_q;
 
-  // phase counter
+  // While the counter is held, clk_div2 and clk_div4 pulse on every root edge.
+  // Every register on them is then in reset or shifting, and arr_clk runs at
+  // the clk_fast rate with arr_ready low.
   always_ff @(posedge clk_fast) begin
     if (!core_reset_q || scan_en) begin
       phase_q <= 2'd0;
