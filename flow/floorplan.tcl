@@ -25,6 +25,10 @@ foreach inst [$block getInsts] {
 }
 puts "cell area with scan flops: [format %.1f $cell_area] um2"
 
+# Room for the buffers and sizing that placement repair adds, as measured
+# on the first placement of the level
+set cell_area [expr {$cell_area * (1 + $::env(CELL_AREA_GROWTH) / 100.0)}]
+
 source $::env(OUTLINE_TCL)
 
 source $::env(MAKE_TRACKS)

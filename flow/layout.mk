@@ -2,20 +2,33 @@
 # first, and its abstract stands in the top. PNR names the router.
 
 PNR ?= openroad
-LAYOUT = $(MAKE) -f flow/stages.mk PNR="$(PNR)"
+LAYOUT = $(MAKE) --no-print-directory -f flow/stages.mk PNR="$(PNR)" $(if $(PNR_THREADS),NUM_CORES=$(PNR_THREADS))
 
-.PHONY: layout layout-partition layout-top layout-check layout-images
+# Targets that the Makefile runs in CI and at sign-off
+LAYOUT_CI_TARGETS = ingress-place floorplan-check
+LAYOUT_INGRESS_TARGETS = layout-ingress
+LAYOUT_TOP_TARGETS = layout-top
+INGRESS_CI_NETLIST = build/sfh_ingress/layout/3_place.v
 
-layout: layout-partition layout-top
+.PHONY: layout layout-ingress layout-top ingress-place floorplan-check floorplan-check-top layout-images
 
-layout-partition:
-	$(LAYOUT) LEVEL=sfh_ingress place abstract
+layout: layout-ingress layout-top
 
-layout-top: layout-partition
+ingress-place: build/sfh_ingress/synth/sfh_ingress.v
+	$(LAYOUT) LEVEL=sfh_ingress place
+
+build/sfh_ingress/layout/3_place.v: ingress-place
+
+layout-ingress: ingress-place
+	$(LAYOUT) LEVEL=sfh_ingress abstract
+
+layout-top: layout-ingress build/sainfoin_hd/synth/sainfoin_hd.v
 	$(LAYOUT) LEVEL=sainfoin_hd place
 
-layout-check: layout
+floorplan-check: ingress-place
 	$(LAYOUT) LEVEL=sfh_ingress check
+
+floorplan-check-top: layout-top
 	$(LAYOUT) LEVEL=sainfoin_hd check
 
 layout-images: layout

@@ -16,5 +16,6 @@ check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/3_place.odb
 write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v
 
 source $::env(FLOW_DIR)/report_place.tcl

@@ -18,6 +18,7 @@ export MACRO_LIBS = $(PARTITION_LIB) \
 
 # floorplan
 export TOP_UTILIZATION = 56
+export CELL_AREA_GROWTH = 10
 export SOUTH_GAP = 2.16
 export CHANNEL_HEIGHT = 10
 export CHANNEL_LIMIT = 10
@@ -45,5 +46,6 @@ export IMAGE_RESOLUTION = 0.25
 # 10p+9, the top's own flops take 40 to 52 (core) and 53 (pclk). The phase
 # counter and the fast gate's enable stay plain flops, so that no shift
 # pattern can close a clock gate.
+export SCAN_PORT_EDGE = west
 export SCAN_GROUPS = clk_fast:40-52 pclk:53
 export SCAN_EXCLUDE = *u_clkgen.phase* *u_clkgen.fast_enable*

@@ -1,7 +1,9 @@
 # Stitch the scan flops into chains by location. Flops are grouped by the
-# clock port behind their clock pin, each group gets the chains that
-# SCAN_GROUPS gives it, and a group is cut into strips of equal count, one
-# strip a chain, ordered bottom to top.
+# clock port behind their clock pin, and each group gets the chains that
+# SCAN_GROUPS gives it. A group is cut into strips of equal count, one strip
+# a chain, across the edge that holds the scan ports (SCAN_PORT_EDGE). Each
+# chain runs away from that edge along one half of its strip and back along
+# the other, so both its ends lie near the ports.
 
 set block [ord::get_db_block]
 
@@ -111,14 +113,28 @@ set report [open $::env(RESULTS_DIR)/reports/scan_chains.txt w]
 dict for {group members} $flops {
   set chains [dict get $chains_of_group $group]
   set count [llength $chains]
-  set members [lsort -integer -index 0 $members]
+  # Strips are columns for ports on the north edge, rows for the west edge
+  if {$::env(SCAN_PORT_EDGE) eq "north"} {
+    set across 0
+    set along 1
+    set outward -decreasing
+  } else {
+    set across 1
+    set along 0
+    set outward -increasing
+  }
+  set members [lsort -integer -index $across $members]
   set total [llength $members]
   set start 0
   for {set index 0} {$index < $count} {incr index} {
     set chain [lindex $chains $index]
     set end [expr {($index + 1) * $total / $count}]
-    set strip [lsort -integer -index 1 [lrange $members $start [expr {$end - 1}]]]
+    set strip [lrange $members $start [expr {$end - 1}]]
     set start $end
+    set half [expr {[llength $strip] / 2}]
+    set away [lsort -integer -index $along $outward [lrange $strip 0 [expr {$half - 1}]]]
+    set back [lsort -integer -index $along [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}] [lrange $strip $half end]]
+    set strip [concat $away $back]
     if {[llength $strip] > $::env(SCAN_MAX_LENGTH)} {
       error "chain $chain of group $group would hold [llength $strip] flops"
     }

@@ -4,6 +4,7 @@ export DESIGN_NAME = sfh_ingress
 
 # floorplan
 export CORE_UTILIZATION = 62
+export CELL_AREA_GROWTH = 3
 export CORE_ASPECT_RATIO = 1.286
 export CORE_MARGIN = 0.54
 export MAX_ROUTING_LAYER = M5
@@ -26,4 +27,5 @@ export PLACE_DENSITY = 0.66
 export IMAGE_RESOLUTION = 0.12
 
 # scan: two link chains and eight core chains
+export SCAN_PORT_EDGE = north
 export SCAN_GROUPS = lnk_clk0:0 lnk_clk1:1 clk_fast,clk_div2,clk_div4:2-9

@@ -37,7 +37,7 @@ endef
 $(RESULTS_DIR)/floorplan.inputs: FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 
-$(RESULTS_DIR)/place.inputs: FORCE
+$(RESULTS_DIR)/place.inputs: FORCE $(RESULTS_DIR)/2_floorplan.odb
 	$(call stamp,$(PLACE_INPUTS))
 
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/floorplan.inputs
