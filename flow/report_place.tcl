@@ -34,3 +34,9 @@ close $summary
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/3_place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt
 report_design_area > $reports/3_place_area.txt
+
+# Congestion from a trial global route, which is not saved
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt

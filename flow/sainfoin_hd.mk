@@ -40,7 +40,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-export IMAGE_RESOLUTION = 0.25
+export IMAGE_RESOLUTION = 0.2
 
 # scan: partition p passes its chains through scan_in and scan_out 10p to
 # 10p+9, the top's own flops take 40 to 52 (core) and 53 (pclk). The phase

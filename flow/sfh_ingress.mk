@@ -24,7 +24,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
 
 # placement
 export PLACE_DENSITY = 0.66
-export IMAGE_RESOLUTION = 0.12
+export IMAGE_RESOLUTION = 0.1
 
 # scan: two link chains and eight core chains
 export SCAN_PORT_EDGE = north

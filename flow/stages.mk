@@ -49,11 +49,13 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/place.inputs
 $(RESULTS_DIR)/$(LEVEL).lef: $(RESULTS_DIR)/3_place.odb flow/abstract.tcl
 	LOAD_DB=$(RESULTS_DIR)/3_place.odb $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log; test $${PIPESTATUS[0]} -eq 0
 
-# Picture of the placed level for runs/, drawn by OpenROAD's viewer
+# Picture of the placed level for runs/, drawn by OpenROAD's viewer and cut
+# to 32 colours to keep it small
 OPENROAD ?= openroad
 image: $(RESULTS_DIR)/3_place.odb flow/image.tcl
-	IMAGE_DEF=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$(abspath runs/$(LEVEL)_placed.png) QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$(RESULTS_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit $(FLOW_DIR)/image.tcl > $(LOGS)/image.log 2>&1
+	convert $(RESULTS_DIR)/3_place.png -colors 32 -strip PNG8:runs/$(LEVEL)_placed.png
 
 check: $(RESULTS_DIR)/3_place.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS_DIR)/3_place.def \

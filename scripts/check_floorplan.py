@@ -268,6 +268,35 @@ def partition_index(design, instance):
     raise CheckError(f"partition {instance} takes no link clock port on lnk_clk0")
 
 
+def single_input_pin(instance, design, lef):
+    pins = lef[design["components"][instance]["master"]]["pins"]
+    inputs = [pin for pin, data in pins.items() if data["direction"] == "INPUT"]
+    outputs = [pin for pin, data in pins.items() if data["direction"] == "OUTPUT"]
+    return (inputs[0], outputs[0]) if inputs == ["A"] and len(outputs) == 1 else None
+
+
+def buffered(net, design, lef, net_of):
+    """Nets joined to this one through buffers and inverters, both ways."""
+    reached = {net}
+    frontier = [net]
+    for _ in range(64):
+        following = []
+        for current in frontier:
+            for instance, pin in design["nets"][current]:
+                if instance == "PIN" or instance not in design["components"]:
+                    continue
+                pair = single_input_pin(instance, design, lef)
+                if pair is None:
+                    continue
+                other = pair[1] if pin == pair[0] else pair[0] if pin == pair[1] else None
+                if other and (instance, other) in net_of:
+                    following.append(net_of[(instance, other)])
+        following = [n for n in following if n not in reached]
+        reached.update(following)
+        frontier = following
+    return reached
+
+
 def check_macros(design, lef, settings, macros, report):
     partition = settings["PARTITION"]
     srams = {name: box for name, box in macros.items() if design["components"][name]["master"] != partition}
@@ -307,18 +336,19 @@ def check_macros(design, lef, settings, macros, report):
     indices = [partition_index(design, name) for name in order]
     report.result("partition order", indices == [0, 1, 2, 3], f"west to east {indices}")
     partition_pins = lef[partition]["pins"]
+    net_of = {member: net for net, members in design["nets"].items() for member in members}
     far = []
     for name, box in srams.items():
         if design["components"][name]["master"] != settings["LOOKUP_SRAM"]:
             continue
         pin_x = box[0] if orientations[name] == "N" else box[2]
         target = None
-        for net, members in design["nets"].items():
-            if (name, "rd_out[0]") in members:
-                for instance, pin in members:
-                    match = re.match(r"^lut(\d)_rdata\[0\]$", pin)
-                    if instance in partitions and match:
-                        target = (instance, match.group(1))
+        start = net_of.get((name, "rd_out[0]"))
+        for net in buffered(start, design, lef, net_of) if start else []:
+            for instance, pin in design["nets"][net]:
+                match = re.match(r"^lut(\d)_rdata\[0\]$", pin)
+                if instance in partitions and match:
+                    target = (instance, match.group(1))
         if target is None:
             far.append(f"{name} drives no partition's lookup data")
             continue
@@ -477,25 +507,6 @@ def check_chains(level, design, lef, settings, report):
     if level == "sainfoin_hd":
         # Partition p's chains pass through scan_in and scan_out 10p to 10p+9,
         # straight or through buffers
-        def buffered(net):
-            reached = {net}
-            frontier = [net]
-            for _ in range(64):
-                following = []
-                for current in frontier:
-                    for instance, pin in design["nets"][current]:
-                        if instance != "PIN" and instance in design["components"] and single_input(instance) == "A":
-                            outputs = [p for p, d in lef[design["components"][instance]["master"]]["pins"].items()
-                                       if d["direction"] == "OUTPUT"]
-                            if pin == "A" and (instance, outputs[0]) in net_of:
-                                following.append(net_of[(instance, outputs[0])])
-                            elif pin == outputs[0] and (instance, "A") in net_of:
-                                following.append(net_of[(instance, "A")])
-                following = [n for n in following if n not in reached]
-                reached.update(following)
-                frontier = following
-            return reached
-
         wrong = []
         partitions = [name for name, c in design["components"].items() if c["master"] == settings["PARTITION"]]
         for instance in partitions:
@@ -503,7 +514,8 @@ def check_chains(level, design, lef, settings, report):
             for local in range(10):
                 for port in ("scan_in", "scan_out"):
                     net = net_of.get((instance, f"{port}[{local}]"))
-                    if net is None or not any(("PIN", f"{port}[{10 * index + local}]") in design["nets"][n] for n in buffered(net)):
+                    if net is None or not any(("PIN", f"{port}[{10 * index + local}]") in design["nets"][n]
+                                              for n in buffered(net, design, lef, net_of)):
                         wrong.append(f"{instance} {port}[{local}]")
         report.result("partition chains", not wrong and len(partitions) == 4,
                       f"{len(partitions)} partitions, {len(wrong)} scan pins off their top ports {wrong[:3]}")
