@@ -43,6 +43,18 @@ name = ["rst_n"]
 input_ns = [0.0, 0.4]
 
 [[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.1, 0.1]
+output_ns = [0.1, 0.1]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [2.0, 2.0]
+output_ns = [2.0, 2.0]
+
+[[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0

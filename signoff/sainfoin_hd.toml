@@ -1,0 +1,94 @@
+include = "signoff/sainfoin_hd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sainfoin_hd/synth/sainfoin_hd.v"
+def = "build/sainfoin_hd/layout/final.def"
+gds = "build/sainfoin_hd/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sainfoin_hd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sainfoin_hd.shift.sdc"]
+
+# The matched clk_fast gate drives a generated clock of its own, held to the
+# limits of clk_fast.
+[[timing.clock]]
+name = "clk_fast_gated"
+modes = ["func"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.0267]
+
+# Shift mode keeps the functional port budgets.
+[[timing.port]]
+name = ["rx*"]
+modes = ["shift"]
+input_ns = [0.0, 1.4]
+
+[[timing.port]]
+name = ["arr*"]
+modes = ["shift"]
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan ports carry no data in functional mode and get a nominal 100 ps. The
+# tester takes a fifth of the shift period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.1, 0.1]
+output_ns = [0.1, 0.1]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [2.0, 2.0]
+output_ns = [2.0, 2.0]
+
+# SRAMs: the kit's LEF and Liberty, our own simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# The ingress partition, hardened once and placed four times
+[[macro]]
+name = "sfh_ingress"
+lef = "build/sfh_ingress/views/sfh_ingress.lef"
+gds = "build/sfh_ingress/views/sfh_ingress.gds"
+lib = { slow = "build/sfh_ingress/views/sfh_ingress_slow.lib", typical = "build/sfh_ingress/views/sfh_ingress_typical.lib", fast = "build/sfh_ingress/views/sfh_ingress_fast.lib" }
+report = "build/signoff/sfh_ingress/report.json"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_q", "u_regs.acknowledge_q"]
+reason = "APB four-phase handshake: request and acknowledge levels, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.addr_q", "u_apb.write_q", "u_apb.wdata_q", "u_regs.rdata_q", "u_regs.error_q"]
+reason = "APB address, direction, write data and response, held stable while the synchronised request or acknowledge is up"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn", "lnk_rst_n*", "u_clkgen.core_reset_q"]
+reason = "asynchronous resets and the core reset into the APB side, each into a reset synchroniser of its domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
