@@ -494,10 +494,13 @@ def check_chains(level, design, lef, settings, report):
     stray = sorted(set(flop_group) - on_chain)
     if stray:
         problems.append(f"{len(stray)} scan flops on no chain, such as {stray[0]}")
-    exclude = settings.get("SCAN_EXCLUDE", "").split()
-    swapped_excluded = [name for name in flop_group if any(fnmatch.fnmatchcase(name.replace("\\", ""), p) for p in exclude)]
-    if swapped_excluded:
-        problems.append(f"{len(swapped_excluded)} flops that must stay off the chains are scan flops")
+    # Registers kept off the chains must be there, as plain flops
+    for pattern in settings.get("SCAN_EXCLUDE", "").split():
+        matched = [name for name in design["components"] if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
+        if not matched:
+            problems.append(f"nothing matches {pattern}, which must stay off the chains")
+        elif any(name in flop_group for name in matched):
+            problems.append(f"{pattern} matches scan flops")
     longest = max(lengths) if lengths else 0
     if longest > CHAIN_LIMIT:
         problems.append(f"a chain holds {longest} flops")
