@@ -1,10 +1,16 @@
 include = "signoff/sainfoin_hd.limits.toml"
 design = "design.json"
 
+# The layout stage to judge, and the partition's views; -D stage=3_place
+# checks a placed database
+[vars]
+stage = "final"
+views = "build/sfh_ingress/views"
+
 [files]
 synth = "build/sainfoin_hd/synth/sainfoin_hd.v"
-def = "build/sainfoin_hd/layout/final.def"
-gds = "build/sainfoin_hd/layout/final.gds"
+def = "build/sainfoin_hd/layout/$stage.def"
+gds = "build/sainfoin_hd/layout/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -66,9 +72,9 @@ model = ["sim/fakeregfile_128x64.sv"]
 # The ingress partition, hardened once and placed four times
 [[macro]]
 name = "sfh_ingress"
-lef = "build/sfh_ingress/views/sfh_ingress.lef"
-gds = "build/sfh_ingress/views/sfh_ingress.gds"
-lib = { slow = "build/sfh_ingress/views/sfh_ingress_slow.lib", typical = "build/sfh_ingress/views/sfh_ingress_typical.lib", fast = "build/sfh_ingress/views/sfh_ingress_fast.lib" }
+lef = "$views/sfh_ingress.lef"
+gds = "$views/sfh_ingress.gds"
+lib = { slow = "$views/sfh_ingress_slow.lib", typical = "$views/sfh_ingress_typical.lib", fast = "$views/sfh_ingress_fast.lib" }
 report = "build/signoff/sfh_ingress/report.json"
 
 # Crossings

@@ -1,10 +1,18 @@
 include = "signoff/sfh_ingress.limits.toml"
 design = "designs/sfh_ingress.json"
 
+# The core clocks reach the partition from matched gates on one root, so
+# they keep a fixed phase.
+related_clocks = [["clk_fast", "clk_div2", "clk_div4"]]
+
+# The layout stage to judge; -D stage=3_place checks a placed database
+[vars]
+stage = "final"
+
 [files]
 synth = "build/sfh_ingress/synth/sfh_ingress.v"
-def = "build/sfh_ingress/layout/final.def"
-gds = "build/sfh_ingress/layout/final.gds"
+def = "build/sfh_ingress/layout/$stage.def"
+gds = "build/sfh_ingress/layout/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -94,6 +102,36 @@ reason = "OVERFLOW clear, a toggle on clk_div4, into a two-flop synchroniser on 
 scheme = "reset"
 from = ["lnk_rst_n0", "lnk_rst_n1", "rst_fast_n"]
 reason = "link resets into lnk_clk and clk_div2 reset synchronisers, and the core reset into a second lnk_clk synchroniser"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "rx0_data[0]", "rx0_data[1]", "rx0_data[2]", "rx0_data[3]", "rx0_data[4]", "rx0_data[5]", "rx0_data[6]",
+  "rx0_data[7]", "rx0_data[8]", "rx0_data[9]", "rx0_data[10]", "rx0_data[11]", "rx0_data[12]", "rx0_data[13]",
+  "rx1_data[0]", "rx1_data[1]", "rx1_data[2]", "rx1_data[3]", "rx1_data[4]", "rx1_data[5]", "rx1_data[6]",
+  "rx1_data[7]", "rx1_data[8]", "rx1_data[9]", "rx1_data[10]", "rx1_data[11]", "rx1_data[12]", "rx1_data[13]"]
+reason = "link word bits 13:0 are not stored"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "lut0_rdata[24]", "lut0_rdata[25]", "lut0_rdata[26]", "lut0_rdata[27]", "lut0_rdata[28]", "lut0_rdata[29]", "lut0_rdata[30]", "lut0_rdata[31]",
+  "lut0_rdata[56]", "lut0_rdata[57]", "lut0_rdata[58]", "lut0_rdata[59]", "lut0_rdata[60]", "lut0_rdata[61]", "lut0_rdata[62]", "lut0_rdata[63]",
+  "lut1_rdata[24]", "lut1_rdata[25]", "lut1_rdata[26]", "lut1_rdata[27]", "lut1_rdata[28]", "lut1_rdata[29]", "lut1_rdata[30]", "lut1_rdata[31]",
+  "lut1_rdata[56]", "lut1_rdata[57]", "lut1_rdata[58]", "lut1_rdata[59]", "lut1_rdata[60]", "lut1_rdata[61]", "lut1_rdata[62]", "lut1_rdata[63]"]
+reason = "bits 31:24 of each lookup route are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]",
+  "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no partition register is wider than 20 bits (BIN)"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate or test logic of its own; the port keeps the levels' test interface alike"
 
 [[inserted]]
 hold = { scan_en = 0 }
