@@ -13,15 +13,21 @@ export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export PLACE_SITE = asap7sc7p5t
 
+# Liberty of a corner (SS, TT or FF) for every Vt
+LIB_NLDM = $(PLATFORM_DIR)/lib/NLDM
+corner_libs = $(foreach vt,R L SL,\
+  $(LIB_NLDM)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(LIB_NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+
 # Slow corner only up to placement. SS, 0.63 V, 100 C is the corner that the
 # timing targets are set at, and hold is left until after the clock tree.
-LIB_NLDM = $(PLATFORM_DIR)/lib/NLDM
-export LIB_FILES = $(foreach vt,R L SL,\
-  $(LIB_NLDM)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(LIB_NLDM)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
-  $(LIB_NLDM)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
-  $(LIB_NLDM)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+# The other two serve the partition's timing views.
+export LIB_FILES = $(call corner_libs,SS)
+LIB_FILES_TYPICAL = $(call corner_libs,TT)
+LIB_FILES_FAST = $(call corner_libs,FF)
 
 # SLVT is kept out of repair here so that the 35% cap on SLVT cells stays
 # for the later stages. DFFHQx4 has no scan twin.

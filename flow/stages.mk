@@ -46,10 +46,17 @@ $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/floorplan.inputs
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/place.inputs
 	LOAD_DB=$(RESULTS_DIR)/2_floorplan.odb $(PNR) -exit $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/3_place.log; test $${PIPESTATUS[0]} -eq 0
 
-# The SDC leaves out its input drivers under SFH_TIMING_VIEW, because the
-# view writer would add the clock port's driver to every arc.
-$(RESULTS_DIR)/$(LEVEL).lef: $(RESULTS_DIR)/3_place.odb flow/abstract.tcl
-	SFH_TIMING_VIEW=1 LOAD_DB=$(RESULTS_DIR)/3_place.odb $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log; test $${PIPESTATUS[0]} -eq 0
+# Partition views, one session a corner, since a view written with several
+# corners loaded takes the slow clock-to-output. The SDC leaves out its input
+# drivers under SFH_TIMING_VIEW, because the view writer would add the clock
+# port's driver to every arc.
+$(RESULTS_DIR)/$(LEVEL).lef: $(RESULTS_DIR)/3_place.odb flow/abstract.tcl flow/settings.mk
+	SFH_TIMING_VIEW=1 VIEW_CORNER=slow LOAD_DB=$(RESULTS_DIR)/3_place.odb \
+	  $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_slow.log; test $${PIPESTATUS[0]} -eq 0
+	SFH_TIMING_VIEW=1 VIEW_CORNER=typical LIB_FILES="$(LIB_FILES_TYPICAL)" LOAD_DB=$(RESULTS_DIR)/3_place.odb \
+	  $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
+	SFH_TIMING_VIEW=1 VIEW_CORNER=fast LIB_FILES="$(LIB_FILES_FAST)" LOAD_DB=$(RESULTS_DIR)/3_place.odb \
+	  $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_fast.log; test $${PIPESTATUS[0]} -eq 0
 
 # Picture of the placed level for runs/, drawn by OpenROAD's viewer and cut
 # to 32 colours to keep it small
