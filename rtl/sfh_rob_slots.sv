@@ -1,0 +1,258 @@
+// Reorder slot controller of one output. Each flit from stage 3 is registered
+// together with its stamp compared against D and W, and in the next clk_fast
+// cycle a copy is either written to the reorder SRAM at {stamp mod 8, slot count}
+// or dropped as late, early, closed or full. The controller owns the slot counts,
+// W, the loss horizon, the newest stamp N and the stall bit, and keeps its own
+// copy of D, which steps whenever the drain toggles drain_step.
+module sfh_rob_slots (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             run,
+  input  logic [11:0]      start_stamp,
+  input  logic             in_valid,
+  input  logic             in_kind,
+  input  logic [63:0]      in_data,
+  input  logic             drain_step,
+  output logic             ram_write,
+  output logic [6:0]       ram_waddr,
+  output logic [63:0]      ram_wdata,
+  output logic [7:0][4:0]  slot_count,
+  output logic [11:0]      watermark,
+  output logic [11:0]      horizon,
+  output logic             horizon_valid,
+  output logic             stall,
+  output logic             copy_event,
+  output logic             late_event,
+  output logic             early_event,
+  output logic             closed_event,
+  output logic             full_event
+);
+
+  import sfh_pkg::*;
+
+  // run edge
+  logic running;
+  logic starting;
+
+  assign starting = run && !running;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= run;
+    end
+  end
+
+  // window base, stepped by the drain
+  logic [11:0] base;
+  logic [11:0] base_plus_one;
+  logic [11:0] next_base;
+  logic        step_seen;
+  logic        step_taken;
+  logic        advance;
+
+  assign advance = step_seen != step_taken;
+  assign next_base = advance ? base_plus_one : base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_seen <= 1'b0;
+      step_taken <= 1'b0;
+    end else begin
+      step_seen <= drain_step;
+      step_taken <= step_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base <= '0;
+      base_plus_one <= 12'd1;
+    end else if (starting) begin
+      base <= start_stamp;
+      base_plus_one <= start_stamp + 12'd1;
+    end else begin
+      base <= next_base;
+      base_plus_one <= next_base + 12'd1;
+    end
+  end
+
+  // Compare the incoming stamp with D and W as they will be in the next cycle,
+  // so that only the slot count is left for the cycle of the SRAM write.
+  logic [11:0] in_stamp;
+  logic [11:0] next_watermark;
+  logic [11:0] next_offset;
+  logic        mark;
+  logic        flit_valid;
+  logic        flit_kind;
+  logic [63:0] flit_data;
+  logic        in_window;
+  logic        late;
+  logic        closed;
+
+  assign in_stamp = in_data[63:52];
+  assign next_watermark = mark ? flit_data[11:0] : watermark;
+  assign next_offset = in_stamp - next_base;
+
+  // reorder input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flit_valid <= 1'b0;
+      flit_kind <= 1'b0;
+      flit_data <= '0;
+      in_window <= 1'b0;
+      late <= 1'b0;
+      closed <= 1'b0;
+    end else begin
+      flit_valid <= in_valid && running;
+      flit_kind <= in_kind;
+      flit_data <= in_data;
+      in_window <= next_offset < 12'd8;
+      late <= stamp_newer(next_base, in_stamp);
+      closed <= !stamp_newer(in_stamp, next_watermark);
+    end
+  end
+
+  // classification
+  logic [11:0] stamp;
+  logic [2:0]  slot;
+  logic        full;
+  logic        copy;
+  logic        accept;
+  logic        drop_late;
+  logic        drop_early;
+  logic        drop_closed;
+  logic        drop_full;
+
+  assign stamp = flit_data[63:52];
+  assign slot = stamp[2:0];
+  assign full = slot_count[slot][4];
+
+  assign copy = flit_valid && running && (flit_kind == KIND_COPY);
+  assign mark = flit_valid && running && (flit_kind == KIND_WATERMARK);
+
+  assign accept = copy && !stall && in_window && !closed && !full;
+  assign drop_late = copy && !stall && late;
+  assign drop_early = copy && (stall || (!late && !in_window));
+  assign drop_closed = copy && !stall && in_window && closed;
+  assign drop_full = copy && !stall && in_window && !closed && full;
+
+  // SRAM write
+  assign ram_write = accept;
+  assign ram_waddr = {slot, slot_count[slot][3:0]};
+  assign ram_wdata = flit_data;
+
+  // slot counts
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (!rst_n || starting) begin
+        slot_count[i] <= '0;
+      end else if (advance && (base[2:0] == i[2:0])) begin
+        slot_count[i] <= '0;
+      end else if (accept && (slot == i[2:0])) begin
+        slot_count[i] <= slot_count[i] + 5'd1;
+      end
+    end
+  end
+
+  // watermark
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      watermark <= '0;
+    end else if (starting) begin
+      watermark <= start_stamp - 12'd1;
+    end else if (mark) begin
+      watermark <= flit_data[11:0];
+    end
+  end
+
+  // loss horizon
+  logic [11:0] raise_stamp;
+  logic        raise;
+
+  assign raise_stamp = mark ? flit_data[23:12] : stamp;
+  assign raise = (mark && flit_data[24]) || drop_early || drop_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || starting) begin
+      horizon <= '0;
+      horizon_valid <= 1'b0;
+    end else if (raise && (!horizon_valid || stamp_newer(raise_stamp, horizon))) begin
+      horizon <= raise_stamp;
+      horizon_valid <= 1'b1;
+    end else if (horizon_valid && stamp_newer(base, horizon)) begin
+      horizon_valid <= 1'b0;
+    end
+  end
+
+  // newest stamp, never behind D - 1, taken one cycle after the copy
+  logic        seen_copy;
+  logic [11:0] seen_stamp;
+  logic        seen_late;
+  logic [11:0] newest;
+  logic [11:0] floor;
+  logic        copy_newer;
+  logic        floor_newer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_copy <= 1'b0;
+      seen_stamp <= '0;
+      seen_late <= 1'b0;
+    end else begin
+      seen_copy <= copy;
+      seen_stamp <= stamp;
+      seen_late <= late;
+    end
+  end
+
+  assign floor = base - 12'd1;
+  assign copy_newer = stamp_newer(seen_stamp, newest);
+  assign floor_newer = stamp_newer(floor, newest);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest <= '0;
+    end else if (starting) begin
+      newest <= start_stamp - 12'd1;
+    end else if (seen_copy && copy_newer && (!seen_late || !floor_newer)) begin
+      newest <= seen_stamp;
+    end else if (floor_newer) begin
+      newest <= floor;
+    end
+  end
+
+  // Stall from N - D of 2040 up to 4093. The top two distances are left out
+  // because N is raised to D - 1 one cycle after D steps, so N - D reads 4094
+  // for that cycle.
+  logic [11:0] distance;
+
+  assign distance = newest - base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || starting) begin
+      stall <= 1'b0;
+    end else if (running && (distance >= 12'd2040) && (distance <= 12'd4093)) begin
+      stall <= 1'b1;
+    end
+  end
+
+  // counter events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_event <= 1'b0;
+      late_event <= 1'b0;
+      early_event <= 1'b0;
+      closed_event <= 1'b0;
+      full_event <= 1'b0;
+    end else begin
+      copy_event <= accept;
+      late_event <= drop_late;
+      early_event <= drop_early;
+      closed_event <= drop_closed;
+      full_event <= drop_full;
+    end
+  end
+
+endmodule
