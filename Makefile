@@ -16,7 +16,7 @@ INGRESS_SOURCES := $(call json_list,designs/sfh_ingress.json,files)
 
 INGRESS_SYNTH := $(BUILD)/sfh_ingress/synth
 TOP_SYNTH := $(BUILD)/sainfoin_hd/synth
-INGRESS_VIEWS := $(BUILD)/sfh_ingress/views
+INGRESS_VIEWS ?= $(BUILD)/sfh_ingress/views
 
 # Names that flow/layout.mk provides; these defaults apply until it does
 LAYOUT_CI_TARGETS ?= ingress-place floorplan-check
