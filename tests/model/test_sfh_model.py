@@ -1,0 +1,212 @@
+"""Hand-worked cases for the transaction-level model."""
+
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+
+from sfh_model import bin_register, entry, eoe, hit, malformed, route, run  # noqa: E402
+
+
+def copy_word(stamp, u, cells, v=0, layer=0):
+    return (stamp << 52) | (layer << 48) | (u << 32) | (v << 16) | cells
+
+
+def drained(result, output):
+    return [(d.stamp, Counter(d.copies), d.incomplete) for d in result.outputs[output]["stamps"]]
+
+
+def table(**bins):
+    rows = [0] * 256
+    for name, value in bins.items():
+        rows[int(name[1:])] = value
+    return rows
+
+
+def empty_links():
+    return [[] for _ in range(8)]
+
+
+def test_clean_join():
+    words = empty_links()
+    words[0] = [eoe(99), hit(100, 5), hit(100, 6), eoe(100), hit(101, 5), eoe(101)]
+    words[1] = [eoe(99), eoe(100), eoe(101)]
+    tables = [[] for _ in range(8)]
+    tables[0] = table(b5=entry(route(0b0000_0001, 0x00F0)),
+                      b6=entry(route(0b0000_0001, 0x0001), route(0b0000_0100, 0x0002)))
+
+    result = run(words, tables, link_enable=0b11, start_stamp=100)
+
+    # hit u=6 makes copy A for output 0 and copy B for output 2
+    assert drained(result, 0) == [
+        (100, Counter([copy_word(100, 5, 0x00F0), copy_word(100, 6, 0x0001)]), False),
+        (101, Counter([copy_word(101, 5, 0x00F0)]), False),
+    ]
+    assert drained(result, 2) == [
+        (100, Counter([copy_word(100, 6, 0x0002)]), False),
+        (101, Counter(), False),
+    ]
+    for output in (1, 3, 4, 5, 6, 7):
+        assert drained(result, output) == [(100, Counter(), False), (101, Counter(), False)]
+
+    assert result.links[0] == {"HITS": 3, "EOE": 2, "MALFORMED": 0, "STAMP_ERRORS": 0,
+                               "NO_ROUTE": 0, "DISCARDED": 1}
+    assert result.links[1]["EOE"] == 2
+    assert result.links[1]["DISCARDED"] == 1
+    assert result.outputs[0]["counters"]["COPIES"] == 3
+    assert result.outputs[2]["counters"]["COPIES"] == 1
+    assert all(o["counters"]["STAMPS"] == 2 for o in result.outputs)
+    assert all(o["counters"]["INCOMPLETE"] == 0 for o in result.outputs)
+    assert result.outputs[0]["stamps"][0].eoe_slot == (100 << 52) | (2 << 46)
+
+
+def test_unclean_join_flags_first_stamp_everywhere():
+    # link 0 discards nothing before its first hit, so the join is unclean
+    words = empty_links()
+    words[0] = [hit(100, 5), eoe(100), hit(101, 5), eoe(101)]
+    words[1] = [eoe(99), eoe(100), eoe(101)]
+    tables = [[] for _ in range(8)]
+    tables[0] = table(b5=entry(route(0b0000_0001, 0x0003)))
+
+    result = run(words, tables, link_enable=0b11, start_stamp=100)
+
+    assert drained(result, 0) == [
+        (100, Counter([copy_word(100, 5, 0x0003)]), True),
+        (101, Counter([copy_word(101, 5, 0x0003)]), False),
+    ]
+    for output in range(1, 8):
+        assert drained(result, output) == [(100, Counter(), True), (101, Counter(), False)]
+    assert result.links[0]["DISCARDED"] == 0
+    assert result.links[0]["HITS"] == 2
+    assert all(o["counters"]["INCOMPLETE"] == 1 for o in result.outputs)
+    assert result.outputs[0]["stamps"][0].eoe_slot == (100 << 52) | (1 << 51) | (1 << 46)
+
+
+def test_full_slot():
+    # seventeen hits of stamp 100 for output 3, bins 0 to 16
+    words = empty_links()
+    words[0] = [eoe(99)] + [hit(100, u) for u in range(17)] + [eoe(100)]
+    tables = [[] for _ in range(8)]
+    tables[0] = [entry(route(0b0000_1000, 0x0100))] * 17
+
+    result = run(words, tables, link_enable=0b1, start_stamp=100)
+
+    assert drained(result, 3) == [
+        (100, Counter(copy_word(100, u, 0x0100) for u in range(16)), True),
+    ]
+    counters = result.outputs[3]["counters"]
+    assert counters["COPIES"] == 16
+    assert counters["FULL"] == 1
+    assert counters["INCOMPLETE"] == 1
+    assert result.outputs[3]["stamps"][0].count == 16
+    assert drained(result, 2) == [(100, Counter(), False)]
+
+
+def test_no_route():
+    # bin 7 has no route; bin 8 has cells but no output in route A, and route B
+    words = empty_links()
+    words[0] = [eoe(99), hit(100, 7), hit(100, 8), eoe(100)]
+    tables = [[] for _ in range(8)]
+    tables[0] = table(b8=entry(route(0, 0xFFFF) | (0xAB << 24), route(0b0000_0010, 0x0040)))
+
+    result = run(words, tables, link_enable=0b1, start_stamp=100)
+
+    assert result.links[0]["HITS"] == 2
+    assert result.links[0]["NO_ROUTE"] == 1
+    assert drained(result, 1) == [(100, Counter([copy_word(100, 8, 0x0040)]), False)]
+    assert sum(o["counters"]["COPIES"] for o in result.outputs) == 1
+
+
+def test_malformed_word():
+    words = empty_links()
+    words[0] = [eoe(99), hit(100, 1), malformed(100), hit(100, 2), eoe(100), hit(101, 1), eoe(101)]
+    tables = [[] for _ in range(8)]
+    tables[0] = table(b1=entry(route(0b0001_0000, 0x0001)), b2=entry(route(0b0001_0000, 0x0002)))
+
+    result = run(words, tables, link_enable=0b1, start_stamp=100)
+
+    # last + 1 = 100 is raised, so only stamp 100 is flagged
+    assert drained(result, 4) == [
+        (100, Counter([copy_word(100, 1, 0x0001), copy_word(100, 2, 0x0002)]), True),
+        (101, Counter([copy_word(101, 1, 0x0001)]), False),
+    ]
+    assert result.links[0]["MALFORMED"] == 1
+    assert result.links[0]["HITS"] == 3
+    assert result.links[0]["EOE"] == 2
+
+
+def test_malformed_pair_flags_the_next_stamp():
+    # The end-of-event word of 100 and a hit of 101 arrive malformed. Both
+    # raise only last + 1 = 100, so the accepted end-of-event word of 101 has
+    # to raise the horizon to 101 as well.
+    words = empty_links()
+    words[0] = [eoe(99), hit(100, 1), malformed(100, 0b11), malformed(101), hit(101, 1), eoe(101)]
+    tables = [[] for _ in range(8)]
+    tables[0] = table(b1=entry(route(0b0000_0001, 0x0001)))
+
+    result = run(words, tables, link_enable=0b1, start_stamp=100)
+
+    assert drained(result, 0) == [
+        (100, Counter([copy_word(100, 1, 0x0001)]), True),
+        (101, Counter([copy_word(101, 1, 0x0001)]), True),
+    ]
+    assert result.links[0]["MALFORMED"] == 2
+    assert result.links[0]["EOE"] == 1
+
+
+def test_early_drop_horizon():
+    # Link 1 sends its next end-of-event word only at 110, so D stays at 100
+    # while link 0 reaches 108, one past the window.
+    words = empty_links()
+    words[0] = [eoe(99), hit(100, 1), eoe(100), hit(107, 1), hit(108, 1), eoe(108)]
+    words[1] = [eoe(99), eoe(110)]
+    tables = [[] for _ in range(8)]
+    tables[0] = table(b1=entry(route(0b0000_0001, 0x0001)))
+
+    result = run(words, tables, link_enable=0b11, start_stamp=100)
+
+    expected = [(s, Counter(), True) for s in range(100, 109)]
+    expected[0] = (100, Counter([copy_word(100, 1, 0x0001)]), True)
+    expected[7] = (107, Counter([copy_word(107, 1, 0x0001)]), True)
+    assert drained(result, 0) == expected
+    counters = result.outputs[0]["counters"]
+    assert counters["EARLY"] == 1
+    assert counters["COPIES"] == 2
+    assert counters["STAMPS"] == 9
+    assert counters["INCOMPLETE"] == 9
+
+    # the horizon belongs to output 0 alone
+    assert drained(result, 1) == [(s, Counter(), False) for s in range(100, 109)]
+
+
+def test_wrap_of_stamps_and_bin():
+    # START_STAMP = 4095, so the run goes 4095, 0, 1. With offset 5 and
+    # shift 0, u = 3 gives 3 - 5 = 0xFFFE and u = 0x0105 gives 0x0100, both
+    # clamped to bin 255.
+    words = empty_links()
+    words[0] = [eoe(4094), hit(4095, 3), eoe(4095), hit(0, 0x0105), eoe(0), eoe(1)]
+    tables = [[] for _ in range(8)]
+    tables[0] = table(b255=entry(route(0b0010_0000, 0x0005)), b16=entry(route(0b0100_0000, 0x0006)))
+    bins = [bin_register(5, 0)] + [0] * 7
+
+    result = run(words, tables, link_enable=0b1, start_stamp=4095, bins=bins)
+
+    assert drained(result, 5) == [
+        (4095, Counter([copy_word(4095, 3, 0x0005)]), False),
+        (0, Counter([copy_word(0, 0x0105, 0x0005)]), False),
+        (1, Counter(), False),
+    ]
+    assert drained(result, 6) == [(4095, Counter(), False), (0, Counter(), False), (1, Counter(), False)]
+
+    # with shift 4, u = 0x0105 gives 0x0100 >> 4 = bin 16
+    bins = [bin_register(5, 4)] + [0] * 7
+    result = run(words, tables, link_enable=0b1, start_stamp=4095, bins=bins)
+
+    assert drained(result, 6) == [
+        (4095, Counter(), False),
+        (0, Counter([copy_word(0, 0x0105, 0x0006)]), False),
+        (1, Counter(), False),
+    ]
+    # (3 - 5) >> 4 = 0x0FFF, clamped to 255 again
+    assert drained(result, 5)[0] == (4095, Counter([copy_word(4095, 3, 0x0005)]), False)
