@@ -48,6 +48,7 @@ module sfh_stamp_check
   logic               horizon_valid;
   logic               discarded_eoe;
   logic [STAMP_W-1:0] discarded_stamp;
+  logic               pending_loss;
 
   // The comparison with last is made a cycle early, on the word that the
   // FIFO output register loads next, against each value that last can take
@@ -108,8 +109,14 @@ module sfh_stamp_check
               || join_reset
               || (join_run && (!clean || lost))
               || (accept && lost);
-  assign raise_stamp = malformed ? last + 1'b1 : stamp;
-  assign raise_newer = malformed ? stamp_newer(last + 1'b1, horizon) : stamp_newer(stamp, horizon);
+  // A malformed word, or a stale one behind lost words, may stand for any
+  // stamp after last, so it raises the horizon to last + 1 now and to the
+  // stamp of the next end-of-event word accepted (pending_loss).
+  logic carry_loss;
+
+  assign carry_loss = malformed || (stale && lost);
+  assign raise_stamp = carry_loss ? last + 1'b1 : stamp;
+  assign raise_newer = carry_loss ? stamp_newer(last + 1'b1, horizon) : stamp_newer(stamp, horizon);
   assign take_raise = raise && (!horizon_valid || raise_newer);
   assign horizon_next = take_raise ? raise_stamp : horizon;
   assign horizon_valid_next = horizon_valid || raise;
@@ -129,12 +136,14 @@ module sfh_stamp_check
       horizon_valid <= 1'b0;
       discarded_eoe <= 1'b0;
       discarded_stamp <= '0;
+      pending_loss <= 1'b0;
     end else if (run_start) begin
       last <= start_stamp - 1'b1;
       joined <= 1'b0;
       rejoin <= 1'b0;
       horizon <= '0;
       horizon_valid <= 1'b0;
+      pending_loss <= 1'b0;
       if (in_valid) begin
         discarded_eoe <= is_eoe;
         discarded_stamp <= stamp;
@@ -146,6 +155,11 @@ module sfh_stamp_check
       end
       if (watermark) begin
         last <= stamp;
+      end
+      if (carry_loss) begin
+        pending_loss <= 1'b1;
+      end else if (watermark) begin
+        pending_loss <= 1'b0;
       end
       horizon <= horizon_next;
       horizon_valid <= horizon_valid_next && !(watermark && horizon_passed);
@@ -162,7 +176,7 @@ module sfh_stamp_check
   logic               watermark_take;
   logic [STAMP_W-1:0] watermark_horizon;
 
-  assign watermark_raise = lost || (!joined && (rejoin || !clean));
+  assign watermark_raise = lost || pending_loss || (!joined && (rejoin || !clean));
   assign watermark_take = watermark_raise && (!horizon_valid || stamp_newer(stamp, horizon));
   assign watermark_horizon = watermark_take ? stamp : horizon;
 
