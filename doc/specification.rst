@@ -162,12 +162,21 @@ Once joined:
 * a hit newer than ``last`` is accepted;
 * an end-of-event word newer than ``last`` is accepted, sets ``last`` to its
   stamp and makes a watermark with W = its stamp;
-* a hit or end-of-event word that is not newer than ``last`` is dropped and
-  counted (``STAMP_ERRORS``), and its stamp raises the horizon;
-* a malformed word is dropped and counted (``MALFORMED``), and ``last`` + 1
-  raises the horizon;
-* a word with the lost flag raises the horizon to its own stamp (for a
-  malformed word, to ``last`` + 1), whatever else happens to it.
+* a hit or end-of-event word that is not newer than ``last`` is stale: it is
+  dropped and counted (``STAMP_ERRORS``), and its stamp raises the horizon;
+* a malformed word is dropped and counted (``MALFORMED``). It may have
+  belonged to any stamp after ``last``, so it raises the horizon to
+  ``last`` + 1, and the next end-of-event word accepted raises the horizon
+  to its own stamp;
+* a word with the lost flag raises the horizon to its own stamp when it is
+  accepted. A stale word with the lost flag is handled like a malformed
+  word: ``last`` + 1 now and the next accepted end-of-event stamp later.
+
+The last word discarded is remembered while the dispatcher is stopped,
+because the read side keeps reading the FIFO in order then. It is forgotten
+at a link or core reset. Note that before the join a repeated end-of-event
+word of START_STAMP - 1 looks exactly like the real one, so such a join is
+taken as clean.
 
 "Raises the horizon to s" means: if the horizon is not valid, it becomes s
 and valid; otherwise it becomes the newer of the two. Every watermark carries
@@ -251,8 +260,9 @@ cycle.
 
 Watermarks. Each switch keeps the last watermark of each input and, per
 output, the last watermark it sent. A watermark flit at the head of an input
-is consumed in one cycle without using an output: it updates that input's
-stored watermark and horizon. The switch's watermark is the oldest of its
+is consumed in one cycle without using an output: it sets that input's stored
+watermark and, when its horizon is valid, raises the input's stored horizon.
+A watermark flit needs a credit like any flit. The switch's watermark is the oldest of its
 enabled inputs' watermarks. An input is enabled when any of the links behind
 it is enabled (a static setting). When the switch's watermark is newer than
 the last one sent on an output, a watermark flit is due there. It goes out
@@ -298,13 +308,22 @@ raises the output's horizon. Stamp D is closed when W is at or past D.
 Drain. When D is closed, the drain reads D's copies in arrival order, one
 per ``clk_div2`` cycle, then sends the end-of-event slot of D (stamp, count,
 incomplete flag), frees the slot and moves to D + 1 without an idle cycle.
-Stamp D is incomplete when the output's horizon is valid and at or past D.
-The horizon's valid bit is cleared when D moves past it. ``STAMPS`` counts
+On each ``clk_div2`` edge the drain decides what goes out on the next one
+(the next copy's read address, or D's end-of-event slot and the move to
+D + 1), sampling W, the counts and the horizon on that edge. Stamp D is
+incomplete when the output's horizon is valid and at or past D. The
+horizon's valid bit is cleared when D moves past it. ``STAMPS`` counts
 stamps drained and ``INCOMPLETE`` those flagged.
+
+Slot freeing. The write side keeps its own copy of D. On each ``clk_fast``
+edge where it differs from the drain's D, it clears the count of its own
+D's slot and moves on by one stamp. For that one cycle a copy of the stamp
+just entering the window is dropped as early, and so flagged.
 
 Newest stamp and stall. The output keeps N, the newest stamp of any copy
 that reached it, and never lets it fall behind D - 1. When N - D reaches
-2040 (within 8 stamps of D + 2048), the output stalls: it sets its sticky
+2040 (within 8 stamps of D + 2048), the output stalls. The copy that
+brings N there is itself dropped as early. A stalled output sets its sticky
 bit in ``STATUS``, drops every later copy as early, discards its slots and
 closes no stamp until RUN is cleared and set again. This keeps stamps from
 aliasing across the wrap when one link is silent for half a wrap.
@@ -373,3 +392,45 @@ partitions' forty, passed through at ``scan_in[10p +: 10]``, thirteen for
 its own core group and one for ``pclk``. In shift mode ``test_mode`` and
 ``scan_en`` are 1, every clock port runs at 100 MHz and the clock gates are
 open.
+
+Protocol models
+---------------
+
+The watermark protocol and the reorder buffer's pipeline are checked in
+Murphi (``make model``). The message model has two links on the two inputs
+of one switch, whose two outputs each end in a reorder buffer. Stamps run
+modulo 8 with the half-range compare, and the run starts at stamp 7, so it
+wraps. Links send up to stamp 1, and the window has two slots of one copy
+each, so early and full drops both happen. Link 0 starts the run before,
+inside or one stamp after START_STAMP, and link 1 before or inside it, or is
+disabled. Link 0 can lose a word at a full FIFO, send a corrupted word or
+repeat its last end-of-event word, at most twice in a run. The model checks
+the following:
+
+* A flit that a state does not expect is an error, such as a watermark that
+  is not newer than the stored one, or a copy dropped as late or closed.
+* Ownership and data. Each drained stamp has at most the copies that were
+  sent to that output, and exactly those unless it is flagged.
+* Order. A copy never meets a watermark of its own link at or past its stamp.
+* Incomplete flag. A stamp from which a copy was lost, or whose words a link
+  missed before it joined, drains flagged.
+* Deadlock. Once the links are done, every stamp that all enabled links
+  closed has drained at both outputs.
+
+The pipeline model runs the write side on ``clk_fast`` and the drain on
+every second edge, with the slot counts, both copies of D, W and the
+horizon, two slots of two copies and at most four copies. It checks that no
+copy is written into a slot the drain is reading, freed or lost unread, or
+read twice, that each end-of-event slot carries the count of copies written
+and the flag for any drop, and that the drain never idles while D is closed.
+
+Both models leave out copy B, link resets and rejoining, the stall guard,
+RUN falling and rising again, the counters and the array link. Faults on
+both links at once are not explored, and the switch input buffers hold one
+entry, so that the message model ends within five minutes (12.3 million
+states in 207 s on two threads).
+
+The message model found two gaps in the first stamp checker rules, both now
+in the rules above: a malformed word, and a stale word behind lost words,
+left the next stamp unflagged although a hit of it could be gone. The bench
+runs ``test=overflow`` and ``test=random`` carry these cases.
