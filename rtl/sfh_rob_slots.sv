@@ -49,19 +49,17 @@ module sfh_rob_slots (
   logic [11:0] base_plus_one;
   logic [11:0] next_base;
   logic        step_seen;
-  logic        step_taken;
   logic        advance;
 
-  assign advance = step_seen != step_taken;
   assign next_base = advance ? base_plus_one : base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_seen <= 1'b0;
-      step_taken <= 1'b0;
+      advance <= 1'b0;
     end else begin
       step_seen <= drain_step;
-      step_taken <= step_seen;
+      advance <= drain_step != step_seen;
     end
   end
 
