@@ -21,7 +21,6 @@ export TOP_UTILIZATION = 56
 export CELL_AREA_GROWTH = 10
 export SOUTH_GAP = 2.16
 export CHANNEL_HEIGHT = 10
-export CHANNEL_LIMIT = 10
 export CORE_MARGIN = 0.54
 export MAX_ROUTING_LAYER = M7
 export OUTLINE_TCL = $(FLOW_DIR)/outline_top.tcl
