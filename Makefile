@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.DEFAULT_GOAL := test
+.DEFAULT_GOAL := help
 
 BUILD := build
 BUILD_REAL = $(shell readlink -f $(BUILD))

@@ -90,8 +90,13 @@ reason = "APB address, direction, write data and response, held stable while the
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn", "lnk_rst_n*", "u_clkgen.core_reset_q"]
+from = ["rst_n", "presetn", "u_clkgen.core_reset_q"]
 reason = "asynchronous resets and the core reset into the APB side, each into a reset synchroniser of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["lnk_rst_n*"]
+reason = "link resets pass straight to the partitions, whose own reset synchronisers are checked at the partition level"
 
 [[inserted]]
 hold = { scan_en = 0 }
