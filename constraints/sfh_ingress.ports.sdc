@@ -21,9 +21,9 @@ source /opt/signoff/sdc.tcl
 # top takes outside the partition pin, counted from the mean clock arrival.
 
 # Links (lnk_clk0, lnk_clk1)
-# The top takes 1400 ps outside its own pins, which stand right above the
-# partition's south pins. Its input buffer, a few um of wire and 80 ps of
-# skew across the boundary add 100 ps.
+# The top takes 1400 ps outside its own link pins, which lie on the south
+# edge right at the partition's south pins. We add 100 ps for the skew across
+# the boundary, and the top's input buffer and few um of wire fit in the rest.
 set_input_delay {*}[at_mean_arrival lnk_clk0] -max 1500 [get_ports {rx0_valid rx0_data*}]
 set_input_delay {*}[at_mean_arrival lnk_clk0] -min 0 [get_ports {rx0_valid rx0_data*}]
 set_input_delay {*}[at_mean_arrival lnk_clk1] -max 1500 [get_ports {rx1_valid rx1_data*}]
