@@ -20,12 +20,12 @@ INGRESS_VIEWS ?= $(BUILD)/sfh_ingress/views
 
 # Names that flow/layout.mk provides; these defaults apply until it does
 LAYOUT_CI_TARGETS ?= ingress-place floorplan-check
-LAYOUT_INGRESS_TARGETS ?= layout-ingress views-ingress
+LAYOUT_INGRESS_TARGETS ?= layout-ingress
 LAYOUT_TOP_TARGETS ?= layout-top
 INGRESS_CI_NETLIST ?= $(BUILD)/sfh_ingress/layout/3_place.v
 
 .PHONY: FORCE help synth-ingress synth-top early early-ingress early-top equiv model test \
-  test-bench test-layout signoff signoff-ingress signoff-top handoff
+  test-bench test-layout signoff signoff-ingress signoff-top collect-views handoff
 
 help:
 	@echo "synth-ingress synth-top early equiv model test signoff handoff"
@@ -118,9 +118,19 @@ test:
 	if [ -n "$$failed" ]; then echo "make test failed:$$failed"; exit 1; fi; \
 	echo "make test passed"
 
+# Partition views for the top: abstract, one timing view per corner, GDS
+INGRESS_LAYOUT := $(BUILD)/sfh_ingress/layout
+
+collect-views:
+	mkdir -p $(INGRESS_VIEWS)
+	cp $(INGRESS_LAYOUT)/sfh_ingress.lef $(INGRESS_VIEWS)/
+	for corner in slow typical fast; do cp $(INGRESS_LAYOUT)/sfh_ingress_$$corner.lib $(INGRESS_VIEWS)/ || exit 1; done
+	cp $(INGRESS_LAYOUT)/final.gds $(INGRESS_VIEWS)/sfh_ingress.gds
+
 # Whole sign-off, partition first
 signoff-ingress: synth-ingress
 	$(MAKE) --no-print-directory $(LAYOUT_INGRESS_TARGETS)
+	$(MAKE) --no-print-directory collect-views
 	signoff run signoff/sfh_ingress.toml
 
 signoff-top: signoff-ingress
