@@ -15,7 +15,7 @@ module sfh_counter #(
 
   logic [WIDTH-1:0] count;
   logic [BYTES-1:0] byte_full;
-  logic [BYTES:0] carry;
+  logic [BYTES-1:0] carry;
   logic saturated;
 
   assign saturated = &byte_full;
@@ -26,7 +26,9 @@ module sfh_counter #(
     logic [7:0] next;
 
     assign current = count[8*i +: 8];
-    assign carry[i+1] = carry[i] && byte_full[i];
+    if (i < BYTES - 1) begin : g_carry
+      assign carry[i+1] = carry[i] && byte_full[i];
+    end
     assign next = current + {7'd0, carry[i]};
 
     always_ff @(posedge clk) begin
