@@ -62,7 +62,7 @@ module sfh_pair_buffer (
                    ? write_pointer.index - read_pointer_copy.index
                    : write_pointer.index + 3'(ENTRIES) - read_pointer_copy.index;
 
-  write_into_full : assert property (@(posedge clk_write) disable iff (!rst_write_n) write |-> occupancy < 3'(ENTRIES));
+  write_into_full : assert property (@(posedge clk_write) disable iff (rst_write_n !== 1'b1) write |-> occupancy < 3'(ENTRIES));
 
   // read side
   always_ff @(posedge clk_read) begin

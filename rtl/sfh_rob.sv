@@ -76,7 +76,7 @@ module sfh_rob (
   // The macro returns undefined data when one address is read and written on
   // a common edge. The slot controller writes only open slots and the drain
   // reads only closed ones, which this checks on every clk_fast edge.
-  assert property (@(posedge clk_fast) disable iff (!rst_fast_n) !(ram_write && ram_read && (ram_waddr == ram_raddr)));
+  assert property (@(posedge clk_fast) disable iff (rst_fast_n !== 1'b1) !(ram_write && ram_read && (ram_waddr == ram_raddr)));
 
   // drain
   sfh_rob_drain u_drain (

@@ -76,6 +76,6 @@ module sfh_rob_packer (
   end
 
   // The credit counter holds 255 at most, far above the array's buffer.
-  assert property (@(posedge clk) disable iff (!rst_n) !(arr_credit && !beat && (&credit)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(arr_credit && !beat && (&credit)));
 
 endmodule

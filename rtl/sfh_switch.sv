@@ -92,7 +92,7 @@ module sfh_switch
       assign credit_ok[h] = 1'b1;
 
       // A receiver that always accepts must tie its credit input low.
-      a_no_credit: assert property (@(posedge clk) disable iff (!rst_n)
+      a_no_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         !out_credit[h]);
     end else begin : g_count
       localparam int CREDIT_W = $clog2(CREDITS + 1);
@@ -116,9 +116,9 @@ module sfh_switch
         end
       end
 
-      a_credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
+      a_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         credits <= CREDIT_W'(CREDITS));
-      a_send_credit: assert property (@(posedge clk) disable iff (!rst_n)
+      a_send_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         send[h] |-> credits != '0 || out_credit[h]);
     end
   end
@@ -182,7 +182,7 @@ module sfh_switch
   // Upstream watermarks never move back, which lets the due test below
   // compare for inequality only.
   for (genvar i = 0; i < 2; i++) begin : g_mark_check
-    a_input_forward: assert property (@(posedge clk) disable iff (!rst_n)
+    a_input_forward: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       absorb[i] && !run_start |-> !stamp_newer(input_mark[i], head_data[i][11:0]));
   end
 
@@ -291,7 +291,7 @@ module sfh_switch
       end
     end
 
-    a_mark_forward: assert property (@(posedge clk) disable iff (!rst_n)
+    a_mark_forward: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       mark_send[h] |-> stamp_newer(switch_mark, last_mark[h]));
   end
 

@@ -106,7 +106,7 @@ module sfh_switch_buffer #(
 
   // A sender that keeps to its credits can never hit a full buffer unless
   // the head leaves in the same cycle.
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid |-> (count < COUNT_W'(DEPTH)) || shift);
 
 endmodule
