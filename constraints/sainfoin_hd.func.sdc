@@ -46,7 +46,7 @@ source constraints/sainfoin_hd.ports.sdc
 
 # Scan ports
 # In this mode they carry no data, so they get a nominal 100 ps.
-for {set chain 0} {$chain < 54} {incr chain} {
+for {set chain 0} {$chain < 56} {incr chain} {
   set_input_delay {*}[at_mean_arrival [scan_clock $chain]] 100 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}[at_mean_arrival [scan_clock $chain]] 100 [get_ports "scan_out\[$chain\]"]
 }
