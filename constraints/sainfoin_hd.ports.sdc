@@ -67,7 +67,7 @@ set_false_path -hold -from [get_clocks clk_fast] -to [get_clocks pclk]
 
 # Scan ports
 # Chains 10p and 10p+1 hold the lnk_clk flops of partition p, chains 10p+2 to
-# 10p+9 its core group, 40 to 52 the top's core group and 53 its pclk flops.
+# 10p+9 its core group, 40 to 54 the top's core group and 55 its pclk flops.
 proc scan_clock {chain} {
   if {$chain == 55} { return pclk }
   if {$chain < 40 && $chain % 10 < 2} { return lnk_clk[expr {2 * ($chain / 10) + $chain % 10}] }
