@@ -38,7 +38,7 @@ export PINS_WEST_LAYERS = M4 M6
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.80
 export IMAGE_RESOLUTION = 0.2
 
 # scan: partition p passes its chains through scan_in and scan_out 10p to

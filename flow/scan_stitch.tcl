@@ -156,7 +156,12 @@ dict for {group members} $flops {
     }
 
     # Wire scan_in, the flops, scan_out
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+      error "chain $chain has no scan_in or scan_out port"
+    }
+    set previous [$in_port getNet]
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
@@ -165,7 +170,6 @@ dict for {group members} $flops {
         [$inst findITerm QN] connect $previous
       }
     }
-    set out_port [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$out_port getNet]
     $out_port disconnect
     foreach iterm [$tie_net getITerms] {
