@@ -2,28 +2,34 @@ First placement of both levels
 ==============================
 
 Both levels were taken through the floorplan and timing-driven global
-placement with the flow in ``flow/``, on the synthesized netlists of the
-current RTL and the project's functional SDC. Slack is at the slow corner
-with ideal clocks, 5% OCV and the SDC's uncertainty. The top was placed on
-the 55,087-cell netlist, with the abstract of the placed partition.
+placement with the flow in ``flow/``, on netlists of the current RTL made by
+the project's synthesis script and with the project's functional SDC. The top
+used the 56-port netlist (55,920 cells) and the abstract and slow timing view
+of the placed partition. Slack is at the slow corner with ideal clocks, 5% OCV
+and the SDC's uncertainty.
 
 Results
 -------
 
-======================== ================ ==========================
-figure                   sfh_ingress      sainfoin_hd
-======================== ================ ==========================
-die (um)                 63.72 x 82.08    343.01 x 133.92
-placed utilization       61.7% of core    62.2% of die less macros
-clk_fast WNS, TNS (ps)   87.3, 0          -48.1, -54.5
-clk_fast_gated (ps)      (none)           -531.4, -208,379
-clk_div2 WNS (ps)        222.2            2.6
-clk_div4 WNS (ps)        337.1            12.6
-lnk_clk WNS (ps)         911.2            1,024.7
-pclk WNS (ps)            (none)           5,171.1
-global route overflow    0                15,098 (10,562 on M6)
-floorplan check          PASS             FAIL
-======================== ================ ==========================
+======================== ================== ==========================
+figure                   sfh_ingress        sainfoin_hd
+======================== ================== ==========================
+die (um)                 63.72 x 82.08      340.42 x 136.08
+placed utilization       61.7% of core      62.3% of die less macros
+clk_fast WNS, TNS (ps)   87.3, 0            -129.7, -200.0
+clk_fast_gated (ps)      (none)             -361.5, -298,238
+clk_div2 WNS, TNS (ps)   222.2, 0           -28.0, -28.0
+clk_div4 WNS (ps)        337.1              317.5
+lnk_clk WNS (ps)         911.2              1,009.0
+pclk WNS (ps)            (none)             5,283.6
+scan chains (flops)      385 to 904         90 to 884
+global route overflow    0                  12,270 (8,589 on M6)
+floorplan check          PASS               FAIL
+early sign-off           PARTIAL, all pass  PARTIAL, all pass
+======================== ================== ==========================
+
+The early sign-off of the top was run on an earlier placement of the
+54-port netlist, with the partition's placed views.
 
 Partition
 ---------
@@ -39,47 +45,61 @@ the swap comes after the outline is fixed and adds 13% here. Sized from that
 area alone, the first placement landed at 63.8%, because repair adds about
 3%. The outline now allows 3% for repair, and placement lands at 61.7%.
 
+With OpenROAD itself as the router, the same scripts placed the partition
+with clk_fast at -8.1 ps, so the partition's scripts need nothing beyond
+OpenROAD's commands. The top was not tried that way.
+
 Top
 ---
 
-The top does not fit its floorplan. Its own cells take 8,868 um2 with scan
-flops, twice the first estimate, so at 56% the die grows to 343 um and the
-SRAM channels and partition gaps to 15.8 and 17.9 um. The check reports::
+The top does not fit its floorplan. Its own cells take 8,916 um2 with scan
+flops, twice the first estimate, so at 56% the die grows to 340 um and the
+SRAM channels and partition gaps to 15.6 and 17.5 um. The check reports::
 
-   FAIL utilization: 62.2% of the die less macros (10748 of 17288 um2), target 56 +- 3
-   FAIL channels, SRAM row: widest 15.862 um, limit 10
-   FAIL channels, partition row: widest 17.928 um, limit 10
+   FAIL utilization: 62.3% of the die less macros (10933 of 17538 um2), target 56 +- 3
+   FAIL channels, SRAM row: widest 15.572 um, limit 10
+   FAIL channels, partition row: widest 17.496 um, limit 10
 
-Repair added 22% to the cell area, not the 10% allowed for, because the
-stage-2 switches are pulled apart. The worst path stays inside one switch::
+Repair added 23% to the cell area, not the 10% allowed for, because the
+placement misses clk_fast by far. The failing paths fall into three kinds:
 
-   Startpoint: g_stage2[0].g_half[1].u_switch.g_input[0].u_buffer.empty$_SDFF_PP1_
-   Endpoint: g_stage2[0].g_half[1].u_switch.g_input[0].u_buffer.entry_want[4]$_SDFFE_PP0P_
-   -531.4   slack (VIOLATED)
+* Stage-1 outputs of a partition into a stage-2 switch, worst -361.5 ps from
+  ``u_part3`` to ``g_stage2[1].g_half[0].u_switch.out_data[64]`` through 12
+  repair buffers. Nothing holds a switch over its partition pair, and each
+  is pulled toward the stage-3 switch and the reorder buffers it feeds. A
+  region for each switch would hold it, but the netlist is flat and only its
+  registers keep their module names, so its gates can't be assigned to a
+  region by name.
+* Configuration from the register engine (``u_regs``, on clk_div4) into the
+  switches and reorder slot controllers on clk_fast, across the die in one
+  clk_fast period (worst -210.3 ps into ``u_rob6.u_slots``).
+* Partition scan outputs to the top's scan ports on the west edge, up to
+  300 um away, which the functional SDC times in one clk_fast period (worst
+  -129.7 ps to ``scan_out[29]``).
 
-Its flops sit at x = 247 um, between partitions 2 and 3, while two of its
-gates sit at x = 141 um, so the path crosses the die twice through 17 repair buffers. The
-switch takes partitions 0 and 1 and feeds the stage-3 switch of the east
-outputs, and nothing holds it together. A region for each switch would, but
-the netlist is flat and only its registers keep their module names, so the
-gates can't be assigned to one by name.
+A denser placement keeps each switch closer together. On the 54-port
+netlist, placed with chains of up to 1,010 flops only for this comparison:
 
-The failing clk_fast paths run from partition 3's scan outputs to
-``scan_out[33]`` and ``scan_out[37]`` on the west edge, about 260 um away, which the
-functional SDC times in one clk_fast period.
+================= ====================== ====================== ==========
+density           clk_fast_gated WNS     clk_fast_gated TNS     overflow
+================= ====================== ====================== ==========
+0.62              -472.7 ps              -243,741 ps            10,874
+0.80              -313.7 ps              -187,845 ps            12,947
+================= ====================== ====================== ==========
 
-During bring-up the top grid had M6 straps over the whole die. The via stacks from the M2
-rails to M7 could not pass the M6 straps of the other net, so rails in the
-narrow channels were left without a connection, and the grid step stopped
-with PDN-0179. M6 straps now run only over the partitions and SRAMs.
+The top now places at 0.80.
+
+During bring-up the top grid had M6 straps over the whole die. The via stacks
+from the M2 rails to M7 could not pass the M6 straps of the other net, so
+rails in the narrow channels were left without a connection, and the grid
+step stopped with PDN-0179. M6 straps now run only over the partitions and
+SRAMs.
 
 Open
 ----
 
-* The latest top netlist (13,103 registers) stops at scan stitching: its core
-  group needs more than the thirteen chains of 1,000 that its 54 scan ports
-  allow.
-* The top floorplan fails its channel and utilization limits, as above.
-* Hold, the clock trees and routing were not run. Slack through the SRAMs
-  rests on their typical-only models and is an estimate, as is the
-  partition's timing view, which comes from its placed database.
+* The top floorplan fails its channel and utilization limits, and its
+  global route overflows, as above.
+* Clock trees, hold and routing were not run. Slack through the SRAMs rests
+  on their typical-only models, and the partition's timing views come from
+  its placed database, so the top's figures are estimates.
