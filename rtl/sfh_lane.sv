@@ -69,8 +69,24 @@ module sfh_lane #(
     .rst_out_n (div2_link_rst_n)
   );
 
-  assign write_rst_n = lnk_link_rst_n && lnk_core_rst_n;
   assign read_rst_n = div2_link_rst_n && rst_div2_n;
+
+  // The write side waits for the read side too, so that the link takes no
+  // word while either side of its FIFO is in reset.
+  logic read_ready;
+  logic read_ready_lnk;
+
+  always_ff @(posedge clk_div2) begin
+    read_ready <= read_rst_n;
+  end
+
+  sfh_sync u_read_ready_lnk (
+    .clk (lnk_clk),
+    .d   (read_ready),
+    .q   (read_ready_lnk)
+  );
+
+  assign write_rst_n = lnk_link_rst_n && lnk_core_rst_n && read_ready_lnk;
 
   // link FIFO
   logic        active;
