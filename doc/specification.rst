@@ -187,7 +187,7 @@ Binning and lookup
 ~~~~~~~~~~~~~~~~~~
 
 ``sfh_binning`` computes the lookup address of a hit from u and the link's
-``BIN`` register (offset in bits 15:0, shift in bits 19:16, 0 to 8):
+``BIN`` register (offset in bits 15:0, shift in bits 19:16, 0 to 15):
 ``bin = (u - offset) >> shift``, where ``u - offset`` is a 16-bit
 difference and a result above 255 is clamped to 255. The address goes out on
 ``lut{k}_addr`` with ``lut{k}_req`` = 1. The lookup SRAM at the top is read
@@ -349,9 +349,11 @@ held stable while the request is up. After its own reset each side waits
 until it sees the other side idle. The APB side answers PSLVERR, without
 effect, while the core side is in reset, and the core side drops a request
 whose level falls before it is served. The register map is in the interface
-description. Counters are 32 bits, saturate at all ones, count in their
+description. One staging register, shared by the eight tables, holds the
+low half of an entry until its high half is written. Counters are 32 bits, saturate at all ones, count in their
 event's clock and clear when written. Tables, link enables, START_STAMP and
-the BIN registers can be written only while RUN is 0; otherwise the access
+the BIN registers can be written only while RUN is 0, and START_STAMP at
+least two ``clk_div4`` cycles before RUN is set; otherwise the access
 ends with PSLVERR and has no effect.
 
 Latency
