@@ -1,0 +1,32 @@
+# Design checks that sign-off does not make
+
+include tools/fourstate.mk
+
+CHECKS_BUILD ?= build/checks
+SLVT_NETLISTS ?= build/sainfoin_hd/synth/sainfoin_hd.v build/sfh_ingress/synth/sfh_ingress.v
+
+.PHONY: checks check-latency check-fourstate check-slvt checks-self-test
+
+check-latency:
+	python3 scripts/check_latency.py --build $(CHECKS_BUILD)/latency
+
+check-fourstate:
+	python3 scripts/check_fourstate.py --simulator '$(FOURSTATE_SIM)' --build $(CHECKS_BUILD)/fourstate
+
+check-slvt:
+	python3 scripts/check_slvt.py $(SLVT_NETLISTS)
+
+# Every check runs, and the target fails if any of them failed
+checks:
+	@failed=""; \
+	for check in check-latency check-fourstate check-slvt; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
+
+# Each check on broken inputs, which must fail
+checks-self-test:
+	python3 scripts/check_latency.py --self-test --build $(CHECKS_BUILD)/latency
+	python3 scripts/check_fourstate.py --self-test --simulator '$(FOURSTATE_SIM)' --build $(CHECKS_BUILD)/fourstate
+	python3 scripts/check_slvt.py --self-test
