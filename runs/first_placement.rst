@@ -89,6 +89,15 @@ density           clk_fast_gated WNS     clk_fast_gated TNS     overflow
 
 The top now places at 0.80.
 
+We also tried holding the switches in place for the first global placement,
+with each stage-2 pair's flops packed into the horizontal channel over its
+partition pair and the stage-3 flops at its middle. On the 56-port netlist
+the gated clk_fast TNS fell from -298,238 to -42,150 ps (769 failing
+endpoints, from 2,175), but the trial global route overflowed on 413,995
+gcell edges against 12,270, since the 9.8 um channel can't carry the wires of
+that much logic. The worst path then ran from the core reset register
+``rst_fast_q`` across the die (-380.1 ps). The seeding was not kept.
+
 During bring-up the top grid had M6 straps over the whole die. The via stacks
 from the M2 rails to M7 could not pass the M6 straps of the other net, so
 rails in the narrow channels were left without a connection, and the grid
