@@ -30,6 +30,11 @@ module sfh_rob_slots (
 
   import sfh_pkg::*;
 
+  // A copy 2040 to 2048 stamps past D is early and takes N to the stall.
+  function automatic logic reaches_stall(input logic [11:0] offset);
+    return (offset >= 12'd2040) && (offset <= 12'd2048);
+  endfunction
+
   // run edge
   logic running;
   logic starting;
@@ -51,15 +56,14 @@ module sfh_rob_slots (
   logic        step_seen;
   logic        advance;
 
+  assign advance = drain_step != step_seen;
   assign next_base = advance ? base_plus_one : base;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_seen <= 1'b0;
-      advance <= 1'b0;
     end else begin
       step_seen <= drain_step;
-      advance <= drain_step != step_seen;
     end
   end
 
@@ -77,11 +81,14 @@ module sfh_rob_slots (
   end
 
   // Compare the incoming stamp with D and W as they will be in the next cycle,
-  // so that only the slot count is left for the cycle of the SRAM write.
+  // so that only the slot count is left for the cycle of the SRAM write. Both
+  // possible values of D are compared, and the drain's step only selects.
   logic [11:0] in_stamp;
   logic [11:0] next_watermark;
-  logic [11:0] next_offset;
+  logic [11:0] offset_stay;
+  logic [11:0] offset_step;
   logic        mark;
+  logic        stall_trigger;
   logic        flit_valid;
   logic        flit_kind;
   logic [63:0] flit_data;
@@ -91,7 +98,8 @@ module sfh_rob_slots (
 
   assign in_stamp = in_data[63:52];
   assign next_watermark = mark ? flit_data[11:0] : watermark;
-  assign next_offset = in_stamp - next_base;
+  assign offset_stay = in_stamp - base;
+  assign offset_step = in_stamp - base_plus_one;
 
   // reorder input register
   always_ff @(posedge clk) begin
@@ -102,13 +110,15 @@ module sfh_rob_slots (
       in_window <= 1'b0;
       late <= 1'b0;
       closed <= 1'b0;
+      stall_trigger <= 1'b0;
     end else begin
       flit_valid <= in_valid && running;
       flit_kind <= in_kind;
       flit_data <= in_data;
-      in_window <= next_offset < 12'd8;
-      late <= stamp_newer(next_base, in_stamp);
+      in_window <= advance ? (offset_step < 12'd8) : (offset_stay < 12'd8);
+      late <= advance ? stamp_newer(base_plus_one, in_stamp) : stamp_newer(base, in_stamp);
       closed <= !stamp_newer(in_stamp, next_watermark);
+      stall_trigger <= advance ? reaches_stall(offset_step) : reaches_stall(offset_stay);
     end
   end
 
@@ -221,9 +231,10 @@ module sfh_rob_slots (
     end
   end
 
-  // Stall from N - D of 2040 up to 4093. The top two distances are left out
-  // because N is raised to D - 1 one cycle after D steps, so N - D reads 4094
-  // for that cycle.
+  // Stall on a copy that reaches it directly, or from N - D of 2040 up to 4093.
+  // The N path is two cycles late and only catches a copy that jumps N past
+  // D + 2048. The top two distances are left out because N is raised to D - 1
+  // one cycle after D steps, so N - D reads 4094 for that cycle.
   logic [11:0] distance;
 
   assign distance = newest - base;
@@ -231,6 +242,8 @@ module sfh_rob_slots (
   always_ff @(posedge clk) begin
     if (!rst_n || starting) begin
       stall <= 1'b0;
+    end else if (copy && stall_trigger) begin
+      stall <= 1'b1;
     end else if (running && (distance >= 12'd2040) && (distance <= 12'd4093)) begin
       stall <= 1'b1;
     end

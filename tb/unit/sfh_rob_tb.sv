@@ -455,8 +455,10 @@ module sfh_rob_tb;
     settle(40000);
   endtask
 
-  // N - D of 2039 is allowed and 2040 stalls. After the stall nothing drains
-  // until RUN falls and rises, and the output then works again.
+  // N - D of 2039 is allowed and 2040 stalls, so the copies right behind are
+  // early. After the stall nothing drains until RUN falls and rises, and the
+  // output then works again. A copy that takes N from D + 1999 to D + 2099
+  // stalls it too.
   task automatic test_stall();
     logic [11:0] base;
     base = 12'd3000;
@@ -470,12 +472,12 @@ module sfh_rob_tb;
       fail("stall at N - D = 2039");
     end
     send_copy(base + 12'd2040);
+    repeat (2) send_copy(base + 12'd1);
     wait_flits();
     wait_fast(8);
     if (!stall) begin
       fail("no stall at N - D = 2040");
     end
-    repeat (2) send_copy(base + 12'd1);
     send_watermark(base + 12'd7);
     settle();
     check_results();
@@ -488,6 +490,18 @@ module sfh_rob_tb;
     repeat (5) send_copy(base);
     send_watermark(base);
     settle();
+    send_copy(base + 12'd2000);
+    wait_flits();
+    wait_fast(8);
+    if (stall) begin
+      fail("stall at N - D = 1999");
+    end
+    send_copy(base + 12'd2100);
+    wait_flits();
+    wait_fast(8);
+    if (!stall) begin
+      fail("no stall after N jumped to D + 2099");
+    end
   endtask
 
   // Clearing RUN while slots wait for credits drops them. The new run starts
