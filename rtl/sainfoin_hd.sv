@@ -248,6 +248,61 @@ module sainfoin_hd #(
     .table_rdata(lut_rdata)
   );
 
+  // Configuration copies
+  // Each partition, switch and reorder buffer gets its own clk_div4 copy of
+  // RUN, START_STAMP and the link enables, placed beside it, so the step into
+  // its clk_fast registers stays short. Every copy loads on the same edge, so
+  // all levels still see RUN rise together, one clk_div4 cycle after CTRL.
+  logic [3:0]            part_run;
+  logic [3:0][11:0]      part_start_stamp;
+  logic [3:0][1:0]       part_link_en;
+  logic [1:0][1:0]       stage2_run;
+  logic [1:0][1:0][11:0] stage2_start_stamp;
+  logic [1:0][1:0][1:0]  stage2_in_enable;
+  logic [1:0][1:0]       stage3_run;
+  logic [1:0][1:0][11:0] stage3_start_stamp;
+  logic [1:0]            stage3_in_enable;
+  logic [7:0]            rob_run;
+  logic [7:0][11:0]      rob_start_stamp;
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_q) begin
+      part_run <= '0;
+      part_start_stamp <= '0;
+      part_link_en <= '0;
+      stage2_run <= '0;
+      stage2_start_stamp <= '0;
+      stage2_in_enable <= '0;
+      stage3_run <= '0;
+      stage3_start_stamp <= '0;
+      stage3_in_enable <= '0;
+      rob_run <= '0;
+      rob_start_stamp <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        part_run[p] <= run;
+        part_start_stamp[p] <= start_stamp;
+        part_link_en[p] <= link_en[2*p +: 2];
+      end
+      for (int g = 0; g < 2; g++) begin
+        for (int h = 0; h < 2; h++) begin
+          stage2_run[g][h] <= run;
+          stage2_start_stamp[g][h] <= start_stamp;
+          stage2_in_enable[g][h][0] <= |link_en[4*g +: 2];
+          stage2_in_enable[g][h][1] <= |link_en[4*g+2 +: 2];
+          stage3_run[g][h] <= run;
+          stage3_start_stamp[g][h] <= start_stamp;
+        end
+      end
+      stage3_in_enable[0] <= |link_en[3:0];
+      stage3_in_enable[1] <= |link_en[7:4];
+      for (int j = 0; j < 8; j++) begin
+        rob_run[j] <= run;
+        rob_start_stamp[j] <= start_stamp;
+      end
+    end
+  end
+
   // lookup SRAMs
   for (genvar k = 0; k < 8; k++) begin : g_lut
     sfh_lut_port u_lut_port (
@@ -299,9 +354,9 @@ module sainfoin_hd #(
     .cfg_rd(cfg_rd[0]),
     .cfg_wdata(cfg_wdata),
     .cfg_rdata(cfg_rdata[0]),
-    .cfg_run(run),
-    .cfg_start_stamp(start_stamp),
-    .cfg_link_en(link_en[1:0]),
+    .cfg_run(part_run[0]),
+    .cfg_start_stamp(part_start_stamp[0]),
+    .cfg_link_en(part_link_en[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[0 +: PART_CHAINS]),
@@ -342,9 +397,9 @@ module sainfoin_hd #(
     .cfg_rd(cfg_rd[1]),
     .cfg_wdata(cfg_wdata),
     .cfg_rdata(cfg_rdata[1]),
-    .cfg_run(run),
-    .cfg_start_stamp(start_stamp),
-    .cfg_link_en(link_en[3:2]),
+    .cfg_run(part_run[1]),
+    .cfg_start_stamp(part_start_stamp[1]),
+    .cfg_link_en(part_link_en[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[10 +: PART_CHAINS]),
@@ -385,9 +440,9 @@ module sainfoin_hd #(
     .cfg_rd(cfg_rd[2]),
     .cfg_wdata(cfg_wdata),
     .cfg_rdata(cfg_rdata[2]),
-    .cfg_run(run),
-    .cfg_start_stamp(start_stamp),
-    .cfg_link_en(link_en[5:4]),
+    .cfg_run(part_run[2]),
+    .cfg_start_stamp(part_start_stamp[2]),
+    .cfg_link_en(part_link_en[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[20 +: PART_CHAINS]),
@@ -428,9 +483,9 @@ module sainfoin_hd #(
     .cfg_rd(cfg_rd[3]),
     .cfg_wdata(cfg_wdata),
     .cfg_rdata(cfg_rdata[3]),
-    .cfg_run(run),
-    .cfg_start_stamp(start_stamp),
-    .cfg_link_en(link_en[7:6]),
+    .cfg_run(part_run[3]),
+    .cfg_start_stamp(part_start_stamp[3]),
+    .cfg_link_en(part_link_en[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[30 +: PART_CHAINS]),
@@ -441,10 +496,7 @@ module sainfoin_hd #(
   // partition registers the returned credit, so this hop has a loop of 3.
   for (genvar g = 0; g < 2; g++) begin : g_stage2
     for (genvar h = 0; h < 2; h++) begin : g_half
-      logic [1:0] in_enable;
 
-      assign in_enable[0] = |link_en[4*g +: 2];
-      assign in_enable[1] = |link_en[4*g+2 +: 2];
 
       sfh_switch #(
         .MASK_W(4),
@@ -453,9 +505,9 @@ module sainfoin_hd #(
       ) u_switch (
         .clk(clk_fast_gated),
         .rst_n(rst_fast_q),
-        .run(run),
-        .start_stamp(start_stamp),
-        .in_enable(in_enable),
+        .run(stage2_run[g][h]),
+        .start_stamp(stage2_start_stamp[g][h]),
+        .in_enable(stage2_in_enable[g][h]),
         .in_valid(net_valid[h][2*g +: 2]),
         .in_kind(net_kind[h][2*g +: 2]),
         .in_mask(net_mask[h][2*g +: 2]),
@@ -475,15 +527,12 @@ module sainfoin_hd #(
   // takes its flit, so the switch runs without credits.
   for (genvar h = 0; h < 2; h++) begin : g_stage3
     for (genvar b1 = 0; b1 < 2; b1++) begin : g_output
-      logic [1:0]       in_enable;
       logic [1:0]       in_valid;
       logic [1:0]       in_kind;
       logic [1:0][1:0]  in_mask;
       logic [1:0][63:0] in_data;
       logic [1:0]       in_credit;
 
-      assign in_enable[0] = |link_en[3:0];
-      assign in_enable[1] = |link_en[7:4];
 
       for (genvar g = 0; g < 2; g++) begin : g_input
         assign in_valid[g] = stage2_valid[g][h][b1];
@@ -500,9 +549,9 @@ module sainfoin_hd #(
       ) u_switch (
         .clk(clk_fast_gated),
         .rst_n(rst_fast_q),
-        .run(run),
-        .start_stamp(start_stamp),
-        .in_enable(in_enable),
+        .run(stage3_run[h][b1]),
+        .start_stamp(stage3_start_stamp[h][b1]),
+        .in_enable(stage3_in_enable),
         .in_valid(in_valid),
         .in_kind(in_kind),
         .in_mask(in_mask),
@@ -525,8 +574,8 @@ module sainfoin_hd #(
     .rst_fast_n(rst_fast_q),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
-    .run(run),
-    .start_stamp(start_stamp),
+    .run(rob_run[0]),
+    .start_stamp(rob_start_stamp[0]),
     .in_valid(rob_valid[0]),
     .in_kind(rob_kind[0]),
     .in_data(rob_data[0]),
@@ -546,8 +595,8 @@ module sainfoin_hd #(
     .rst_fast_n(rst_fast_q),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
-    .run(run),
-    .start_stamp(start_stamp),
+    .run(rob_run[1]),
+    .start_stamp(rob_start_stamp[1]),
     .in_valid(rob_valid[1]),
     .in_kind(rob_kind[1]),
     .in_data(rob_data[1]),
@@ -567,8 +616,8 @@ module sainfoin_hd #(
     .rst_fast_n(rst_fast_q),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
-    .run(run),
-    .start_stamp(start_stamp),
+    .run(rob_run[2]),
+    .start_stamp(rob_start_stamp[2]),
     .in_valid(rob_valid[2]),
     .in_kind(rob_kind[2]),
     .in_data(rob_data[2]),
@@ -588,8 +637,8 @@ module sainfoin_hd #(
     .rst_fast_n(rst_fast_q),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
-    .run(run),
-    .start_stamp(start_stamp),
+    .run(rob_run[3]),
+    .start_stamp(rob_start_stamp[3]),
     .in_valid(rob_valid[3]),
     .in_kind(rob_kind[3]),
     .in_data(rob_data[3]),
@@ -609,8 +658,8 @@ module sainfoin_hd #(
     .rst_fast_n(rst_fast_q),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
-    .run(run),
-    .start_stamp(start_stamp),
+    .run(rob_run[4]),
+    .start_stamp(rob_start_stamp[4]),
     .in_valid(rob_valid[4]),
     .in_kind(rob_kind[4]),
     .in_data(rob_data[4]),
@@ -630,8 +679,8 @@ module sainfoin_hd #(
     .rst_fast_n(rst_fast_q),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
-    .run(run),
-    .start_stamp(start_stamp),
+    .run(rob_run[5]),
+    .start_stamp(rob_start_stamp[5]),
     .in_valid(rob_valid[5]),
     .in_kind(rob_kind[5]),
     .in_data(rob_data[5]),
@@ -651,8 +700,8 @@ module sainfoin_hd #(
     .rst_fast_n(rst_fast_q),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
-    .run(run),
-    .start_stamp(start_stamp),
+    .run(rob_run[6]),
+    .start_stamp(rob_start_stamp[6]),
     .in_valid(rob_valid[6]),
     .in_kind(rob_kind[6]),
     .in_data(rob_data[6]),
@@ -672,8 +721,8 @@ module sainfoin_hd #(
     .rst_fast_n(rst_fast_q),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
-    .run(run),
-    .start_stamp(start_stamp),
+    .run(rob_run[7]),
+    .start_stamp(rob_start_stamp[7]),
     .in_valid(rob_valid[7]),
     .in_kind(rob_kind[7]),
     .in_data(rob_data[7]),

@@ -49,7 +49,7 @@ module sfh_ingress #(
 );
 
   // link FIFO words, 12 to 24
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 24;
 
   // core reset, once per domain
   // The clk_fast copy also resets the link-clock synchronisers asynchronously.
