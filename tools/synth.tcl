@@ -40,6 +40,14 @@ if {$blackboxes ne "-"} {
   foreach module [split $blackboxes ,] { lappend read_options -blackbox $module }
 }
 read_rtl {*}$read_options $sources
+
+# Kept modules
+# The top keeps each switch and reorder buffer whole, so that the floorplan
+# can hold each one's cells together by name.
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+  set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP_MODULES)
+}
+
 link_design $top
 
 # Clock gates as instantiated
