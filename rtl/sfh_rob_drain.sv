@@ -138,13 +138,18 @@ module sfh_rob_drain (
 
   assign end_slot = {pending_stamp, pending_incomplete, pending_count, 46'd0};
 
+  // Queue payload has no reset: an entry is read only after it is written.
+  always_ff @(posedge clk) begin
+    if (pending) begin
+      queue_data[queue_tail[1:0]] <= pending_end ? end_slot : ram_rdata;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_data <= '0;
       queue_eoe <= '0;
       queue_tail <= '0;
     end else if (pending) begin
-      queue_data[queue_tail[1:0]] <= pending_end ? end_slot : ram_rdata;
       queue_eoe[queue_tail[1:0]] <= pending_end;
       queue_tail <= queue_tail + 3'd1;
     end

@@ -64,14 +64,19 @@ module sfh_rob_packer (
     if (!rst_n) begin
       arr_valid <= '0;
       arr_eoe <= '0;
-      arr_data <= '0;
     end else if (beat) begin
       arr_valid <= {pair, 1'b1};
       arr_eoe <= {pair && queue_eoe[second], queue_eoe[first]};
-      arr_data <= {queue_data[second], queue_data[first]};
     end else begin
       arr_valid <= '0;
       arr_eoe <= '0;
+    end
+  end
+
+  // Slot payload has no reset: the array reads it only with arr_valid.
+  always_ff @(posedge clk) begin
+    if (beat) begin
+      arr_data <= {queue_data[second], queue_data[first]};
     end
   end
 

@@ -106,7 +106,6 @@ module sfh_rob_slots (
     if (!rst_n) begin
       flit_valid <= 1'b0;
       flit_kind <= 1'b0;
-      flit_data <= '0;
       in_window <= 1'b0;
       late <= 1'b0;
       closed <= 1'b0;
@@ -114,12 +113,16 @@ module sfh_rob_slots (
     end else begin
       flit_valid <= in_valid && running;
       flit_kind <= in_kind;
-      flit_data <= in_data;
       in_window <= advance ? (offset_step < 12'd8) : (offset_stay < 12'd8);
       late <= advance ? stamp_newer(base_plus_one, in_stamp) : stamp_newer(base, in_stamp);
       closed <= !stamp_newer(in_stamp, next_watermark);
       stall_trigger <= advance ? reaches_stall(offset_step) : reaches_stall(offset_stay);
     end
+  end
+
+  // Payload has no reset: it is used only with flit_valid.
+  always_ff @(posedge clk) begin
+    flit_data <= in_data;
   end
 
   // classification

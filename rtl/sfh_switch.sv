@@ -272,22 +272,29 @@ module sfh_switch
         out_valid[h] <= 1'b0;
         out_kind[h] <= KIND_COPY;
         out_mask[h] <= '0;
-        out_data[h] <= '0;
       end else begin
         out_valid[h] <= send[h];
         if (mark_send[h]) begin
           out_kind[h] <= KIND_WATERMARK;
           out_mask[h] <= '0;
-          out_data[h] <= {39'd0, horizon_valid, horizon, switch_mark};
         end else if (grant[1][h]) begin
           out_kind[h] <= KIND_COPY;
           out_mask[h] <= head_mask[1][h*HALF +: HALF];
-          out_data[h] <= head_data[1];
         end else if (grant[0][h]) begin
           out_kind[h] <= KIND_COPY;
           out_mask[h] <= head_mask[0][h*HALF +: HALF];
-          out_data[h] <= head_data[0];
         end
+      end
+    end
+
+    // Payload has no reset: it is read only with out_valid.
+    always_ff @(posedge clk) begin
+      if (mark_send[h]) begin
+        out_data[h] <= {39'd0, horizon_valid, horizon, switch_mark};
+      end else if (grant[1][h]) begin
+        out_data[h] <= head_data[1];
+      end else if (grant[0][h]) begin
+        out_data[h] <= head_data[0];
       end
     end
 

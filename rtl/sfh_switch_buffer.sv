@@ -86,20 +86,26 @@ module sfh_switch_buffer #(
       if (!rst_n) begin
         entry_kind[k] <= 1'b0;
         entry_mask[k] <= '0;
-        entry_data[k] <= '0;
         entry_want[k] <= '0;
       end else if (load) begin
         entry_kind[k] <= in_kind;
         entry_mask[k] <= in_mask;
-        entry_data[k] <= in_data;
         entry_want[k] <= empty ? in_want & ~served : in_want;
       end else if (move) begin
         entry_kind[k] <= entry_kind[(k+1)%DEPTH];
         entry_mask[k] <= entry_mask[(k+1)%DEPTH];
-        entry_data[k] <= entry_data[(k+1)%DEPTH];
         entry_want[k] <= entry_want[(k+1)%DEPTH];
       end else if (k == 0 && !empty) begin
         entry_want[k] <= entry_want[k] & ~served;
+      end
+    end
+
+    // Payload has no reset: it is read only while its entry is counted.
+    always_ff @(posedge clk) begin
+      if (load) begin
+        entry_data[k] <= in_data;
+      end else if (move) begin
+        entry_data[k] <= entry_data[(k+1)%DEPTH];
       end
     end
   end
