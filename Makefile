@@ -25,7 +25,7 @@ LAYOUT_TOP_TARGETS ?= layout-top
 INGRESS_CI_NETLIST ?= $(BUILD)/sfh_ingress/layout/3_place.v
 
 .PHONY: FORCE help synth-ingress synth-top early early-ingress early-top equiv model test \
-  test-bench test-layout signoff signoff-ingress signoff-top collect-views handoff
+  test-bench test-layout signoff signoff-ingress signoff-top ingress-views handoff
 
 help:
 	@echo "synth-ingress synth-top early equiv model test signoff handoff"
@@ -75,8 +75,9 @@ early: early-ingress early-top
 early-ingress: $(INGRESS_SYNTH)/sfh_ingress.v
 	signoff run signoff/sfh_ingress.toml --early $< --out $(BUILD)/signoff/sfh_ingress.early
 
-early-top: $(TOP_SYNTH)/sainfoin_hd.v
-	signoff run signoff/sainfoin_hd.toml --early $< --out $(BUILD)/signoff/sainfoin_hd.early
+early-top: ingress-views
+	$(MAKE) --no-print-directory synth-top
+	signoff run signoff/sainfoin_hd.toml --early $(TOP_SYNTH)/sainfoin_hd.v --out $(BUILD)/signoff/sainfoin_hd.early
 
 # Equivalence of the partition's last CI netlist with its RTL
 # It runs in the real build folder, since the checker refuses a path through
@@ -121,19 +122,21 @@ test:
 	if [ -n "$$failed" ]; then echo "make test failed:$$failed"; exit 1; fi; \
 	echo "make test passed"
 
-# Partition views for the top: abstract, one timing view per corner, GDS
+# Partition views for the top
+# The abstract and one timing view per corner are written from the partition's
+# latest layout. The top's synthesis reads the slow one, and early sign-off
+# then times the top's paths into the partition.
 INGRESS_LAYOUT := $(BUILD)/sfh_ingress/layout
 
-collect-views:
+ingress-views:
+	$(MAKE) --no-print-directory $(LAYOUT_INGRESS_TARGETS)
 	mkdir -p $(INGRESS_VIEWS)
 	cp $(INGRESS_LAYOUT)/sfh_ingress.lef $(INGRESS_VIEWS)/
 	for corner in slow typical fast; do cp $(INGRESS_LAYOUT)/sfh_ingress_$$corner.lib $(INGRESS_VIEWS)/ || exit 1; done
-	cp $(INGRESS_LAYOUT)/final.gds $(INGRESS_VIEWS)/sfh_ingress.gds
 
 # Whole sign-off, partition first
-signoff-ingress: synth-ingress
-	$(MAKE) --no-print-directory $(LAYOUT_INGRESS_TARGETS)
-	$(MAKE) --no-print-directory collect-views
+signoff-ingress: synth-ingress ingress-views
+	cp $(INGRESS_LAYOUT)/final.gds $(INGRESS_VIEWS)/sfh_ingress.gds
 	signoff run signoff/sfh_ingress.toml
 
 signoff-top: signoff-ingress
