@@ -153,7 +153,8 @@
   "model": "model/sfh_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "sfh_ingress"
   ],
   "platform": "asap7",
   "flow": {
