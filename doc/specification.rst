@@ -436,3 +436,27 @@ The message model found two gaps in the first stamp checker rules, both now
 in the rules above: a malformed word, and a stale word behind lost words,
 left the next stamp unflagged although a hit of it could be gone. The bench
 runs ``test=overflow`` and ``test=random`` carry these cases.
+
+Sizes
+-----
+
+The partition's sizing parameter is ``FIFO_DEPTH`` (12 to 24 accepted). The
+first synthesis at depth 16 gave 18,200 cells, so the depth was set to 24,
+which comes nearest the estimate of 25,000. The top has no sizing parameter.
+Its own logic is what the plan puts there, and it came out three times the
+first estimate, mostly because each of the eight top switches holds about
+600 flops of input buffers and output registers and each reorder buffer
+about 960 (counters, drain queue, array registers and slot state). So the
+planned sizes are corrected to the synthesized ones:
+
+============== ================ ============================= ===========
+level          first estimate   synthesis (cells, registers)  corrected
+============== ================ ============================= ===========
+sfh_ingress    25,000           21,378 cells, 5,833 registers 21,400
+sainfoin_hd    19,000           60,703 cells, 13,677 registers 60,700
+whole block    119,000          146,200                       146,200
+============== ================ ============================= ===========
+
+Counts are logic cells (buffers and ties aside) from synthesis at the slow
+corner with every register kept, at commit ``ef9b633``, before scan
+insertion.
