@@ -21,11 +21,11 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/sfh_ingress.ports.sdc
 
 # Scan ports
-# Chain 0 holds lnk_clk0 flops, chain 1 lnk_clk1 flops and chains 2 to 9 the
-# core group. The tester takes a fifth of the shift period on each side.
-set_input_delay {*}[at_mean_arrival lnk_clk0] 2000 [get_ports {scan_in[0]}]
-set_input_delay {*}[at_mean_arrival lnk_clk1] 2000 [get_ports {scan_in[1]}]
-set_input_delay {*}[at_mean_arrival clk_fast] 2000 [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_output_delay {*}[at_mean_arrival lnk_clk0] 2000 [get_ports {scan_out[0]}]
-set_output_delay {*}[at_mean_arrival lnk_clk1] 2000 [get_ports {scan_out[1]}]
-set_output_delay {*}[at_mean_arrival clk_fast] 2000 [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+# Chains 0 and 1 hold the lnk_clk0 flops, 2 and 3 the lnk_clk1 flops, and 4 to
+# 9 the core group. The tester takes a fifth of the shift period on each side.
+set_input_delay {*}[at_mean_arrival lnk_clk0] 2000 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}[at_mean_arrival lnk_clk1] 2000 [get_ports {scan_in[2] scan_in[3]}]
+set_input_delay {*}[at_mean_arrival clk_fast] 2000 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set_output_delay {*}[at_mean_arrival lnk_clk0] 2000 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}[at_mean_arrival lnk_clk1] 2000 [get_ports {scan_out[2] scan_out[3]}]
+set_output_delay {*}[at_mean_arrival clk_fast] 2000 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
