@@ -388,8 +388,9 @@ flops and never mixes the core group (``clk_fast``, ``clk_div2``,
 ``clk_div4``), a ``lnk_clk`` or ``pclk``. The clock generator's phase
 counter and ``fast_enable`` register stay off the chains, as do the reset
 synchronisers' asynchronous flops, and no chain ends on a synchroniser's
-first stage. A partition has ten chains (``scan_in[9:0]``): one for each
-link's ``lnk_clk`` flops and eight for its core group. The top has 56: the
+first stage. A partition has ten chains (``scan_in[9:0]``): two for each
+link's ``lnk_clk`` flops (a FIFO of 24 words alone holds 1,224) and six for
+its core group. The top has 56: the
 partitions' forty, passed through at ``scan_in[10p +: 10]``, fifteen for
 its own core group of about 13,100 flops and one for ``pclk``. In shift mode ``test_mode`` and
 ``scan_en`` are 1, every clock port runs at 100 MHz and the clock gates are
