@@ -5,7 +5,8 @@ export DESIGN_NAME = sfh_ingress
 # floorplan
 export CORE_UTILIZATION = 62
 export CELL_AREA_GROWTH = 3
-export CORE_ASPECT_RATIO = 1.286
+# 4 x 79.92 um of die and five gaps of 9.94 um fill the top's 369.36 um
+export CORE_WIDTH = 78.84
 export CORE_MARGIN = 0.54
 export MAX_ROUTING_LAYER = M5
 
@@ -26,6 +27,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
 export PLACE_DENSITY = 0.66
 export IMAGE_RESOLUTION = 0.1
 
-# scan: two link chains and eight core chains
+# scan: a link clock fills two chains since the FIFO depth of 24, which
+# leaves six for the core
 export SCAN_PORT_EDGE = north
-export SCAN_GROUPS = lnk_clk0:0 lnk_clk1:1 clk_fast,clk_div2,clk_div4:2-9
+export SCAN_GROUPS = lnk_clk0:0-1 lnk_clk1:2-3 clk_fast,clk_div2,clk_div4:4-9
