@@ -61,9 +61,9 @@ TOP_SYNTH_INPUTS = $(TOP_SOURCES) design.json $(SYNTH_INPUTS) $(SYNTH_BLOCK_LIBS
 $(TOP_SYNTH)/inputs.sha256: FORCE
 	$(call content_stamp,$(TOP_SYNTH_INPUTS))
 
-# Switches and reorder buffers stay whole, so that the floorplan can group
-# their cells.
-$(TOP_SYNTH)/sainfoin_hd.v: SYNTH_KEEP_MODULES = sfh_switch sfh_rob
+# Modules of 2,000 gates or more (switches, reorder buffers) keep their cells
+# under their instance names, so that the floorplan can group them.
+$(TOP_SYNTH)/sainfoin_hd.v: SYNTH_GROUP_MIN_SIZE = 2000
 $(TOP_SYNTH)/sainfoin_hd.v: $(TOP_SYNTH)/inputs.sha256
 	$(call synthesize,sainfoin_hd,$(TOP_SYNTH),constraints/sainfoin_hd.func.sdc,sfh_ingress,$(TOP_SOURCES))
 
