@@ -41,11 +41,13 @@ if {$blackboxes ne "-"} {
 }
 read_rtl {*}$read_options $sources
 
-# Kept modules
-# The top keeps each switch and reorder buffer whole, so that the floorplan
-# can hold each one's cells together by name.
-if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
-  set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP_MODULES)
+# Grouped modules
+# The top's large modules (switches, reorder buffers) keep their cells under
+# their instance names, so that the floorplan can hold each one together.
+# Logic is still optimised across their borders, which keeps the timing and
+# cell count of a flat build.
+if {[info exists ::env(SYNTH_GROUP_MIN_SIZE)] && $::env(SYNTH_GROUP_MIN_SIZE) ne ""} {
+  set_keep_hierarchy -all -across -min_size $::env(SYNTH_GROUP_MIN_SIZE)
 }
 
 link_design $top

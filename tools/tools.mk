@@ -29,7 +29,7 @@ SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
 define synthesize
 	rm -rf $(2)/stages
 	mkdir -p $(2)
-	SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS)" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(2)/synth.log 2>&1 || { tail -n 40 $(2)/synth.log; exit 1; }
+	SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS)" SYNTH_GROUP_MIN_SIZE="$(SYNTH_GROUP_MIN_SIZE)" $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(2)/synth.log 2>&1 || { tail -n 40 $(2)/synth.log; exit 1; }
 	grep -h 'FLOW-040' $(2)/synth.log
 	cat $(2)/cells.txt
 endef
