@@ -1,7 +1,7 @@
 # Top macros. Partitions stand in a row on the south edge, P0 at the west.
 # Over partition p the SRAM row holds the lookup SRAMs of links 2p and 2p+1,
-# then the reorder SRAMs of outputs 2p and 2p+1. Each pair stands back to
-# back (R0 then MY), so its M4 pins face the channels on either side.
+# then the reorder SRAMs of outputs 2p and 2p+1, each alone between two
+# channels.
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -87,37 +87,40 @@ proc place_block {inst x y orient} {
   puts "[$inst getName] at [format %.3f [expr {[$box xMin] / double($dbu)}]] [format %.3f [expr {[$box yMin] / double($dbu)}]] $orient"
 }
 
-# Partitions with equal gaps, on a grid that keeps their rows and tracks
-# aligned with the top's
+# Partitions on a pitch that is a whole number of 0.432 um steps, so every
+# copy keeps its rows and tracks aligned with the top's, and centred
 set grid_x 0.432
 set partition_master [[dict get $partitions 0] getMaster]
 set partition_width [expr {[$partition_master getWidth] / double($dbu)}]
 set gap [expr {($die_width - 4 * $partition_width) / 5.0}]
+set pitch [expr {round(($partition_width + $gap) / $grid_x) * $grid_x}]
+set first [expr {floor(($die_width - 3 * $pitch - $partition_width) / 2.0 / $grid_x + 1e-6) * $grid_x}]
 for {set index 0} {$index < 4} {incr index} {
-  set x [expr {floor(($gap + $index * ($partition_width + $gap)) / $grid_x) * $grid_x}]
-  place_block [dict get $partitions $index] $x $::env(SOUTH_GAP) R0
+  place_block [dict get $partitions $index] [expr {$first + $index * $pitch}] $::env(SOUTH_GAP) R0
 }
 
-# SRAM row flush with the north edge, with equal channels between the pairs
-# and at both ends
+# SRAM row with its tops at sram_top from the outline and an equal channel
+# on either side of every SRAM. Over partition p: lookup 2p (R0), lookup
+# 2p+1 (MY), reorder 2p (R0), reorder 2p+1 (MY), so every M4 pin edge faces
+# a channel and the lookup pins point at the ends of the partition's lookup
+# pin groups.
 set lookup_master [[dict get $lookup 0] getMaster]
 set reorder_master [[dict get $reorder 0] getMaster]
 set lookup_width [expr {[$lookup_master getWidth] / double($dbu)}]
-set lookup_height [expr {[$lookup_master getHeight] / double($dbu)}]
 set reorder_width [expr {[$reorder_master getWidth] / double($dbu)}]
-set reorder_height [expr {[$reorder_master getHeight] / double($dbu)}]
-set channel [expr {($die_width - 8 * ($lookup_width + $reorder_width)) / 9.0}]
+set channel [expr {($die_width - 8 * ($lookup_width + $reorder_width)) / 17.0}]
 puts "SRAM channels: [format %.3f $channel] um"
 
 set site_width 0.054
 set x $channel
 for {set index 0} {$index < 4} {incr index} {
-  foreach {kind width height} [list lookup $lookup_width $lookup_height reorder $reorder_width $reorder_height] {
-    set y [expr {$die_height - $height}]
-    set left [expr {floor($x / $site_width) * $site_width}]
-    set right [expr {$left + $width}]
-    place_block [dict get [set $kind] [expr {2 * $index}]] $left $y R0
-    place_block [dict get [set $kind] [expr {2 * $index + 1}]] $right $y MY
-    set x [expr {$x + 2 * $width + $channel}]
+  foreach {kind width} [list lookup $lookup_width reorder $reorder_width] {
+    set master [[dict get [set $kind] 0] getMaster]
+    set y [expr {$sram_top - [$master getHeight] / double($dbu)}]
+    foreach {local orient} {0 R0 1 MY} {
+      set left [expr {floor($x / $site_width) * $site_width}]
+      place_block [dict get [set $kind] [expr {2 * $index + $local}]] $left $y $orient
+      set x [expr {$x + $width + $channel}]
+    }
   }
 }

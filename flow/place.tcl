@@ -3,6 +3,10 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
+if {[info exists ::env(REGIONS_TCL)] && $::env(REGIONS_TCL) ne ""} {
+  source $::env(REGIONS_TCL)
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 source $::env(FLOW_DIR)/scan_stitch.tcl

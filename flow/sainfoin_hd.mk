@@ -18,9 +18,12 @@ export MACRO_LIBS = $(PARTITION_LIB) \
 
 # floorplan
 export TOP_UTILIZATION = 56
-export CELL_AREA_GROWTH = 10
+# repair grew the cells by 23% on the placements with switch regions
+export CELL_AREA_GROWTH = 23
 export SOUTH_GAP = 2.16
 export CHANNEL_HEIGHT = 10
+export SRAM_CHANNEL = 9.94
+export NORTH_STRIP = 10
 export CORE_MARGIN = 0.54
 export MAX_ROUTING_LAYER = M7
 export OUTLINE_TCL = $(FLOW_DIR)/outline_top.tcl
@@ -39,6 +42,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 
 # placement
 export PLACE_DENSITY = 0.80
+export REGIONS_TCL = $(FLOW_DIR)/regions_top.tcl
+export SWITCH_REGION_WIDTH = 45
+export SWITCH_GAP_DEPTH = 40
 export IMAGE_RESOLUTION = 0.2
 
 # scan: partition p passes its chains through scan_in and scan_out 10p to
