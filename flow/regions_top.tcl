@@ -102,8 +102,8 @@ proc channel_over {gap srams channel_top sram_top} {
 }
 
 # Stage 2, with half the upper part of the partition gap and half the SRAM
-# channel over it. With the whole gap the switch stood 150 um tall, and the
-# write enables of its input buffers ran through a chain of 12 buffers.
+# channel over it. With the whole gap the switch stood 130 um tall, and the
+# write enables of its input buffers ran through a chain of 13 buffers.
 set width $::env(SWITCH_REGION_WIDTH)
 for {set g 0} {$g < 2} {incr g} {
   set gap [partition_gap $partitions [expr {2 * $g}] $south]
