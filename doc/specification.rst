@@ -237,18 +237,22 @@ entry of the receiver's buffer, sends only with a credit, and gets a credit
 back one registered cycle after the receiver retires an entry. The loop of
 each hop and the depth that carries one flit per cycle:
 
-============================== ==================== ===== =====
-hop                            credit path          loop  depth
-============================== ==================== ===== =====
-last ingress stage to stage 1  register              2     2
-stage 1 to stage 2             register at the top,  3     3
-                               register in partition
-stage 2 to stage 3             register              2     2
+============================== ===================== ===== =====
+hop                            registers on the way  loop  depth
+============================== ===================== ===== =====
+last ingress stage to stage 1  credit                2     2
+stage 1 to stage 2             credit at the top and 3     3
+                               in the partition
+stage 2 to stage 3             repeater each way,    4     4
+                               then credit
 stage 3 to reorder input       none (always taken)   -     -
-============================== ==================== ===== =====
+============================== ===================== ===== =====
 
-A repeater stage between stages 2 and 3, if ever needed, adds one cycle to
-that loop and one entry to the stage-3 buffers.
+The stage-2 switches sit over their partition pairs and the stage-3
+switches at the middle of the die, about 90 um away. Placed timing missed
+clk_fast on that hop by 56 ps through the stage-3 input logic, so it has a
+repeater register each way, which spends one of the two spare cycles of the
+latency budget.
 
 Replication and arbitration. A copy whose mask spans both outputs goes to
 both when both can take it. If only one can, the copy goes there, and the
@@ -374,9 +378,10 @@ replicator into the copy-pair buffer         clk_div2  10      10
 last ingress stage                           clk_fast  11      12
 stage 1 output register                      clk_fast  12      13
 stage 2 output register                      clk_fast  13      14
-stage 3 output register                      clk_fast  14      15
-reorder input register                       clk_fast  15      16
-reorder SRAM write                           clk_fast  16      17
+repeater register                            clk_fast  14      15
+stage 3 output register                      clk_fast  15      16
+reorder input register                       clk_fast  16      17
+reorder SRAM write                           clk_fast  17      18
 =========================================== ========= ======= =======
 
 Scan

@@ -494,14 +494,14 @@ module sainfoin_hd #(
 
   // Stage 2, switch (g, h): inputs are half h of partitions 2g and 2g+1. The
   // partition registers the returned credit, so this hop has a loop of 3.
+  // Its outputs reach stage 3 through a repeater register each way, so that
+  // hop has a loop of 4.
   for (genvar g = 0; g < 2; g++) begin : g_stage2
     for (genvar h = 0; h < 2; h++) begin : g_half
-
-
       sfh_switch #(
         .MASK_W(4),
         .DEPTH(3),
-        .CREDITS(2)
+        .CREDITS(4)
       ) u_switch (
         .clk(clk_fast_gated),
         .rst_n(rst_fast_q),
@@ -533,18 +533,33 @@ module sainfoin_hd #(
       logic [1:0][63:0] in_data;
       logic [1:0]       in_credit;
 
-
+      // repeater stage
+      // The stage-2 switches sit over their partition pairs and the stage-3
+      // switches at the middle of the die. One register each way spends one of
+      // the two spare latency cycles on that wire.
       for (genvar g = 0; g < 2; g++) begin : g_input
-        assign in_valid[g] = stage2_valid[g][h][b1];
-        assign in_kind[g] = stage2_kind[g][h][b1];
-        assign in_mask[g] = stage2_mask[g][h][b1];
-        assign in_data[g] = stage2_data[g][h][b1];
-        assign stage2_credit[g][h][b1] = in_credit[g];
+        always_ff @(posedge clk_fast_gated) begin
+          if (!rst_fast_q) begin
+            in_valid[g] <= 1'b0;
+            in_kind[g] <= 1'b0;
+            in_mask[g] <= '0;
+            stage2_credit[g][h][b1] <= 1'b0;
+          end else begin
+            in_valid[g] <= stage2_valid[g][h][b1];
+            in_kind[g] <= stage2_kind[g][h][b1];
+            in_mask[g] <= stage2_mask[g][h][b1];
+            stage2_credit[g][h][b1] <= in_credit[g];
+          end
+        end
+
+        always_ff @(posedge clk_fast_gated) begin
+          in_data[g] <= stage2_data[g][h][b1];
+        end
       end
 
       sfh_switch #(
         .MASK_W(2),
-        .DEPTH(2),
+        .DEPTH(4),
         .CREDITS(0)
       ) u_switch (
         .clk(clk_fast_gated),

@@ -15,7 +15,7 @@ TOP = "sfh_latency_tb"
 LINKS = 8
 OUTPUTS = 8
 BUDGET = 19
-PLANNED = {"A": 16, "B": 17}
+PLANNED = {"A": 17, "B": 18}
 
 LATENCY_LINE = re.compile(r"^LATENCY link (\d+) output (\d+) copy ([AB]) cycles (-?\d+)$")
 SUMMARY_LINE = re.compile(r"^SUMMARY writes (\d+) faults (\d+)$")
