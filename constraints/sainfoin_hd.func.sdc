@@ -45,14 +45,16 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/sainfoin_hd.ports.sdc
 
 # Scan ports
-# In this mode the tester reads nothing, so the scan outputs are bounded like
-# asynchronous outputs rather than timed in one clk_fast period across the
-# die. They are timed against their chain's clock in the shift mode.
-for {set chain 0} {$chain < 56} {incr chain} {
-  set_input_delay {*}[at_mean_arrival [scan_clock $chain]] 100 [get_ports "scan_in\[$chain\]"]
-}
+# In this mode the tester drives and reads nothing, so the scan ports are
+# bounded like asynchronous ports rather than timed in one clk_fast period
+# across the die. The shift mode times them against their chains' clocks.
+# Scan inputs are not driven in functional mode: bounded by one clk_div2
+# period.
+set_max_delay 1777 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# Scan inputs are not driven in functional mode: no hold relation.
+set_false_path -hold -from [get_ports {scan_in[*]}]
 # Scan outputs are not sampled in functional mode: bounded by one clk_div2
-# period, with no hold relation.
+# period.
 set_max_delay 1777 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # Scan outputs are not sampled in functional mode: no hold relation.
 set_false_path -hold -to [get_ports {scan_out[*]}]
