@@ -68,9 +68,9 @@ set_false_path -hold -from [get_clocks clk_fast] -to [get_clocks pclk]
 # Scan ports
 # In partition p, chains 10p and 10p+1 hold the flops of link 2p, chains 10p+2
 # and 10p+3 those of link 2p+1, and 10p+4 to 10p+9 its core group. Chains 40
-# to 54 hold the top's core group and 55 its pclk flops.
+# to 56 hold the top's core group and 57 its pclk flops.
 proc scan_clock {chain} {
-  if {$chain == 55} { return pclk }
+  if {$chain == 57} { return pclk }
   if {$chain < 40 && $chain % 10 < 4} { return lnk_clk[expr {2 * ($chain / 10) + ($chain % 10) / 2}] }
   return clk_fast
 }

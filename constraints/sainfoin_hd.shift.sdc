@@ -31,7 +31,7 @@ source constraints/sainfoin_hd.ports.sdc
 
 # Scan ports
 # The tester takes a fifth of the shift period on each side.
-for {set chain 0} {$chain < 56} {incr chain} {
+for {set chain 0} {$chain < 58} {incr chain} {
   set_input_delay {*}[at_mean_arrival [scan_clock $chain]] 2000 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}[at_mean_arrival [scan_clock $chain]] 2000 [get_ports "scan_out\[$chain\]"]
 }

@@ -38,7 +38,7 @@ apb_pready              out   1            pclk        1 for one cycle per acces
 apb_pslverr             out   1            pclk
 test_mode               in    1                        1 in scan modes
 scan_en                 in    1                        1 while shifting, 0 in functional mode
-scan_in                 in    SCAN_CHAINS              chain inputs (``SCAN_CHAINS`` = 56)
+scan_in                 in    SCAN_CHAINS              chain inputs (``SCAN_CHAINS`` = 58)
 scan_out                out   SCAN_CHAINS              chain outputs
 ======================= ===== ============ =========== ==============================================
 

@@ -395,9 +395,9 @@ counter and ``fast_enable`` register stay off the chains, as do the reset
 synchronisers' asynchronous flops, and no chain ends on a synchroniser's
 first stage. A partition has ten chains (``scan_in[9:0]``): two for each
 link's ``lnk_clk`` flops (a FIFO of 24 words alone holds 1,224) and six for
-its core group. The top has 56: the
-partitions' forty, passed through at ``scan_in[10p +: 10]``, fifteen for
-its own core group of about 13,100 flops and one for ``pclk``. In shift mode ``test_mode`` and
+its core group. The top has 58: the
+partitions' forty, passed through at ``scan_in[10p +: 10]``, seventeen for
+its own core group of about 15,200 flops and one for ``pclk``. In shift mode ``test_mode`` and
 ``scan_en`` are 1, every clock port runs at 100 MHz and the clock gates are
 open.
 

@@ -3,7 +3,7 @@
 // reorder buffers. The top also holds the lookup SRAMs, the clock generator and
 // the APB register path, and re-registers the core reset once per clock domain.
 module sainfoin_hd #(
-  parameter int SCAN_CHAINS = 56
+  parameter int SCAN_CHAINS = 58
 ) (
   input  logic         clk_fast,
   input  logic         rst_n,

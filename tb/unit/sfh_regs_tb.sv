@@ -6,7 +6,7 @@ module sfh_regs_tb;
 
   localparam int FAST_HALF = 444;
   localparam int PCLK_HALF = 5000;
-  localparam int SCAN_CHAINS = 54;
+  localparam int SCAN_CHAINS = 58;
 
   // register addresses
   localparam logic [15:0] ADDR_ID = 16'h0000;

@@ -5,7 +5,7 @@ module sfh_fourstate_tb;
 
   localparam int LINKS = 8;
   localparam int OUTPUTS = 8;
-  localparam int CHAINS = 56;
+  localparam int CHAINS = 58;
   localparam int RESET_CYCLES = 200;
   localparam int SETTLE_CYCLES = 80;
   localparam int WATCH_CYCLES = 800;
