@@ -124,7 +124,9 @@ for {set g 0} {$g < 2} {incr g} {
 
 # Stage 3. The channel between the stage-2 regions is cut into four equal
 # pieces, west to east for switches (0, 0), (0, 1), (1, 0) and (1, 1), and
-# each piece takes the free SRAM channel nearest to its middle. One shared
+# each piece takes the STAGE3_COLUMNS free SRAM channels nearest to its
+# middle. One channel was enough until the stage-3 buffers grew to four
+# entries for the repeater's loop. One shared
 # region spread each switch so far that its input buffer enables needed a
 # chain of 13 repair buffers.
 set west [expr {([lindex $partitions 0 2] + [lindex $partitions 1 0]) / 2.0 + $width}]
@@ -139,16 +141,19 @@ set index 0
 foreach {h output} {0 0 0 1 1 0 1 1} {
   set left [expr {$west + $index * $piece}]
   set right [expr {$left + $piece}]
-  set nearest ""
-  foreach column $columns {
-    set distance [expr {abs(([lindex $column 0] + [lindex $column 2]) / 2.0 - ($left + $right) / 2.0)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $column
-      set best $distance
+  set boxes [list [list $left $channel_bottom $right $channel_top]]
+  for {set take 0} {$take < $::env(STAGE3_COLUMNS)} {incr take} {
+    set nearest ""
+    foreach column $columns {
+      set distance [expr {abs(([lindex $column 0] + [lindex $column 2]) / 2.0 - ($left + $right) / 2.0)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $column
+        set best $distance
+      }
     }
+    set columns [lsearch -all -inline -not -exact $columns $nearest]
+    lappend boxes $nearest
   }
-  set columns [lsearch -all -inline -not -exact $columns $nearest]
-  make_region stage3_${h}_$output [list [list $left $channel_bottom $right $channel_top] $nearest] \
-    [list "g_stage3\[$h\].g_output\[$output\].u_switch/"]
+  make_region stage3_${h}_$output $boxes [list "g_stage3\[$h\].g_output\[$output\].u_switch/"]
   incr index
 }

@@ -45,12 +45,13 @@ export PLACE_DENSITY = 0.80
 export REGIONS_TCL = $(FLOW_DIR)/regions_top.tcl
 export SWITCH_REGION_WIDTH = 45
 export SWITCH_GAP_DEPTH = 40
+export STAGE3_COLUMNS = 2
 export IMAGE_RESOLUTION = 0.2
 
 # scan: partition p passes its chains through scan_in and scan_out 10p to
-# 10p+9, the top's own flops take 40 to 54 (core) and 55 (pclk). The phase
+# 10p+9, the top's own flops take 40 to 56 (core) and 57 (pclk). The phase
 # counter and the fast gate's enable stay plain flops, so that no shift
 # pattern can close a clock gate.
 export SCAN_PORT_EDGE = west
-export SCAN_GROUPS = clk_fast:40-54 pclk:55
+export SCAN_GROUPS = clk_fast:40-56 pclk:57
 export SCAN_EXCLUDE = *u_clkgen.phase* *u_clkgen.fast_enable*

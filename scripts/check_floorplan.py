@@ -13,7 +13,7 @@ import sys
 # come in after the outline is sized.
 TARGETS = {
     "sfh_ingress": {"utilization": 62.0, "top_layer": "M5", "chains": 10},
-    "sainfoin_hd": {"utilization": 56.0, "top_layer": "M7", "chains": 16},
+    "sainfoin_hd": {"utilization": 56.0, "top_layer": "M7", "chains": 18},
 }
 UTILIZATION_TOLERANCE = 3.0
 CHANNEL_LIMIT = 10.0
