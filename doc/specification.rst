@@ -98,7 +98,11 @@ Resets:
    every partition as a synchronous reset. Each level, the top included,
    re-registers it once per clock domain (``clk_fast``, ``clk_div2``,
    ``clk_div4``) before fan-out, so that every level and domain leaves reset
-   on the same ``clk_fast`` edge, which is a ``clk_div4`` edge. It clears the
+   on the same ``clk_fast`` edge, which is a ``clk_div4`` edge. The top's
+   ``clk_fast`` logic is spread over the whole die, so each of its switches
+   and reorder buffers takes the reset through one more register beside it,
+   and leaves reset one ``clk_fast`` cycle later. Nothing notices, because
+   nothing moves before RUN is set. It clears the
    pipelines, the network, the reorder buffers, the configuration, the
    counters and the register engine's side of the APB handshake, and holds
    both sides of every link FIFO in reset.

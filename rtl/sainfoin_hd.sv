@@ -182,6 +182,21 @@ module sainfoin_hd #(
     rst_div4_q <= core_rst_n;
   end
 
+  // clk_fast reset copies
+  // One reset register for the whole top missed clk_fast by 560 ps across the
+  // die, so each switch and reorder buffer gets its own copy beside it. The
+  // top's clk_fast logic then leaves reset one cycle after the partitions',
+  // which nothing notices, since nothing moves before RUN is set.
+  logic [1:0][1:0] stage2_rst_n;
+  logic [1:0][1:0] stage3_rst_n;
+  logic [7:0]      rob_rst_n;
+
+  always_ff @(posedge clk_fast_gated) begin
+    stage2_rst_n <= {4{rst_fast_q}};
+    stage3_rst_n <= {4{rst_fast_q}};
+    rob_rst_n <= {8{rst_fast_q}};
+  end
+
   // array clock, phase and ready
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_q) begin
@@ -504,7 +519,7 @@ module sainfoin_hd #(
         .CREDITS(4)
       ) u_switch (
         .clk(clk_fast_gated),
-        .rst_n(rst_fast_q),
+        .rst_n(stage2_rst_n[g][h]),
         .run(stage2_run[g][h]),
         .start_stamp(stage2_start_stamp[g][h]),
         .in_enable(stage2_in_enable[g][h]),
@@ -539,7 +554,7 @@ module sainfoin_hd #(
       // the two spare latency cycles on that wire.
       for (genvar g = 0; g < 2; g++) begin : g_input
         always_ff @(posedge clk_fast_gated) begin
-          if (!rst_fast_q) begin
+          if (!stage3_rst_n[h][b1]) begin
             in_valid[g] <= 1'b0;
             in_kind[g] <= 1'b0;
             in_mask[g] <= '0;
@@ -563,7 +578,7 @@ module sainfoin_hd #(
         .CREDITS(0)
       ) u_switch (
         .clk(clk_fast_gated),
-        .rst_n(rst_fast_q),
+        .rst_n(stage3_rst_n[h][b1]),
         .run(stage3_run[h][b1]),
         .start_stamp(stage3_start_stamp[h][b1]),
         .in_enable(stage3_in_enable),
@@ -586,7 +601,7 @@ module sainfoin_hd #(
     .clk_fast(clk_fast_gated),
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
-    .rst_fast_n(rst_fast_q),
+    .rst_fast_n(rob_rst_n[0]),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
     .run(rob_run[0]),
@@ -607,7 +622,7 @@ module sainfoin_hd #(
     .clk_fast(clk_fast_gated),
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
-    .rst_fast_n(rst_fast_q),
+    .rst_fast_n(rob_rst_n[1]),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
     .run(rob_run[1]),
@@ -628,7 +643,7 @@ module sainfoin_hd #(
     .clk_fast(clk_fast_gated),
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
-    .rst_fast_n(rst_fast_q),
+    .rst_fast_n(rob_rst_n[2]),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
     .run(rob_run[2]),
@@ -649,7 +664,7 @@ module sainfoin_hd #(
     .clk_fast(clk_fast_gated),
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
-    .rst_fast_n(rst_fast_q),
+    .rst_fast_n(rob_rst_n[3]),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
     .run(rob_run[3]),
@@ -670,7 +685,7 @@ module sainfoin_hd #(
     .clk_fast(clk_fast_gated),
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
-    .rst_fast_n(rst_fast_q),
+    .rst_fast_n(rob_rst_n[4]),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
     .run(rob_run[4]),
@@ -691,7 +706,7 @@ module sainfoin_hd #(
     .clk_fast(clk_fast_gated),
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
-    .rst_fast_n(rst_fast_q),
+    .rst_fast_n(rob_rst_n[5]),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
     .run(rob_run[5]),
@@ -712,7 +727,7 @@ module sainfoin_hd #(
     .clk_fast(clk_fast_gated),
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
-    .rst_fast_n(rst_fast_q),
+    .rst_fast_n(rob_rst_n[6]),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
     .run(rob_run[6]),
@@ -733,7 +748,7 @@ module sainfoin_hd #(
     .clk_fast(clk_fast_gated),
     .clk_div2(clk_div2),
     .clk_div4(clk_div4),
-    .rst_fast_n(rst_fast_q),
+    .rst_fast_n(rob_rst_n[7]),
     .rst_div2_n(rst_div2_q),
     .rst_div4_n(rst_div4_q),
     .run(rob_run[7]),
