@@ -126,7 +126,9 @@ for {set g 0} {$g < 2} {incr g} {
 # pieces, west to east for switches (0, 0), (0, 1), (1, 0) and (1, 1), and
 # each piece takes the STAGE3_COLUMNS free SRAM channels nearest to its
 # middle. One channel was enough until the stage-3 buffers grew to four
-# entries for the repeater's loop. One shared
+# entries for the repeater's loop. The repeater registers in front of a
+# stage-3 switch join its region: left free, they were placed far from it
+# and the hop into the switch missed by 235 ps. One shared
 # region spread each switch so far that its input buffer enables needed a
 # chain of 13 repair buffers.
 set west [expr {([lindex $partitions 0 2] + [lindex $partitions 1 0]) / 2.0 + $width}]
@@ -154,6 +156,6 @@ foreach {h output} {0 0 0 1 1 0 1 1} {
     set columns [lsearch -all -inline -not -exact $columns $nearest]
     lappend boxes $nearest
   }
-  make_region stage3_${h}_$output $boxes [list "g_stage3\[$h\].g_output\[$output\].u_switch/"]
+  make_region stage3_${h}_$output $boxes [list "g_stage3\[$h\].g_output\[$output\]."]
   incr index
 }
