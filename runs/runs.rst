@@ -1,0 +1,25 @@
+Runs
+====
+
+One row for each layout run that decided something. Slack is at the slow
+corner, 5% OCV and the SDC's uncertainty, with ideal clocks, on the worst
+``clk_fast`` clock of the level (``clk_fast_gated`` at the top). Hold, DRC
+and routing figures wait for the first clock tree and route. Overflow is the
+trial global route that placement reports, in gcell edges. Area is the die.
+
+=============================== ============ ======= ========== ====== ========== ===== ==================
+run                             stage        WNS ps  TNS ps     hold   overflow   DRC   die um
+=============================== ============ ======= ========== ====== ========== ===== ==================
+first placement, partition      placement    +87.3   0          --     0          --    63.72 x 82.08
+first placement, top            placement    -361.5  -298,238   --     12,270     --    340.42 x 136.08
+top floorplan, partition        placement    +74.0   0          --     0          --    79.92 x 77.22
+top floorplan, top              placement    -55.6   -871.0     --     5,917      --    369.36 x 140.94
+repeater, top                   placement    -559.8  -16,955.8  --     --         --    369.36 x 140.94
+reset copies, top               placement    -234.7  -11,448.9  --     --         --    369.36 x 140.94
+repeater in region, top         placement    -77.9   -3,012.7   --     11.4% [1]  --    369.36 x 140.94
+=============================== ============ ======= ========== ====== ========== ===== ==================
+
+[1] share of the die above capacity in the trial route; the gcell edge count
+was not recorded for this run.
+
+Records: ``first_placement.rst``, ``top_floorplan.rst``, ``top_repeater.rst``.
