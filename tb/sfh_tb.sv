@@ -1609,6 +1609,7 @@ module sfh_tb;
     wait_drained(start + 9);
     beats_forbidden = 1'b1;
     lnk_rst_n[3] = 1'b0;
+    note($sformatf("link 3 held in reset after stamp %0d", start + 9));
 
     step = 0;
     for (int k = 0; k < LINKS; k++) begin
@@ -1682,25 +1683,28 @@ module sfh_tb;
     power_up();
     program_standard();
 
-    // six stamps: no copy lost
+    // five and six stamps: no copy lost
     start = random_start();
-    start_run(start);
-    for (int k = 0; k < LINKS; k++) begin
-      lead[k] = (k < 4);
-    end
-    push_skewed(start, 30, lead, 6);
-    wait_queues_empty();
-    wait_drained(start + 29);
-    stop_run();
-    for (int k = 0; k < LINKS; k++) begin
-      check_link_counters(k);
-    end
-    for (int j = 0; j < OUTPUTS; j++) begin
-      check_output_counters(j);
+    for (int skew = 5; skew <= 6; skew++) begin
+      start_run(start);
+      for (int k = 0; k < LINKS; k++) begin
+        lead[k] = (k < 4);
+      end
+      push_skewed(start, 30, lead, skew);
+      wait_queues_empty();
+      wait_drained(start + 29);
+      stop_run();
+      for (int k = 0; k < LINKS; k++) begin
+        check_link_counters(k);
+      end
+      for (int j = 0; j < OUTPUTS; j++) begin
+        check_output_counters(j);
+      end
+      note($sformatf("links %0d stamps apart done", skew));
+      start = start + 40;
     end
 
     // eight stamps: once the lagging links start, every copy of a leading link is early
-    start = start + 40;
     start_run(start);
     early_from = start + 8;
     for (int k = 0; k < LINKS; k++) begin
