@@ -9,6 +9,7 @@ BUILD_REAL = $(shell readlink -f $(BUILD))
 
 include tools/tools.mk
 include flow/layout.mk
+include scripts/checks.mk
 
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
 TOP_SOURCES := $(call json_list,design.json,files)
@@ -115,7 +116,7 @@ test-layout:
 
 test:
 	@failed=""; \
-	for part in test-bench test-layout equiv early-ingress early-top; do \
+	for part in test-bench model-test test-layout equiv early-ingress early-top; do \
 	  echo "== $$part"; \
 	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \

@@ -146,7 +146,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=runstart",
+      "+test=credits",
+      "+test=overflow",
+      "+test=silent",
+      "+test=skew",
+      "+test=bursts",
+      "+test=phase",
+      "+test=tables",
+      "+test=random",
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",
