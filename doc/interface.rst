@@ -36,7 +36,7 @@ apb_pwdata              in    32           pclk
 apb_prdata              out   32           pclk        0 for writes and for refused accesses
 apb_pready              out   1            pclk        1 for one cycle per access
 apb_pslverr             out   1            pclk
-test_mode               in    1                        1 in scan modes
+test_mode               in    1                        1 in scan modes, 0 in functional mode
 scan_en                 in    1                        1 while shifting, 0 in functional mode
 scan_in                 in    SCAN_CHAINS              chain inputs (``SCAN_CHAINS`` = 58)
 scan_out                out   SCAN_CHAINS              chain outputs
