@@ -459,14 +459,16 @@ first estimate, mostly because each of the eight top switches holds about
 about 960 (counters, drain queue, array registers and slot state). So the
 planned sizes are corrected to the synthesized ones:
 
-============== ================ ============================= ===========
-level          first estimate   synthesis (cells, registers)  corrected
-============== ================ ============================= ===========
-sfh_ingress    25,000           21,378 cells, 5,833 registers 21,400
-sainfoin_hd    19,000           60,703 cells, 13,677 registers 60,700
-whole block    119,000          146,200                       146,200
-============== ================ ============================= ===========
+============== ================ ========= =========== ===========
+level          first estimate   cells     registers   corrected
+============== ================ ========= =========== ===========
+sfh_ingress    25,000           21,378    5,833       21,400
+sainfoin_hd    19,000           60,703    13,677      60,700
+whole block    119,000          146,215               146,300
+============== ================ ========= =========== ===========
 
 Counts are logic cells (buffers and ties aside) from synthesis at the slow
 corner with every register kept, at commit ``ef9b633``, before scan
-insertion.
+insertion. The whole block counts four partitions. The repeater stage and
+the top's reset and configuration copies, added later, bring the top's
+registers to about 15,200.
