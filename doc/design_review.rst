@@ -66,7 +66,9 @@ First review
        the window and drain under the wrong stamp.
      - low
      - Stall guard at D + 2048 - 8 with a sticky status. See also S4.
-     - ``test=silent``: one link held in reset for 4,200 stamps.
+     - ``test=silent``: one link held in reset for 4,200 stamps. It fails:
+       the switches' watermark minimum wraps before any output stalls
+       (open, listed).
    * - R6
      - Full-rate links with random hits per stamp drift apart, and after
        about 0.6 us the leading links run past the 8-stamp window.
@@ -75,14 +77,18 @@ First review
        words per stamp on every link, at most about six stamps of skew at
        the reorder buffer.
      - ``test=workload`` (FIGURE link_load_pct, outputs_per_hit,
-       delivered_pct), ``test=skew`` at 6 and 8 stamps, ``test=random``.
+       delivered_pct), ``test=skew`` at 5, 6 and 8 stamps, ``test=random``.
+       Skew of 6 loses copies, so the window absorbs 5 stamps, not about
+       six (open, listed).
    * - R7
      - A repeater on the stage-2 to stage-3 wires lengthens the credit loop
        to 4 cycles, and two-entry buffers then carry only 0.5 flit a cycle.
      - medium
      - Each input buffer is as deep as its credit loop; the specification
        gives every hop's loop and depth.
-     - Unit bench of chained ``sfh_switch`` at one flit per cycle per hop.
+     - Unit bench of chained ``sfh_switch`` at one flit per cycle per hop,
+       with the depths of the plain and registered hops (the repeater's
+       loop of 4 is not in that bench yet).
    * - R8
      - Two correlated hits send four flits into one half in two cycles, and
        a stall would ripple back through the lookup SRAM across the
@@ -177,8 +183,8 @@ Second reading
      - high
      - A stalled output discards its slots and closes no stamp until RUN is
        cleared and set again.
-     - ``test=silent``: no slot drains after the stall, and the output works
-       after a restart.
+     - ``test=silent`` should show no slot draining after the stall and the
+       output working after a restart; the run fails first (see R5).
    * - S5
      - The register enabling clk_fast's matched gate was on a scan chain, so
        a shift pattern could leave it at 0 and keep clk_fast off after
