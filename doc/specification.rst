@@ -472,3 +472,42 @@ corner with every register kept, at commit ``ef9b633``, before scan
 insertion. The whole block counts four partitions. The repeater stage and
 the top's reset and configuration copies, added later, bring the top's
 registers to about 15,200.
+
+Floorplan
+---------
+
+The partitions stand in a row on the south edge, P0 at the west, each under
+its own two links' pins. Above them run a horizontal channel, the row of
+sixteen SRAMs and a north strip for the array-link logic. Over partition p
+stand the lookup SRAMs of links 2p and 2p+1, right above the partition's
+lookup pins, and the reorder SRAMs of outputs 2p and 2p+1. SRAMs are R0 or
+MY, so their M4 pins face a channel. Stage-2 switches sit over the gaps
+between partitions 0 and 1 and between 2 and 3, the stage-3 switches and
+the repeaters at the middle of the horizontal channel. Clocks, APB and test
+enter west and the array link leaves north.
+
+Every top channel is at most 10 um, so the outline follows from the SRAM
+row and the partitions rather than from the cell area. Sixteen SRAMs take
+200.64 um and seventeen channels of 9.94 um make the die 369.36 um wide.
+Four partitions and five gaps of at most 10 um then need a partition about
+80 um wide (79.92 um), and its height follows from its cell area at 62%
+(77.22 um). The height of the die is the partition, the channel, the lookup
+SRAM and the north strip (140.94 um). For a partition of w x h um the free
+area of the top is 256.6 w + 50 h - 4,657 um2, so the top's own logic at
+56%, with the growth of placement repair, needs more free area than the
+10 um channels give, and the top places at 58% to 63% (``flow/README.rst``
+derives the numbers, ``runs/`` records the placements).
+
+======================= ============== ================
+item                    partition      top
+======================= ============== ================
+die (um)                79.92 x 77.22  369.36 x 140.94
+utilization target      62%            56% of free area
+placed utilization      61.7%          63.0%
+top routing layer       M5             M7
+======================= ============== ================
+
+The partition's supply pins are its M5 straps. The top's grid has M6 and M7
+straps, with M5 straps where it must reach the SRAMs' M4 supply pins. The
+static IR drop limit of 3% per rail is shared as 1% in the partition and 2%
+at the top, since the drops add.
