@@ -89,6 +89,23 @@ link, so that the array samples its beats on the same edge that launches
 them. ``arr_phase`` toggles each ``clk_div4`` cycle and ``arr_ready`` is 1
 once the core is out of reset.
 
+Clock tree targets, from the root at the west edge:
+
+=============================== ============= ============= =============
+target                          clk_fast      clk_div2      clk_div4
+=============================== ============= ============= =============
+insertion delay, top registers  350 ps        420 ps        420 ps
+insertion delay, partition      595 ps        714 ps        714 ps
+skew within a domain            80 ps         80 ps         80 ps
+=============================== ============= ============= =============
+
+Skew across the partition boundary is at most 100 ps. Registers on a
+crossing among the three clocks see the divided clock within 80 ps of
+``clk_fast``, or 100 ps when the two registers are in different levels, at
+SS and at FF. The top tree therefore delivers each clock to a partition's
+pin early by the partition's own insertion delay, which the partition's
+timing view gives. The clock trees have not been built yet.
+
 Resets:
 
 ``rst_n``
