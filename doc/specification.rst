@@ -461,8 +461,20 @@ states in 207 s on two threads).
 
 The message model found two gaps in the first stamp checker rules, both now
 in the rules above: a malformed word, and a stale word behind lost words,
-left the next stamp unflagged although a hit of it could be gone. The bench
-runs ``test=overflow`` and ``test=random`` carry these cases.
+left the next stamp unflagged although a hit of it could be gone. Its
+counterexamples give four bench cases, which the bench does not carry yet:
+
+* a lost hit of S + 1 just after the end-of-event word of S, followed by a
+  repeat of that end-of-event word: STAMP_ERRORS is 1 and S + 1 drains
+  flagged at every output;
+* the end-of-event word of S and a hit of S + 1 arrive malformed, then the
+  rest of S + 1: MALFORMED is 2, and S and S + 1 drain flagged;
+* a link repeats the end-of-event word of START_STAMP - 1 after RUN is set,
+  having sent part of START_STAMP while stopped: the join is clean and
+  START_STAMP is not flagged (the limitation above);
+* copies of D + 8 on consecutive cycles around the drain's move from D to
+  D + 1: COPIES plus EARLY equals the copies sent, and D + 8 drains with
+  exactly the copies written.
 
 Sizes
 -----
