@@ -103,7 +103,9 @@ First review
      - low
      - Each counter counts in its event's clock and is read as a timed
        synchronous path, or through a Gray-coded copy from lnk_clk.
-     - ``test=overflow`` and ``test=random`` compare counters exactly.
+     - ``test=overflow`` checks that OVERFLOW, the counted drops and the
+       delivered copies add up to what was sent, and ``test=random`` checks
+       the FULL counters against the full slots.
    * - R10
      - A 270 x 152 um die left a 2 um horizontal channel for eight switches
        that need about 1,400 um2 at 56%.
