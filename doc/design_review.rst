@@ -66,9 +66,9 @@ First review
        the window and drain under the wrong stamp.
      - low
      - Stall guard at D + 2048 - 8 with a sticky status. See also S4.
-     - ``test=silent``: one link held in reset for 4,200 stamps. It fails:
-       the switches' watermark minimum wraps before any output stalls
-       (open, listed).
+     - ``test=silent``: one link held in reset for 4,200 stamps. It first
+       showed that the switches' watermark minimum wraps once the silent
+       link falls 2048 stamps behind; a switch now holds its watermark then.
    * - R6
      - Full-rate links with random hits per stamp drift apart, and after
        about 0.6 us the leading links run past the 8-stamp window.
@@ -185,8 +185,8 @@ Second reading
      - high
      - A stalled output discards its slots and closes no stamp until RUN is
        cleared and set again.
-     - ``test=silent`` should show no slot draining after the stall and the
-       output working after a restart; the run fails first (see R5).
+     - ``test=silent``: no slot drains after the stall, the stall stays after
+       the link rejoins, and the output works after a restart.
    * - S5
      - The register enabling clk_fast's matched gate was on a scan chain, so
        a shift pattern could leave it at 0 and keep clk_fast off after

@@ -293,7 +293,11 @@ it is enabled (a static setting). When the switch's watermark is newer than
 the last one sent on an output, a watermark flit is due there. It goes out
 when no copy wins that output, and at the latest in the next cycle, in which
 it wins over copies. It carries the newest valid horizon of the switch's
-inputs. A stored input horizon is cleared once a watermark at or past it has
+inputs. The switch watermark only moves forward: when one input falls 2048
+or more stamps behind the other (a link silent for half a wrap), the oldest
+mark would look older than the one already sent, and the switch holds its
+watermark until RUN is set again. The outputs have stalled on the copies of
+the other links long before. A stored input horizon is cleared once a watermark at or past it has
 gone out on both outputs.
 
 Run start. Setting RUN sets every stored watermark to START_STAMP - 1 and

@@ -200,12 +200,26 @@ module sfh_switch
     end
   end
 
+  // The switch watermark only moves forward. An input that falls 2048 or
+  // more stamps behind the other (a link silent for half a wrap) makes the
+  // oldest mark look older than the one already sent, and the switch then
+  // holds its watermark until RUN is set again. The reorder buffers stall on
+  // the same link long before that, through the copies of the others.
+  logic mark_forward;
+  logic marks_frozen;
+
+  assign mark_forward = (oldest_mark == switch_mark) || stamp_newer(oldest_mark, switch_mark);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       switch_mark <= '0;
+      marks_frozen <= 1'b0;
     end else if (run_start) begin
       switch_mark <= start_prev;
-    end else begin
+      marks_frozen <= 1'b0;
+    end else if (!mark_forward) begin
+      marks_frozen <= 1'b1;
+    end else if (!marks_frozen) begin
       switch_mark <= oldest_mark;
     end
   end
