@@ -369,6 +369,25 @@ N = START_STAMP - 1, clears every slot, the horizon and the stall. While RUN
 is 0 the output ignores network flits and counts nothing; clearing RUN
 stops the drain after the current beat.
 
+Traffic and throughput
+----------------------
+
+A link delivers at most one word per ``lnk_clk`` cycle (312.5 M words/s),
+the ingress pipeline takes one word per ``clk_div2`` cycle, and the network
+input one flit per ``clk_fast`` cycle. The links share the bunch-crossing
+sequence, so at full rate they send the same number of words per stamp. With
+H hits per stamp per link, 1.8 outputs per hit and uniform outputs, an
+output drains 1.8H copies and one end-of-event slot per stamp in the time of
+H + 1 link words, 93% of its drain capacity at H = 5, which is why the drain
+moves between stamps without an idle cycle.
+
+Links drift apart by a few stamps. A copy more than 7 stamps after D is
+early, and D moves on only when the slowest link's end-of-event word has
+reached the output and its stamp has drained, so the window absorbs less
+skew than its eight stamps. The bench measures no loss with the links 5
+stamps apart and early drops at 6 (``test=skew``), one stamp short of the
+six that the plan expected. This is open.
+
 Registers
 ---------
 

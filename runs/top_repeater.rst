@@ -69,4 +69,9 @@ Open
 * The trial global route leaves 11.4% of the die above capacity, with the
   tightest spot at the north edge over reorder buffer 5, where the
   array-link outputs leave.
+* A trial with setup repair right after placement (``repair_timing
+  -setup``) cleared every path but the clock gate's enable
+  (``u_clkgen.u_gate_div2.u_icg/ENA``, -93.8 ps, with ideal clocks), and
+  then legal placement failed with 49 sites short inside the switch regions
+  (DPL-0036). It was not kept.
 * Clock trees, hold, routing and sign-off were not run.
