@@ -4,7 +4,8 @@ Top placement with the stage-2 to stage-3 repeater
 The top was placed again on the floorplan of ``top_floorplan.rst`` after
 three RTL changes that the previous placement asked for, with the same
 flow, regions and settings, at the slow corner with ideal clocks, 5% OCV and
-the SDC's uncertainty.
+the SDC's uncertainty. The last run is of commit ``ee81b5a``. The switch's
+forward-only watermark, added after it, was not placed.
 
 Cause
 -----
