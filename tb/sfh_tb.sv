@@ -12,6 +12,9 @@ module sfh_tb;
   localparam int MAX_ERRORS = 30;
   localparam logic [31:0] ID_VALUE = 32'h5346_4844;
 
+  // Loops that call the bench's functions carry Verilator's unroll_disable. Unrolled, every copy
+  // inlines those functions again, and the generated C++ grew to 40 MB.
+
   // register map
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CTRL = 16'h0004;
@@ -461,7 +464,9 @@ module sfh_tb;
   task automatic program_standard();
     program_bins();
     for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
       for (int bin = 0; bin < 5; bin++) begin
+        /* verilator unroll_disable */
         write_entry(k, bin, standard_entry(k, bin));
       end
     end
@@ -731,6 +736,7 @@ module sfh_tb;
   always @(negedge arr_clk) begin
     if (array_armed) begin
       for (int j = 0; j < OUTPUTS; j++) begin
+        /* verilator unroll_disable */
         if (arr_valid[j] != 2'b00) begin
           array_take_beat(j);
         end
@@ -777,6 +783,7 @@ module sfh_tb;
       fail($sformatf("output %0d: beat with slot 1 valid and slot 0 empty", j));
     end
     for (int slot = 0; slot < 2; slot++) begin
+      /* verilator unroll_disable */
       if (arr_valid[j][slot]) begin
         if (arr_eoe[j][slot]) begin
           take_end_of_event(j, arr_data[j][64 * slot +: 64]);
@@ -935,6 +942,7 @@ module sfh_tb;
       order[pick] = swap;
     end
     for (int i = 0; i < 5; i++) begin
+      /* verilator unroll_disable */
       push_hit(k, stamp, random_bins ? ($urandom % 5) : order[i], recorded);
     end
     push_eoe(k, stamp, recorded);
@@ -942,7 +950,9 @@ module sfh_tb;
 
   function automatic void push_standard_run(logic [11:0] first, int stamps, bit random_bins = 1'b0);
     for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
       for (int i = 0; i < stamps; i++) begin
+        /* verilator unroll_disable */
         push_standard_stamp(k, first + 12'(i), 1'b1, random_bins);
       end
     end
@@ -950,6 +960,7 @@ module sfh_tb;
 
   function automatic void push_join(logic [11:0] start);
     for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
       push_word(k, eoe_word(start - 1), 1'b0, CLASS_DISCARDED);
     end
   endfunction
@@ -1271,6 +1282,7 @@ module sfh_tb;
 
     // APB reset alone: core state and traffic go on untouched
     for (int odd = 1; odd >= 0; odd--) begin
+      /* verilator unroll_disable */
       write_run_at_parity(odd[0], 1'b1);
       #(real'($urandom % 10));
       presetn = 1'b0;
@@ -1286,6 +1298,7 @@ module sfh_tb;
 
     // link reset alone: the other links go on, the link rejoins at an end-of-event word
     for (int odd = 1; odd >= 0; odd--) begin
+      /* verilator unroll_disable */
       link = odd ? 5 : 2;
       write_run_at_parity(odd[0], 1'b0);
       allow_all_outputs(newest_stream_stamp() + 2);
@@ -1299,6 +1312,7 @@ module sfh_tb;
 
     // core reset alone: PSLVERR while it lasts, no replayed write after it
     for (int odd = 1; odd >= 0; odd--) begin
+      /* verilator unroll_disable */
       write_run_at_parity(odd[0], 1'b0);
       disarm_scoreboard();
       recording = 1'b0;
@@ -1352,7 +1366,9 @@ module sfh_tb;
     // links at START_STAMP, after words sent while stopped
     start = random_start();
     for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
       for (int i = 0; i < 3; i++) begin
+        /* verilator unroll_disable */
         push_standard_stamp(k, start + 12'(i), 1'b0);
       end
     end
@@ -1370,6 +1386,7 @@ module sfh_tb;
     stamps = 130;
     start_run(start);
     for (int s = 0; s <= 1000; s++) begin
+      /* verilator unroll_disable */
       require_flag_all(start + 12'(s));
     end
     allow_all_outputs(start + 1000);
@@ -1383,6 +1400,7 @@ module sfh_tb;
     start = start + 1300;
     start_run(start);
     for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
       stamp = start + 3000;
       while (stamp_distance(start - 1, stamp) > 8) begin
         push_word(k, eoe_word(stamp), 1'b0, CLASS_DISCARDED);
@@ -1403,6 +1421,7 @@ module sfh_tb;
     start_run(start);
     require_flag_all(start);
     for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
       if (k == 4) begin
         push_idle(k, 4);
         push_hit(k, start, 3);
@@ -1413,6 +1432,7 @@ module sfh_tb;
         push_standard_stamp(k, start);
       end
       for (int i = 1; i < 16; i++) begin
+        /* verilator unroll_disable */
         push_standard_stamp(k, start + 12'(i));
       end
     end
@@ -1504,9 +1524,12 @@ module sfh_tb;
     // full slots alone: four links give twenty copies per stamp and output
     push_join(start);
     for (int i = 0; i < 10; i++) begin
+      /* verilator unroll_disable */
       stamp = start + 12'(i);
       for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
         for (int h = 0; h < 5; h++) begin
+          /* verilator unroll_disable */
           if (k < 4) begin
             push_hit(k, stamp, 0);
           end else begin
@@ -1529,15 +1552,20 @@ module sfh_tb;
     // FIFO overflow: eight links at full rate into two outputs
     free_flags = 1'b1;
     for (int i = 10; i < 50; i++) begin
+      /* verilator unroll_disable */
       for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
         for (int h = 0; h < 5; h++) begin
+          /* verilator unroll_disable */
           push_hit(k, start + 12'(i), 0);
         end
         push_eoe(k, start + 12'(i));
       end
     end
     for (int i = 50; i < 62; i++) begin
+      /* verilator unroll_disable */
       for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
         push_word(k, eoe_word(start + 12'(i)), 1'b1, CLASS_UNKNOWN);
         push_idle(k, 16);
       end
@@ -1623,6 +1651,7 @@ module sfh_tb;
       hitter = live[step % 7];
       push_word(hitter, hit_word(hitter, stamp, 7), 1'b0, CLASS_HIT);
       for (int i = 0; i < 7; i++) begin
+        /* verilator unroll_disable */
         push_word(live[i], eoe_word(stamp), 1'b0, CLASS_EOE);
       end
       stamp = stamp + 7;
@@ -1639,6 +1668,7 @@ module sfh_tb;
     #20;
     for (step = 0; step < 20; step++) begin
       for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
         push_word(k, eoe_word(stamp), 1'b0, CLASS_UNKNOWN);
       end
       stamp = stamp + 1;
@@ -1667,11 +1697,13 @@ module sfh_tb;
   // Leading links in lead[] start the given number of stamps ahead
   task automatic push_skewed(logic [11:0] start, int stamps, bit lead [LINKS], int skew);
     for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
       if (!lead[k]) begin
         push_idle(k, 6 * skew);
       end
       push_word(k, eoe_word(start - 1), 1'b0, CLASS_DISCARDED);
       for (int i = 0; i < stamps; i++) begin
+        /* verilator unroll_disable */
         push_standard_stamp(k, start + 12'(i));
       end
     end
@@ -1686,6 +1718,7 @@ module sfh_tb;
     // five and six stamps: no copy lost
     start = random_start();
     for (int skew = 5; skew <= 6; skew++) begin
+      /* verilator unroll_disable */
       start_run(start);
       for (int k = 0; k < LINKS; k++) begin
         lead[k] = (k < 4);
@@ -1743,10 +1776,13 @@ module sfh_tb;
     start_run(start);
     push_join(start);
     for (int i = 0; i < 40; i++) begin
+      /* verilator unroll_disable */
       stamp = start + 12'(i);
       burst = (i >= 6 && i < 10) || (i >= 16 && i < 20) || (i >= 26 && i < 29);
       for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
         for (int h = 0; h < 5; h++) begin
+          /* verilator unroll_disable */
           push_hit(k, stamp, (burst && (k < 2 || k > 5) && h < 4) ? 1 : 0);
         end
         push_eoe(k, stamp);
@@ -1829,6 +1865,7 @@ module sfh_tb;
     power_up();
     array_armed = 1'b0;
     for (int i = 0; i < 3; i++) begin
+      /* verilator unroll_disable */
       @(posedge clk_fast);
       #(real'(fast_high_ps) * 0.0005);
       rst_n = 1'b0;
@@ -1932,9 +1969,12 @@ module sfh_tb;
     // traffic through the tables, with no-route hits, clamped bins, malformed and stale words
     push_join(start);
     for (int i = 0; i < 12; i++) begin
+      /* verilator unroll_disable */
       stamp = start + 12'(i);
       for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
         for (int h = 0; h < 5; h++) begin
+          /* verilator unroll_disable */
           push_hit(k, stamp, h);
         end
         case (i)
@@ -2024,9 +2064,12 @@ module sfh_tb;
     start_run(start);
     push_join(start);
     for (int i = 0; i < 10; i++) begin
+      /* verilator unroll_disable */
       stamp = start + 12'(i);
       for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
         for (int h = 0; h < 5; h++) begin
+          /* verilator unroll_disable */
           push_hit(k, stamp, h);
         end
         if (i == 4) begin
@@ -2043,7 +2086,9 @@ module sfh_tb;
 
     stamp = start + 11;
     for (int step = 0; step < 1060; step++) begin
+      /* verilator unroll_disable */
       for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
         push_eoe(k, stamp);
       end
       stamp = stamp + 2;
@@ -2051,7 +2096,9 @@ module sfh_tb;
     wait_queues_empty();
     wait_drained(stamp - 2, 5000.0);
     for (int i = 0; i < 10; i++) begin
+      /* verilator unroll_disable */
       for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
         push_standard_stamp(k, stamp + 12'(i));
       end
     end
@@ -2091,19 +2138,21 @@ module sfh_tb;
     join_none
 
     note($sformatf("run %s", test_name));
+
+    // A fork per run gives each its own coroutine in Verilator, instead of one C++ function of every run
     case (test_name)
-      "workload": test_workload();
-      "resets": test_resets();
-      "runstart": test_runstart();
-      "credits": test_credits();
-      "overflow": test_overflow();
-      "silent": test_silent();
-      "skew": test_skew();
-      "bursts": test_bursts();
-      "phase": test_phase();
-      "tables": test_tables();
-      "random": test_random();
-      "wrap": test_wrap();
+      "workload": fork test_workload(); join
+      "resets": fork test_resets(); join
+      "runstart": fork test_runstart(); join
+      "credits": fork test_credits(); join
+      "overflow": fork test_overflow(); join
+      "silent": fork test_silent(); join
+      "skew": fork test_skew(); join
+      "bursts": fork test_bursts(); join
+      "phase": fork test_phase(); join
+      "tables": fork test_tables(); join
+      "random": fork test_random(); join
+      "wrap": fork test_wrap(); join
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
