@@ -17,6 +17,7 @@ top floorplan, top              placement    -55.6   -871.0     --     5,917    
 repeater, top                   placement    -559.8  -16,955.8  --     --         --    369.36 x 140.94
 reset copies, top               placement    -234.7  -11,448.9  --     --         --    369.36 x 140.94
 repeater in region, top         placement    -77.9   -3,012.7   --     11.4% [1]  --    369.36 x 140.94
+read-pointer buffer (not kept)  placement    -151.4  -4,837.7   --     11.5% [1]  --    369.36 x 140.94
 =============================== ============ ======= ========== ====== ========== ===== ==================
 
 [1] share of the die above capacity in the trial route; the gcell edge count

@@ -70,6 +70,10 @@ Open
 * The trial global route leaves 11.4% of the die above capacity, with the
   tightest spot at the north edge over reorder buffer 5, where the
   array-link outputs leave.
+* A trial buffer that kept its data in place behind a read pointer (all
+  benches passed) placed at -151.4 ps (124 endpoints): the worst paths moved
+  to a reorder slot controller, which has no region, and to the stage-2
+  output data select behind the new read mux. It was not kept.
 * A trial with setup repair right after placement (``repair_timing
   -setup``) cleared every path but the clock gate's enable
   (``u_clkgen.u_gate_div2.u_icg/ENA``, -93.8 ps, with ideal clocks), and
