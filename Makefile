@@ -8,6 +8,7 @@ BUILD := build
 BUILD_REAL = $(shell readlink -f $(BUILD))
 
 include tools/tools.mk
+include tools/pnr.mk
 include flow/layout.mk
 include scripts/checks.mk
 
@@ -132,17 +133,18 @@ INGRESS_LAYOUT := $(BUILD)/sfh_ingress/layout
 ingress-views:
 	$(MAKE) --no-print-directory $(LAYOUT_INGRESS_TARGETS)
 	mkdir -p $(INGRESS_VIEWS)
-	cp $(INGRESS_LAYOUT)/sfh_ingress.lef $(INGRESS_VIEWS)/
-	for corner in slow typical fast; do cp $(INGRESS_LAYOUT)/sfh_ingress_$$corner.lib $(INGRESS_VIEWS)/ || exit 1; done
+	cp $(INGRESS_VIEWS_SOURCE)/sfh_ingress.lef $(INGRESS_VIEWS)/
+	for corner in slow typical fast; do cp $(INGRESS_VIEWS_SOURCE)/sfh_ingress_$$corner.lib $(INGRESS_VIEWS)/ || exit 1; done
+	if [ "$(ROUTED)" = 1 ]; then cp $(INGRESS_LAYOUT)/final.gds $(INGRESS_VIEWS)/sfh_ingress.gds; fi
 
 # Whole sign-off, partition first
-signoff-ingress: synth-ingress ingress-views
-	cp $(INGRESS_LAYOUT)/final.gds $(INGRESS_VIEWS)/sfh_ingress.gds
+signoff-ingress: synth-ingress
+	$(MAKE) --no-print-directory ROUTED=1 ingress-views
 	signoff run signoff/sfh_ingress.toml
 
 signoff-top: signoff-ingress
 	$(MAKE) --no-print-directory synth-top
-	$(MAKE) --no-print-directory $(LAYOUT_TOP_TARGETS)
+	$(MAKE) --no-print-directory ROUTED=1 $(LAYOUT_TOP_TARGETS)
 	signoff run signoff/sainfoin_hd.toml
 
 signoff: signoff-top

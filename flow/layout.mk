@@ -2,7 +2,19 @@
 # first, and its abstract stands in the top. PNR names the router.
 
 PNR ?= openroad
-LAYOUT = $(MAKE) --no-print-directory -f flow/stages.mk PNR="$(PNR)" $(if $(PNR_THREADS),NUM_CORES=$(PNR_THREADS))
+LAYOUT = $(MAKE) --no-print-directory -f flow/stages.mk PNR="$(PNR)" $(if $(PNR_THREADS),NUM_CORES=$(PNR_THREADS)) \
+  CTS_ARGS="$(PNR_CTS_ARGS)" POST_ROUTE_TCL="$(if $(PNR_POST_ROUTE),$(abspath $(PNR_POST_ROUTE)))"
+
+# CI stops after placement and takes the partition's views from there;
+# ROUTED=1 takes both levels to GDS and the views from the routed partition.
+ifeq ($(ROUTED),1)
+LAYOUT_END = gds
+ABSTRACT_STAGE = final
+else
+LAYOUT_END = place
+ABSTRACT_STAGE = 3_place
+endif
+INGRESS_VIEWS_SOURCE = build/sfh_ingress/layout/views_$(ABSTRACT_STAGE)
 
 # Targets that the Makefile runs in CI and at sign-off
 LAYOUT_CI_TARGETS = ingress-place floorplan-check
@@ -20,10 +32,10 @@ ingress-place: build/sfh_ingress/synth/sfh_ingress.v
 build/sfh_ingress/layout/3_place.v: ingress-place
 
 layout-ingress: ingress-place
-	$(LAYOUT) LEVEL=sfh_ingress abstract
+	$(LAYOUT) LEVEL=sfh_ingress ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(LAYOUT_END) abstract
 
 layout-top: layout-ingress build/sainfoin_hd/synth/sainfoin_hd.v
-	$(LAYOUT) LEVEL=sainfoin_hd place
+	$(LAYOUT) LEVEL=sainfoin_hd PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) $(LAYOUT_END)
 
 floorplan-check: ingress-place
 	$(LAYOUT) LEVEL=sfh_ingress check

@@ -31,6 +31,18 @@ if {![info exists ::env(LOAD_DB)]} {
   link_design $::env(DESIGN_NAME)
 }
 
+# Behind the clock tree the port budgets count from the tree's mean arrival
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Clock wires are estimated on M5, where the tree is routed, and the shift
+# paths are timed on the functional clocks so that they get hold repair
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+}

@@ -4,8 +4,10 @@ export DESIGN_NAME = sainfoin_hd
 export PARTITION = sfh_ingress
 
 # macros, the partition from its abstract
-PARTITION_LEF ?= $(abspath build/sfh_ingress/layout/sfh_ingress.lef)
-PARTITION_LIB ?= $(abspath build/sfh_ingress/layout/sfh_ingress_slow.lib)
+PARTITION_VIEWS ?= $(abspath build/sfh_ingress/layout/views_3_place)
+PARTITION_LEF = $(PARTITION_VIEWS)/sfh_ingress.lef
+PARTITION_LIB = $(PARTITION_VIEWS)/sfh_ingress_slow.lib
+MACRO_GDS = $(abspath build/sfh_ingress/layout/final.gds)
 export LOOKUP_SRAM = fakeram_256x64
 export REORDER_SRAM = fakeregfile_128x64
 export REORDER_INDEX_REGEX = (\d+)

@@ -43,3 +43,25 @@ export MIN_CLK_ROUTING_LAYER = M4
 export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 \
                        DFFLQNx1:SDFLx1 DFFLQNx2:SDFLx2 DFFLQNx3:SDFLx3
 export SCAN_MAX_LENGTH = 1000
+
+# clock tree
+export CLOCK_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS ?=
+
+# repair after the tree and at routing; flat timing reads hold inside a
+# partition a few ps worse than the partition alone
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 12
+
+# routing and fill
+export POST_ROUTE_TCL ?=
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+                    DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS merge
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeram_.*|fakeregfile_.*

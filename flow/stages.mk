@@ -21,11 +21,22 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
 PLACE_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(REGIONS_TCL) $(MACRO_LIBS)
 
-.PHONY: floorplan place abstract image check FORCE
+CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
+  flow/load.tcl flow/cts.tcl flow/report_stage.tcl $(MACRO_LIBS)
+ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
+  flow/load.tcl flow/route.tcl $(POST_ROUTE_TCL) $(MACRO_LIBS)
+FINAL_INPUTS = $(RESULTS_DIR)/5_route.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
+  flow/load.tcl flow/final.tcl flow/report_stage.tcl $(MACRO_LIBS)
+
+.PHONY: floorplan place cts route final gds abstract image check FORCE
 .DELETE_ON_ERROR:
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
-abstract: $(RESULTS_DIR)/$(LEVEL).lef
+cts: $(RESULTS_DIR)/4_cts.odb
+route: $(RESULTS_DIR)/5_route.odb
+final: $(RESULTS_DIR)/final.odb
+gds: $(RESULTS_DIR)/final.gds
+abstract: $(VIEWS_DIR)/$(LEVEL).lef
 
 # Content stamps: rewritten only when a checksum of the inputs differs
 define stamp
@@ -40,22 +51,50 @@ $(RESULTS_DIR)/floorplan.inputs: FORCE
 $(RESULTS_DIR)/place.inputs: FORCE $(RESULTS_DIR)/2_floorplan.odb
 	$(call stamp,$(PLACE_INPUTS))
 
+$(RESULTS_DIR)/cts.inputs: FORCE $(RESULTS_DIR)/3_place.odb
+	$(call stamp,$(CTS_INPUTS))
+
+$(RESULTS_DIR)/route.inputs: FORCE $(RESULTS_DIR)/4_cts.odb
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(RESULTS_DIR)/final.inputs: FORCE $(RESULTS_DIR)/5_route.odb
+	$(call stamp,$(FINAL_INPUTS))
+
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/floorplan.inputs
 	$(PNR) -exit $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/place.inputs
 	LOAD_DB=$(RESULTS_DIR)/2_floorplan.odb $(PNR) -exit $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/3_place.log; test $${PIPESTATUS[0]} -eq 0
 
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/cts.inputs
+	STAGE=4_cts LOAD_DB=$(RESULTS_DIR)/3_place.odb $(PNR) -exit $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/route.inputs
+	CLOCK_TREE_BUILT=1 LOAD_DB=$(RESULTS_DIR)/4_cts.odb $(PNR) -exit $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/5_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/final.inputs
+	STAGE=6_final CLOCK_TREE_BUILT=1 LOAD_DB=$(RESULTS_DIR)/5_route.odb $(PNR) -exit $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/6_final.log; test $${PIPESTATUS[0]} -eq 0
+
+# GDS merge by KLayout, with the cells' and blocks' layouts
+KLAYOUT ?= klayout
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb flow/gds.py
+	$(KLAYOUT) -zz -rd def_file=$(RESULTS_DIR)/final.def -rd lyt=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS) $(MACRO_GDS)" \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$@ -r flow/gds.py 2>&1 | tee $(LOGS)/6_gds.log; test $${PIPESTATUS[0]} -eq 0
+
 # Partition views, one session a corner, since a view written with several
 # corners loaded takes the slow clock-to-output. The SDC leaves out its input
 # drivers under SFH_TIMING_VIEW, because the view writer would add the clock
 # port's driver to every arc.
-$(RESULTS_DIR)/$(LEVEL).lef: $(RESULTS_DIR)/3_place.odb flow/abstract.tcl flow/settings.mk
-	SFH_TIMING_VIEW=1 VIEW_CORNER=slow LOAD_DB=$(RESULTS_DIR)/3_place.odb \
+ABSTRACT_STAGE ?= 3_place
+VIEWS_DIR = $(RESULTS_DIR)/views_$(ABSTRACT_STAGE)
+$(VIEWS_DIR)/$(LEVEL).lef: $(RESULTS_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/settings.mk
+	@mkdir -p $(VIEWS_DIR)
+	$(if $(filter final,$(ABSTRACT_STAGE)),CLOCK_TREE_BUILT=1) ABSTRACT_STAGE=$(ABSTRACT_STAGE) SFH_TIMING_VIEW=1 VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) LOAD_DB=$< \
 	  $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_slow.log; test $${PIPESTATUS[0]} -eq 0
-	SFH_TIMING_VIEW=1 VIEW_CORNER=typical LIB_FILES="$(LIB_FILES_TYPICAL)" LOAD_DB=$(RESULTS_DIR)/3_place.odb \
+	$(if $(filter final,$(ABSTRACT_STAGE)),CLOCK_TREE_BUILT=1) ABSTRACT_STAGE=$(ABSTRACT_STAGE) SFH_TIMING_VIEW=1 VIEW_CORNER=typical VIEWS_DIR=$(VIEWS_DIR) LIB_FILES="$(LIB_FILES_TYPICAL)" LOAD_DB=$< \
 	  $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
-	SFH_TIMING_VIEW=1 VIEW_CORNER=fast LIB_FILES="$(LIB_FILES_FAST)" LOAD_DB=$(RESULTS_DIR)/3_place.odb \
+	$(if $(filter final,$(ABSTRACT_STAGE)),CLOCK_TREE_BUILT=1) ABSTRACT_STAGE=$(ABSTRACT_STAGE) SFH_TIMING_VIEW=1 VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) LIB_FILES="$(LIB_FILES_FAST)" LOAD_DB=$< \
 	  $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_fast.log; test $${PIPESTATUS[0]} -eq 0
 
 # Picture of the placed level for runs/, drawn by OpenROAD's viewer and cut

@@ -1,0 +1,48 @@
+# GDS of a level: the routed DEF read through the kit's KLayout technology,
+# each cell's layout merged in from the cell libraries and blocks.
+# Run as: klayout -zz -rd def_file=F -rd lefs="A B" -rd gds="C D" -rd lyt=T
+#   -rd allow_empty=REGEX -rd out=G -r flow/gds.py
+
+import re
+import sys
+
+import pya
+
+tech = pya.Technology()
+tech.load(lyt)
+options = tech.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.macro_resolution_mode = 1
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# Cell layouts replace the abstracts of the same name. Cells that the
+# libraries bring and the design does not use are dropped afterwards.
+design_cells = {cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index()}
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+provided = set()
+for path in gds.split():
+    library = pya.Layout()
+    library.read(path)
+    provided.update(cell.name for cell in library.each_cell())
+    layout.read(path, merge)
+
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        cell.prune_cell()
+
+empty = re.compile(allow_empty) if allow_empty else None
+missing = []
+for name in design_cells - provided:
+    if empty is None or not empty.fullmatch(name):
+        missing.append(name)
+
+if missing:
+    print("gds: no layout for " + " ".join(sorted(missing)))
+    sys.exit(1)
+
+layout.write(out)
+print("gds: wrote %s, %d cells" % (out, layout.cells()))

@@ -1,0 +1,33 @@
+# Routing stage: global route, repair on routed estimates, detailed route,
+# then the router's own repair on extracted wires (hook), and fillers
+
+source $::env(FLOW_DIR)/load.tcl
+set reports $::env(RESULTS_DIR)/reports
+
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -congestion_report_file $reports/5_global_route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Repaired cells are legalized and their nets routed again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_global_route_incremental.rpt
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+estimate_parasitics -global_routing
+set ::env(STAGE) 5_1_grt
+source $::env(FLOW_DIR)/report_stage.tcl
+
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+if {[info exists ::env(POST_ROUTE_TCL)] && $::env(POST_ROUTE_TCL) ne ""} {
+  source $::env(POST_ROUTE_TCL)
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/5_route.odb
