@@ -1,0 +1,7 @@
+# Layout settings of the router's own, kept apart from the synthesis inputs
+
+# The tree builder spends skew on timing unless bounded (ps).
+PNR_CTS_ARGS := -max_skew 50
+
+# Repair on extracted wires after detailed routing
+PNR_POST_ROUTE := tools/post_route.tcl
