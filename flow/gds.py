@@ -20,7 +20,12 @@ top = layout.top_cell()
 
 # Cell layouts replace the abstracts of the same name. Cells that the
 # libraries bring and the design does not use are dropped afterwards.
-design_cells = {cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index()}
+# Vias that the DEF defines are drawn by the reader and need no layout.
+macros = set()
+for path in lefs.split():
+    with open(path) as lef:
+        macros.update(line.split()[1] for line in lef if line.startswith("MACRO "))
+design_cells = {cell.name for cell in layout.each_cell() if cell.name in macros}
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 provided = set()

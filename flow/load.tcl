@@ -17,12 +17,31 @@ if {[info exists ::env(LOAD_DB)]} {
   }
 }
 
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
-}
-if {[info exists ::env(MACRO_LIBS)]} {
-  foreach lib $::env(MACRO_LIBS) {
+# From the clock tree on, hold is repaired at the fast corner as well
+if {[info exists ::env(HOLD_CORNER_LIBS)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(HOLD_CORNER_LIBS) {
+    read_liberty -corner fast $lib
+  }
+  if {[info exists ::env(MACRO_LIBS)]} {
+    foreach lib $::env(MACRO_LIBS) {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $::env(MACRO_FAST_LIBS) {
+      read_liberty -corner fast $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
     read_liberty $lib
+  }
+  if {[info exists ::env(MACRO_LIBS)]} {
+    foreach lib $::env(MACRO_LIBS) {
+      read_liberty $lib
+    }
   }
 }
 

@@ -9,6 +9,15 @@ if {[info exists ::env(REGIONS_TCL)] && $::env(REGIONS_TCL) ne ""} {
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Port buffers, before the scan ports carry anything
+buffer_ports -inputs -outputs
+foreach port $::env(CASE_PORTS) {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  if {[llength [$net getITerms]] > 0} {
+    insert_buffer -net [$net getName] -buffer_cell $::env(SCAN_PORT_BUFFER) -buffer_name ${port}_buffer -net_name ${port}_buffered
+  }
+}
+
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)

@@ -17,6 +17,9 @@ export MACRO_LEFS = $(PARTITION_LEF) \
 export MACRO_LIBS = $(PARTITION_LIB) \
                     $(LIB_NLDM)/fakeram_256x64.lib \
                     $(LIB_NLDM)/fakeregfile_128x64.lib
+export MACRO_FAST_LIBS = $(PARTITION_VIEWS)/sfh_ingress_fast.lib \
+                         $(LIB_NLDM)/fakeram_256x64.lib \
+                         $(LIB_NLDM)/fakeregfile_128x64.lib
 
 # floorplan
 export TOP_UTILIZATION = 56

@@ -109,6 +109,53 @@ proc first_stage {inst group_of_flop} {
   return 0
 }
 
+# Every scan port gets a buffer of its own, so that no port shares a net
+# with functional logic and each port has a driver or load near it.
+proc port_buffer {block net port name net_name} {
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  set pin [$port getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block $net_name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
+}
+
+# The RTL ties every scan_out low, and synthesis may have buffered the tie.
+# Once the port is taken off it, the cone drives nothing and is removed, so
+# that no dead driver keeps the port's old net name.
+proc remove_dead_logic {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_dead_logic $input
+  }
+}
+
 set report [open $::env(RESULTS_DIR)/reports/scan_chains.txt w]
 dict for {group members} $flops {
   set chains [dict get $chains_of_group $group]
@@ -161,7 +208,7 @@ dict for {group members} $flops {
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
       error "chain $chain has no scan_in or scan_out port"
     }
-    set previous [$in_port getNet]
+    set previous [port_buffer $block [$in_port getNet] $in_port "scan_in_buffer_$chain" "scan_in_buffered_$chain"]
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
@@ -172,16 +219,9 @@ dict for {group members} $flops {
     }
     set tie_net [$out_port getNet]
     $out_port disconnect
-    foreach iterm [$tie_net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] in {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R} && [llength [$tie_net getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
-      odb::dbNet_destroy $tie_net
-    }
-    $out_port connect $previous
+    remove_dead_logic $tie_net
+    set out_net [port_buffer $block $previous $out_port "scan_out_buffer_$chain" "scan_out_net_$chain"]
+    $out_port connect $out_net
     puts $report "chain $chain group $group flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
   }
 }

@@ -43,6 +43,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 \
                        DFFLQNx1:SDFLx1 DFFLQNx2:SDFLx2 DFFLQNx3:SDFLx3
 export SCAN_MAX_LENGTH = 1000
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# Inputs under case analysis, which port buffering leaves out
+export CASE_PORTS = scan_en test_mode
 
 # clock tree
 export CLOCK_WIRE_LAYER = M5
@@ -57,8 +61,9 @@ export HOLD_MARGIN = 12
 
 # routing and fill
 export POST_ROUTE_TCL ?=
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-                    DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# Each Vt's implant needs fillers of its own
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                    DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # GDS merge

@@ -21,6 +21,9 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
 PLACE_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(REGIONS_TCL) $(MACRO_LIBS)
 
+ABSTRACT_STAGE ?= 3_place
+VIEWS_DIR = $(RESULTS_DIR)/views_$(ABSTRACT_STAGE)
+
 CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/cts.tcl flow/report_stage.tcl $(MACRO_LIBS)
 ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
@@ -67,13 +70,13 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/place.inputs
 	LOAD_DB=$(RESULTS_DIR)/2_floorplan.odb $(PNR) -exit $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/3_place.log; test $${PIPESTATUS[0]} -eq 0
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/cts.inputs
-	STAGE=4_cts LOAD_DB=$(RESULTS_DIR)/3_place.odb $(PNR) -exit $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
+	STAGE=4_cts HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(RESULTS_DIR)/3_place.odb $(PNR) -exit $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/route.inputs
-	CLOCK_TREE_BUILT=1 LOAD_DB=$(RESULTS_DIR)/4_cts.odb $(PNR) -exit $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/5_route.log; test $${PIPESTATUS[0]} -eq 0
+	CLOCK_TREE_BUILT=1 HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(RESULTS_DIR)/4_cts.odb $(PNR) -exit $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/5_route.log; test $${PIPESTATUS[0]} -eq 0
 
 $(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/final.inputs
-	STAGE=6_final CLOCK_TREE_BUILT=1 LOAD_DB=$(RESULTS_DIR)/5_route.odb $(PNR) -exit $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/6_final.log; test $${PIPESTATUS[0]} -eq 0
+	STAGE=6_final CLOCK_TREE_BUILT=1 HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(RESULTS_DIR)/5_route.odb $(PNR) -exit $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/6_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # GDS merge by KLayout, with the cells' and blocks' layouts
 KLAYOUT ?= klayout
@@ -86,8 +89,6 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb flow/gds.py
 # corners loaded takes the slow clock-to-output. The SDC leaves out its input
 # drivers under SFH_TIMING_VIEW, because the view writer would add the clock
 # port's driver to every arc.
-ABSTRACT_STAGE ?= 3_place
-VIEWS_DIR = $(RESULTS_DIR)/views_$(ABSTRACT_STAGE)
 $(VIEWS_DIR)/$(LEVEL).lef: $(RESULTS_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/settings.mk
 	@mkdir -p $(VIEWS_DIR)
 	$(if $(filter final,$(ABSTRACT_STAGE)),CLOCK_TREE_BUILT=1) ABSTRACT_STAGE=$(ABSTRACT_STAGE) SFH_TIMING_VIEW=1 VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR) LOAD_DB=$< \

@@ -100,6 +100,11 @@ reason = "OVERFLOW clear, a toggle on clk_div4, into a two-flop synchroniser on 
 
 [[crossing]]
 scheme = "reset"
+from = ["g_lane[*].u_lane.read_ready"]
+reason = "the FIFO's read side out of reset, a clk_div2 register, into a two-flop lnk_clk synchroniser that holds the write side in reset until the read side is ready"
+
+[[crossing]]
+scheme = "reset"
 from = ["lnk_rst_n0", "lnk_rst_n1", "rst_fast_n"]
 reason = "link resets into lnk_clk and clk_div2 reset synchronisers, and the core reset into a second lnk_clk synchroniser"
 
