@@ -28,7 +28,10 @@ export CELL_AREA_GROWTH = 23
 export SOUTH_GAP = 2.16
 export CHANNEL_HEIGHT = 10
 export SRAM_CHANNEL = 9.94
-export NORTH_STRIP = 10
+# The north strip borders the die edge rather than two macros, so it is no
+# channel. It takes what the top's cells need at TOP_UTILIZATION, and this
+# bound only stops a runaway outline.
+export NORTH_STRIP = 30
 export CORE_MARGIN = 0.54
 export MAX_ROUTING_LAYER = M7
 export OUTLINE_TCL = $(FLOW_DIR)/outline_top.tcl

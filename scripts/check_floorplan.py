@@ -330,8 +330,11 @@ def check_macros(design, lef, settings, macros, report):
 
     channel = min(box[1] for box in srams.values()) - max(box[3] for box in partitions.values())
     report.result("horizontal channel", 0 < channel <= CHANNEL_LIMIT + 1e-6, f"{channel:.3f} um high, limit {CHANNEL_LIMIT:g}")
+    # The north strip lies between the SRAM row and the die edge, so it is no
+    # channel; it is sized by the top's utilization, up to NORTH_STRIP.
     strip = die[3] - max(box[3] for box in srams.values())
-    report.result("north strip", 0 <= strip <= CHANNEL_LIMIT + 1e-6, f"{strip:.3f} um high, limit {CHANNEL_LIMIT:g}")
+    strip_limit = float(settings["NORTH_STRIP"])
+    report.result("north strip", 0 <= strip <= strip_limit + 1e-6, f"{strip:.3f} um high, at most {strip_limit:g} (NORTH_STRIP)")
 
     # P0 at the west, and each lookup SRAM over its own partition's lookup pins
     order = sorted(partitions, key=lambda name: partitions[name][0])
