@@ -1,11 +1,14 @@
 # Design checks that sign-off does not make
 
 include tools/fourstate.mk
+include tools/scan.mk
 
 CHECKS_BUILD ?= build/checks
 SLVT_NETLISTS ?= build/sainfoin_hd/synth/sainfoin_hd.v build/sfh_ingress/synth/sfh_ingress.v
+SCAN_BUILD ?= build/scan
+SCAN_STAGE ?= final
 
-.PHONY: checks check-latency check-fourstate check-slvt checks-self-test
+.PHONY: checks check-latency check-fourstate check-slvt check-scan checks-self-test
 
 check-latency:
 	python3 scripts/check_latency.py --build $(CHECKS_BUILD)/latency
@@ -16,10 +19,18 @@ check-fourstate:
 check-slvt:
 	python3 scripts/check_slvt.py $(SLVT_NETLISTS)
 
+# Both levels run, and the target fails if either failed
+check-scan:
+	@failed=0; \
+	for level in sfh_ingress sainfoin_hd; do \
+	  python3 scripts/scan_shift.py --level $$level --stage $(SCAN_STAGE) --simulator '$(SCAN_SIM)' --build $(SCAN_BUILD) || failed=1; \
+	done; \
+	exit $$failed
+
 # Every check runs, and the target fails if any of them failed
 checks:
 	@failed=""; \
-	for check in check-latency check-fourstate check-slvt; do \
+	for check in check-latency check-fourstate check-slvt check-scan; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
@@ -30,3 +41,4 @@ checks-self-test:
 	python3 scripts/check_latency.py --self-test --build $(CHECKS_BUILD)/latency
 	python3 scripts/check_fourstate.py --self-test --simulator '$(FOURSTATE_SIM)' --build $(CHECKS_BUILD)/fourstate
 	python3 scripts/check_slvt.py --self-test
+	python3 scripts/scan_shift.py --self-test --stage $(SCAN_STAGE) --simulator '$(SCAN_SIM)' --build $(SCAN_BUILD)
