@@ -162,3 +162,16 @@ handoff:
 	  cp $(BUILD)/signoff/$$level/parasitics/*.spef $(HANDOFF)/$$level/ && \
 	  cp constraints/$$level.*.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
+
+# RTL coverage over the chip bench and the unit benches
+COVERAGE_BUILD := $(BUILD)/coverage
+COVERAGE_JOBS := 4
+COVERAGE_MIN_PCT := 90
+
+.PHONY: coverage coverage-self-test
+
+coverage:
+	python3 scripts/coverage.py --build $(COVERAGE_BUILD) --jobs $(COVERAGE_JOBS) --min-pct $(COVERAGE_MIN_PCT)
+
+coverage-self-test:
+	python3 scripts/coverage.py --self-test --build $(COVERAGE_BUILD) --jobs $(COVERAGE_JOBS) --min-pct $(COVERAGE_MIN_PCT)
