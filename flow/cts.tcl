@@ -22,5 +22,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
+# Supply pins of the cells added in this stage
+global_connect
 write_db $::env(RESULTS_DIR)/4_cts.odb
 source $::env(FLOW_DIR)/report_stage.tcl

@@ -3,22 +3,49 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
+# A port's net is buffered when a lone buffer is all it meets, or has no load
+proc port_buffered {net} {
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    return 1
+  }
+  return [expr {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]}]
+}
+
 if {[info exists ::env(REGIONS_TCL)] && $::env(REGIONS_TCL) ne ""} {
   source $::env(REGIONS_TCL)
 }
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
-# Port buffers, before the scan ports carry anything
+# Port buffers, before the scan ports carry anything. Port buffering leaves
+# out inputs under case analysis and asynchronous resets, which get one by
+# hand.
 buffer_ports -inputs -outputs
-foreach port $::env(CASE_PORTS) {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  if {[llength [$net getITerms]] > 0} {
-    insert_buffer -net [$net getName] -buffer_cell $::env(SCAN_PORT_BUFFER) -buffer_name ${port}_buffer -net_name ${port}_buffered
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
   }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [port_buffered $net]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell $::env(SCAN_PORT_BUFFER) \
+    -buffer_name [$bterm getName]_buffer -net_name [$bterm getName]_buffered
 }
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# Repair keeps every port buffer
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] == 1 && [port_buffered [$bterm getNet]]} {
+    [[lindex $iterms 0] getInst] setDoNotTouch 1
+  }
+}
 
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
@@ -27,6 +54,8 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Supply pins of the cells added in this stage
+global_connect
 write_db $::env(RESULTS_DIR)/3_place.odb
 write_def $::env(RESULTS_DIR)/3_place.def
 write_verilog $::env(RESULTS_DIR)/3_place.v

@@ -30,4 +30,6 @@ if {[info exists ::env(POST_ROUTE_TCL)] && $::env(POST_ROUTE_TCL) ne ""} {
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
+# Supply pins of the cells added in this stage
+global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb

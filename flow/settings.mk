@@ -45,8 +45,6 @@ export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 \
 export SCAN_MAX_LENGTH = 1000
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
-# Inputs under case analysis, which port buffering leaves out
-export CASE_PORTS = scan_en test_mode
 
 # clock tree
 export CLOCK_WIRE_LAYER = M5
