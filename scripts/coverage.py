@@ -181,12 +181,12 @@ def verdict(bench, log_text, status):
     return "no verdict"
 
 
-def run_all(benches, source_root, build, jobs, pick):
+def run_all(benches, source_root, build, out, jobs, pick):
     runs = []
     for bench in benches:
         for plusargs in pick(bench):
             label = "_".join(arg.lstrip("+").split("=")[-1] for arg in plusargs if not arg.startswith("+period"))
-            folder = build / "runs" / bench.name
+            folder = out / "runs" / bench.name
             folder.mkdir(parents=True, exist_ok=True)
             runs.append(Run(bench.name, plusargs, folder / f"{label}.log", folder / f"{label}.dat"))
 
@@ -402,7 +402,7 @@ def coverage_of(runs, source_root, out):
 def check(source_root, build, jobs, minimum):
     benches = all_benches(source_root)
     build_all(benches, source_root, build, jobs)
-    runs = run_all(benches, source_root, build, jobs, lambda bench: bench.runs)
+    runs = run_all(benches, source_root, build, build, jobs, lambda bench: bench.runs)
 
     print(f"{'bench':22s} {'run':28s} {'verdict':10s} seconds")
     for run in runs:
@@ -443,7 +443,7 @@ def self_test(source_root, build, jobs, minimum):
     picked = [run for run in chip.runs if SHORT_RUN in run]
     if not picked:
         raise CoverageError(f"the chip bench has no {SHORT_RUN} run")
-    short = run_all([chip], source_root, build / "self_test", 1, lambda bench: picked)
+    short = run_all([chip], source_root, build, build / "self_test", 1, lambda bench: picked)
     try:
         line_pct, branch_pct, *_ = coverage_of(short, source_root, build / "self_test")
         found = judge(line_pct, branch_pct, minimum)
@@ -477,7 +477,7 @@ def self_test(source_root, build, jobs, minimum):
         misses.append("a unit run without PASS was taken as a verdict")
 
     # each model case fails with its fault forced
-    for run in run_all(faulty, source_root, build / "self_test", jobs, lambda bench: bench.fault_runs):
+    for run in run_all(faulty, source_root, build, build / "self_test", jobs, lambda bench: bench.fault_runs):
         print(f"{run.bench} {' '.join(run.plusargs)}: {run.verdict}")
         if run.verdict != "fail":
             misses.append(f"{run.bench} {' '.join(run.plusargs)} did not fail with its fault forced")
