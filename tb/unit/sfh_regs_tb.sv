@@ -605,6 +605,100 @@ module sfh_regs_tb;
     end
   endtask
 
+  // Engine edges during a cut write. The engine's state is watched so that
+  // the run can tell on which edge the request was seen to fall, and whether
+  // the write passed C1 (its DECODE edge) with the request still up.
+  localparam logic [2:0] STATE_DECODE = 3'd2;
+  localparam logic [2:0] STATE_ANSWER = 3'd4;
+
+  bit  watch_cut = 1'b0;
+  bit  passed_c1;
+  int  cut_seen [3];
+  time last_div4 = 0;
+
+  always @(posedge dut.clk_div4) begin
+    last_div4 = $time;
+    if (watch_cut && dut.u_regs.state_q == STATE_DECODE && dut.u_regs.request_sync) begin
+      passed_c1 = 1'b1;
+    end
+    if (watch_cut && dut.u_regs.state_q >= STATE_DECODE && dut.u_regs.state_q <= STATE_ANSWER
+        && !dut.u_regs.request_sync) begin
+      cut_seen[dut.u_regs.state_q - STATE_DECODE]++;
+    end
+  end
+
+  // An APB reset cuts a write to START_STAMP after one to four pclk edges of
+  // its access, with the setup phase placed at each of seven phases of
+  // clk_div4. The write must have had its effect exactly when it passed C1,
+  // no later access may replay it, and the slave serves the next access
+  // normally. The request is up for at least one pclk cycle, which spans two
+  // engine edges or more at 100 MHz, so it is never seen to fall at C1 itself.
+  task automatic test_cut();
+    int attempt;
+
+    start_all();
+    attempt = 0;
+    for (int phase = 0; phase < 7; phase++) begin
+      for (int edges = 1; edges <= 4; edges++) begin
+        logic [11:0] old_value;
+        logic [11:0] new_value;
+        logic [11:0] expected;
+        old_value = 12'(2 * attempt);
+        new_value = 12'(2 * attempt + 1);
+        attempt++;
+        expect_write(ADDR_START_STAMP, 32'(old_value), 1'b0);
+
+        // setup phase launched 500 ps per phase step after a clk_div4 edge
+        do begin
+          @(posedge pclk);
+        end while (($time - last_div4) / 500 != phase);
+        #1;
+        watch_cut = 1'b1;
+        passed_c1 = 1'b0;
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b1;
+        apb_paddr = ADDR_START_STAMP;
+        apb_pwdata = 32'(new_value);
+        @(posedge pclk);
+        #1;
+        apb_penable = 1'b1;
+        repeat (edges - 1) @(posedge pclk);
+        if (apb_pready) begin
+          fail($sformatf("phase %0d, %0d edges: write completed before its cut", phase, edges));
+        end
+        #1;
+        presetn = 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        repeat (3) @(posedge pclk);
+        #1;
+        presetn = 1'b1;
+        watch_cut = 1'b0;
+
+        expected = passed_c1 ? new_value : old_value;
+        for (int check = 0; check < 2; check++) begin
+          apb_access(1'b0, ADDR_START_STAMP, '0);
+          if (slave_error !== 1'b0) begin
+            fail($sformatf("phase %0d, %0d edges: read after the cut ended with PSLVERR", phase, edges));
+          end else if (read_data[11:0] !== expected && passed_c1) begin
+            fail($sformatf("phase %0d, %0d edges: START_STAMP reads %h, the cut write of %h had passed C1",
+                           phase, edges, read_data[11:0], new_value));
+          end else if (read_data[11:0] !== expected) begin
+            fail($sformatf("phase %0d, %0d edges: START_STAMP reads %h, the cut write of %h had not reached C1",
+                           phase, edges, read_data[11:0], new_value));
+          end
+          repeat (20) @(posedge pclk);
+        end
+      end
+    end
+
+    if (cut_seen[1] == 0 || cut_seen[2] == 0) begin
+      fail($sformatf("cut writes seen to fall at C2 and C3: %0d and %0d", cut_seen[1], cut_seen[2]));
+    end
+    $display("cut writes seen to fall at C1, C2, C3: %0d, %0d, %0d", cut_seen[0], cut_seen[1], cut_seen[2]);
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -614,6 +708,7 @@ module sfh_regs_tb;
       "clkgen": test_clkgen();
       "apb": test_apb();
       "resets": test_resets();
+      "cut": test_cut();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (errors == 0) begin
