@@ -5,6 +5,11 @@ source $::env(FLOW_DIR)/load.tcl
 set reports $::env(RESULTS_DIR)/reports
 
 source $::env(PLATFORM_DIR)/fastroute.tcl
+if {[info exists ::env(ROUTING_LAYER_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 global_route -congestion_report_file $reports/5_global_route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

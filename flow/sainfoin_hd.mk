@@ -34,6 +34,9 @@ export SRAM_CHANNEL = 9.94
 export NORTH_STRIP = 30
 export CORE_MARGIN = 0.54
 export MAX_ROUTING_LAYER = M7
+# The network's buses cross the SRAM row, where the SRAMs leave only M5 to
+# M7, so the upper layers keep less in reserve than the platform's 25%.
+export ROUTING_LAYER_ADJUSTMENTS = M4 0.15 M5 0.1 M6 0.1 M7 0.1
 export OUTLINE_TCL = $(FLOW_DIR)/outline_top.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_top.tcl
 
