@@ -9,7 +9,7 @@ proc port_buffered {net} {
   if {[llength $iterms] == 0} {
     return 1
   }
-  return [expr {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]}]
+  return [expr {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
 }
 
 if {[info exists ::env(REGIONS_TCL)] && $::env(REGIONS_TCL) ne ""} {
