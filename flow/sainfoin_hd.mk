@@ -57,6 +57,7 @@ export REGIONS_TCL = $(FLOW_DIR)/regions_top.tcl
 export SWITCH_REGION_WIDTH = 45
 export SWITCH_GAP_DEPTH = 40
 export STAGE3_COLUMNS = 2
+export WEST_REGION_WIDTH = 40
 export IMAGE_RESOLUTION = 0.2
 
 # scan: partition p passes its chains through scan_in and scan_out 10p to
