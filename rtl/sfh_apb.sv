@@ -124,13 +124,16 @@ module sfh_apb (
     end
   end
 
-  // request payload, held while the request is up
+  // Request payload. It has no reset and loads only on the edge that raises
+  // the request, because the engine can still see a request for a few
+  // clk_div4 edges after presetn has dropped it, and must then read the
+  // payload it was raised with.
+  logic raise_request;
+
+  assign raise_request = apb_rst_n && state_q == IDLE && psel && core_ready && !ack_sync;
+
   always_ff @(posedge pclk) begin
-    if (!apb_rst_n) begin
-      addr_q <= '0;
-      write_q <= 1'b0;
-      wdata_q <= '0;
-    end else if (state_q == IDLE && psel) begin
+    if (raise_request) begin
       addr_q <= paddr;
       write_q <= pwrite;
       wdata_q <= pwdata;
