@@ -159,15 +159,3 @@ foreach {h output} {0 0 0 1 1 0 1 1} {
   make_region stage3_${h}_$output $boxes [list "g_stage3\[$h\].g_output\[$output\]."]
   incr index
 }
-
-# Register engine, APB and clock generation at the west end, in the first
-# SRAM channel and the west end of the north strip. Left free, the engine
-# settled in the channel between the lookup SRAMs over partition 1, where
-# its buses to every lookup port and partition overflowed global routing.
-set first_sram [lindex [lsort -real -index 0 $srams] 0]
-set core [$block getCoreArea]
-set core_west [expr {[$core xMin] / double($dbu)}]
-set core_north [expr {[$core yMax] / double($dbu)}]
-make_region west [list [list $core_west $channel_bottom [lindex $first_sram 0] $sram_top] \
-                       [list $core_west $sram_top [expr {$core_west + $::env(WEST_REGION_WIDTH)}] $core_north]] \
-  [list u_regs/ u_regs. u_apb/ u_apb. u_clkgen/ u_clkgen.]

@@ -52,12 +52,13 @@ export PINS_WEST_LAYERS = M4 M6
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 
 # placement
-export PLACE_DENSITY = 0.80
+# At 56% the placer packed cells to 80% in places and left the SRAM channels
+# over global-route capacity; a lower target spreads them.
+export PLACE_DENSITY = 0.66
 export REGIONS_TCL = $(FLOW_DIR)/regions_top.tcl
 export SWITCH_REGION_WIDTH = 45
 export SWITCH_GAP_DEPTH = 40
 export STAGE3_COLUMNS = 2
-export WEST_REGION_WIDTH = 40
 export IMAGE_RESOLUTION = 0.2
 
 # scan: partition p passes its chains through scan_in and scan_out 10p to
