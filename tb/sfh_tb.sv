@@ -1087,6 +1087,7 @@ module sfh_tb;
     #7;
     presetn = 1'b1;
     #11;
+    $asserton(0, dut);
     rst_n = 1'b1;
     wait_ready(1'b1);
     @(negedge arr_clk);
@@ -2124,6 +2125,9 @@ module sfh_tb;
     for (int j = 0; j < OUTPUTS; j++) begin
       arr_credit[j] = 1'b0;
     end
+    // The design's assertions hold only once its resets have acted, and a
+    // netlist may start from any state.
+    $assertoff(0, dut);
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
     start_clocks();
