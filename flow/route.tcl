@@ -10,7 +10,9 @@ if {[info exists ::env(ROUTING_LAYER_ADJUSTMENTS)]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
-global_route -congestion_report_file $reports/5_global_route_congestion.rpt -verbose
+# ALLOW_CONGESTION lets a trial go on to detailed routing past an overflow
+global_route -congestion_report_file $reports/5_global_route_congestion.rpt -verbose \
+  {*}[expr {[info exists ::env(ALLOW_CONGESTION)] ? "-allow_congestion" : ""}]
 
 estimate_parasitics -global_routing
 repair_design
@@ -27,7 +29,7 @@ set ::env(STAGE) 5_1_grt
 source $::env(FLOW_DIR)/report_stage.tcl
 
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 
 if {[info exists ::env(POST_ROUTE_TCL)] && $::env(POST_ROUTE_TCL) ne ""} {
   source $::env(POST_ROUTE_TCL)

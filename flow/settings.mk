@@ -59,6 +59,7 @@ export HOLD_MARGIN = 12
 
 # routing and fill
 export POST_ROUTE_TCL ?=
+export DETAILED_ROUTE_ITERATIONS = 64
 # Each Vt's implant needs fillers of its own
 export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                     DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
