@@ -7,6 +7,8 @@ CHECKS_BUILD ?= build/checks
 SLVT_NETLISTS ?= build/sainfoin_hd/synth/sainfoin_hd.v build/sfh_ingress/synth/sfh_ingress.v
 SCAN_BUILD ?= build/scan
 SCAN_STAGE ?= final
+FLAT_BUILD ?= build/flat
+FLAT_ARGS ?=
 
 .PHONY: checks check-latency check-fourstate check-slvt check-scan checks-self-test
 
@@ -27,10 +29,18 @@ check-scan:
 	done; \
 	exit $$failed
 
+.PHONY: check-flat-timing check-clocks
+
+check-flat-timing:
+	python3 scripts/flat_timing.py --build $(FLAT_BUILD) $(FLAT_ARGS)
+
+check-clocks:
+	python3 scripts/clock_check.py --build $(FLAT_BUILD) $(FLAT_ARGS)
+
 # Every check runs, and the target fails if any of them failed
 checks:
 	@failed=""; \
-	for check in check-latency check-fourstate check-slvt check-scan; do \
+	for check in check-latency check-fourstate check-slvt check-scan check-flat-timing check-clocks; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
@@ -42,3 +52,5 @@ checks-self-test:
 	python3 scripts/check_fourstate.py --self-test --simulator '$(FOURSTATE_SIM)' --build $(CHECKS_BUILD)/fourstate
 	python3 scripts/check_slvt.py --self-test
 	python3 scripts/scan_shift.py --self-test --stage $(SCAN_STAGE) --simulator '$(SCAN_SIM)' --build $(SCAN_BUILD)
+	python3 scripts/flat_timing.py --self-test --build $(FLAT_BUILD)
+	python3 scripts/clock_check.py --self-test --build $(FLAT_BUILD)

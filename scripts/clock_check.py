@@ -1,0 +1,257 @@
+#!/usr/bin/env python3
+"""Clock insertion delay, skew and crossing-pair arrival of the routed clock trees, flat across the levels."""
+
+import argparse
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import flat_session
+from flat_session import ROOT, SessionError
+
+CASES = ROOT / "tests/cases"
+
+# Targets of the specification, section Clocks and resets (ps)
+INSERTION_TOP = {"clk_fast": 350, "clk_fast_gated": 350, "clk_div2": 420, "clk_div4": 420}
+INSERTION_PARTITION = {"clk_fast": 595, "clk_fast_gated": 595, "clk_div2": 714, "clk_div4": 714}
+LIMITS = {"skew": 80.0, "boundary skew": 100.0, "crossing": 80.0, "crossing between levels": 100.0}
+
+
+def arrivals(session):
+    """Mean of early and late arrival per register clock pin and clock, with
+    the pin's level; macro pins apart."""
+    registers = {}
+    macros = {}
+    for pin, level, clock, edge, kind, early, late in session.table("clocks.tsv"):
+        entry = (level, (float(early) + float(late)) / 2)
+        (registers if kind == "register" else macros)[(pin, clock)] = entry
+    return registers, macros
+
+
+def spread(times):
+    return min(times), sum(times) / len(times), max(times)
+
+
+def measure(session, limits):
+    """Rows of the insertion and skew table, crossing rows, figures and misses."""
+    registers, macros = arrivals(session)
+    level_name = {"top": session.design.top}
+    groups = defaultdict(list)
+    for (pin, clock), (level, time) in registers.items():
+        groups[(clock, level)].append(time)
+    clocks = sorted({clock for clock, _ in groups})
+    instances = sorted({level for _, level in groups if level != "top"})
+    flat = bool(instances)
+
+    rows = []
+    figures = {}
+    misses = []
+    prefix = f"clock_{session.design.top}_{session.corner}"
+    for clock in clocks:
+        core = clock in flat_session.CORE_CLOCKS
+        worst_instance = None
+        worst_boundary = None
+        for level in ["top"] + instances:
+            times = groups.get((clock, level))
+            if not times:
+                continue
+            low, mean, high = spread(times)
+            target = ""
+            if core and flat:
+                target = (INSERTION_TOP if level == "top" else INSERTION_PARTITION)[clock]
+            limit = limits["skew"] if core else None
+            rows.append((clock, level_name.get(level, level), len(times), low, mean, high, high - low, limit, target))
+            if limit is not None and high - low > limit:
+                misses.append(f"{clock} skew in {level_name.get(level, level)} {high - low:.1f} ps over {limit:.0f} ps")
+            if level == "top":
+                figures[f"{prefix}_{clock}_top_skew_ps"] = high - low
+                figures[f"{prefix}_{clock}_top_insertion_mean_ps"] = mean
+                figures[f"{prefix}_{clock}_top_insertion_max_ps"] = high
+            elif worst_instance is None or high - low > worst_instance[0]:
+                worst_instance = (high - low, high)
+
+            if level != "top" and groups.get((clock, "top")):
+                union = times + groups[(clock, "top")]
+                low, mean, high = spread(union)
+                limit = limits["boundary skew"] if core else None
+                rows.append((clock, f"top + {level}", len(union), low, mean, high, high - low, limit, ""))
+                if limit is not None and high - low > limit:
+                    misses.append(f"{clock} skew across the boundary of {level} {high - low:.1f} ps over {limit:.0f} ps")
+                if worst_boundary is None or high - low > worst_boundary:
+                    worst_boundary = high - low
+        if worst_instance is not None:
+            figures[f"{prefix}_{clock}_partition_skew_ps"] = worst_instance[0]
+            figures[f"{prefix}_{clock}_partition_insertion_max_ps"] = worst_instance[1]
+        if worst_boundary is not None:
+            figures[f"{prefix}_{clock}_boundary_skew_ps"] = worst_boundary
+
+    macro_rows = []
+    macro_groups = defaultdict(list)
+    for (pin, clock), (level, time) in macros.items():
+        macro_groups[clock].append(time)
+    for clock, times in sorted(macro_groups.items()):
+        low, mean, high = spread(times)
+        macro_rows.append((clock, "SRAM clock pins", len(times), low, mean, high, high - low, None, ""))
+
+    # Register pairs on crossings
+    crossings = {}
+    seen = set()
+    for start, capture, launch_clock, capture_clock in session.table("pairs.tsv"):
+        launch = registers.get((start, launch_clock))
+        captured = registers.get((capture, capture_clock))
+        if launch is None or captured is None or (start, capture) in seen:
+            continue
+        seen.add((start, capture))
+        between = launch[0] != captured[0]
+        limit = limits["crossing between levels" if between else "crossing"]
+        difference = launch[1] - captured[1]
+        key = (launch_clock, capture_clock)
+        entry = crossings.setdefault(key, {"pairs": 0, "over": 0, "worst": None})
+        entry["pairs"] += 1
+        if abs(difference) > limit:
+            entry["over"] += 1
+        if entry["worst"] is None or abs(difference) - limit > abs(entry["worst"][0]) - entry["worst"][1]:
+            entry["worst"] = (difference, limit, start, capture)
+    worst_crossing = None
+    for (launch_clock, capture_clock), entry in sorted(crossings.items()):
+        difference, limit, start, capture = entry["worst"]
+        if entry["over"]:
+            misses.append(f"{entry['over']} register pairs {launch_clock} -> {capture_clock} apart by more than their limit, "
+                          f"worst {difference:.1f} ps against {limit:.0f} ps: {start} -> {capture}")
+        if worst_crossing is None or abs(difference) > abs(worst_crossing):
+            worst_crossing = difference
+    if worst_crossing is not None:
+        figures[f"{prefix}_crossing_worst_ps"] = abs(worst_crossing)
+    return rows + macro_rows, crossings, figures, misses
+
+
+def report(level, results, build, limits):
+    lines = []
+    passed = True
+    for (corner, mode), session in results:
+        lines.append(f"== {level} {corner} {mode}: clock arrival at register clock pins (ps)")
+        if isinstance(session, SessionError):
+            lines.append(f"FAIL {session}")
+            passed = False
+            continue
+        kept = ", kept from an earlier run of the same inputs" if session.reused else ""
+        lines.append(f"  session {session.seconds:.0f} s{kept}, {session.folder}")
+        try:
+            rows, crossings, figures, misses = measure(session, limits)
+        except (SessionError, ValueError) as error:
+            lines.append(f"FAIL {error}")
+            passed = False
+            continue
+        misses = flat_session.soundness(session) + misses
+        missing = session.rows("arrivals_missing")
+        if not missing or int(missing[0][0]):
+            misses.append("register clock pins without a propagated arrival: " + (missing[0][0] if missing else "no count"))
+        if not rows:
+            misses.append("no register clock pin found")
+
+        lines.append(f"  {'clock':15} {'registers':22} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7} "
+                     f"{'limit':>6} {'target':>7}")
+        for clock, scope, count, low, mean, high, skew, limit, target in rows:
+            limit_text = f"{limit:.0f}" if limit is not None else "-"
+            lines.append(f"  {clock:15} {scope:22} {count:6d} {low:7.1f} {mean:7.1f} {high:7.1f} {skew:7.1f} "
+                         f"{limit_text:>6} {target or '-':>7}")
+        if crossings:
+            lines.append(f"  {'launch':15} {'capture':15} {'pairs':>6} {'over':>5} {'worst':>7} {'limit':>6}  registers")
+            for (launch_clock, capture_clock), entry in sorted(crossings.items()):
+                difference, limit, start, capture = entry["worst"]
+                lines.append(f"  {launch_clock:15} {capture_clock:15} {entry['pairs']:6d} {entry['over']:5d} "
+                             f"{difference:7.1f} {limit:6.0f}  {start} -> {capture}")
+        else:
+            lines.append("  no register pair on a crossing among the core clocks")
+        for name, value in figures.items():
+            lines.append(f"FIGURE {name} {value:.1f}")
+        for miss in misses:
+            lines.append(f"FAIL {miss}")
+            passed = False
+    lines.append(f"clock check of {level} " + ("passed" if passed else "FAILED"))
+    text = "\n".join(lines)
+    print(text)
+    build.mkdir(parents=True, exist_ok=True)
+    (build / f"{level}.clocks.txt").write_text(text + "\n")
+    return passed
+
+
+# Self-test
+# The flat timing cases' small top (two block instances, a capture register
+# behind eight clock buffers) under clock definitions that keep or break the
+# limits. Every case but the first must fail, for the reason its name gives.
+def case_design(sdc):
+    timing_cases = CASES / "flat_timing"
+    return flat_session.Design(
+        top="pair_top",
+        netlists=[timing_cases / "pair_block.v", timing_cases / "pair_top.v"],
+        top_spef={corner: timing_cases / "pair_top.spef" for corner in flat_session.CORNERS},
+        sdc={mode: sdc for mode in flat_session.MODES},
+        block="pair_block",
+        block_spef={corner: timing_cases / "pair_block.spef" for corner in flat_session.CORNERS})
+
+
+SELF_TEST_CASES = [
+    ("clean", case_design(CASES / "flat_timing/pair_top.sdc"), None),
+    ("capture clock late", case_design(CASES / "clocks/pair_top.late_capture.sdc"), "apart by more than their limit"),
+    ("one clock on both trees", case_design(CASES / "clocks/pair_top.one_clock.sdc"), "skew"),
+    ("constraints missing", case_design(CASES / "clocks/pair_top.never_written.sdc"), "missing input"),
+]
+
+
+def self_test(build, threads):
+    passed = True
+    for name, design, expected in SELF_TEST_CASES:
+        print(f"== self-test: {name}")
+        try:
+            session = flat_session.run(name.replace(" ", "_"), design, "SS", "func", build, threads, 300, fresh=True)
+            rows, crossings, figures, misses = measure(session, LIMITS)
+            misses = flat_session.soundness(session) + misses
+            for clock, scope, count, low, mean, high, skew, limit, target in rows:
+                print(f"  {clock} {scope}: {count} registers, {low:.1f} to {high:.1f} ps")
+            for (launch_clock, capture_clock), entry in sorted(crossings.items()):
+                print(f"  {launch_clock} -> {capture_clock}: {entry['pairs']} pairs, worst {entry['worst'][0]:.1f} ps")
+        except SessionError as error:
+            misses = [str(error)]
+        for miss in misses:
+            print(f"  {miss}")
+        good = not misses if expected is None else any(expected in miss for miss in misses)
+        if not good:
+            print(f"self-test: {name} gave {misses or 'a pass'}, expected " + (f"a miss on {expected}" if expected else "a pass"))
+            passed = False
+    print("self-test " + ("passed: every case gave its verdict" if passed else "FAILED"))
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=[flat_session.TOP, flat_session.BLOCK], default=flat_session.TOP,
+                        help="the flat top, or the partition alone while the top has no layout")
+    parser.add_argument("--from", dest="source_build", type=Path, default=ROOT / "build",
+                        help="build folder holding signoff/LEVEL and LEVEL/layout (default build)")
+    parser.add_argument("--source", choices=["signoff", "layout"], default="signoff",
+                        help="sign-off's netlists and parasitics per corner, or the layout flow's final ones")
+    parser.add_argument("--top-netlist", type=Path, help="instead of the chosen source's")
+    parser.add_argument("--block-netlist", type=Path, help="instead of the chosen source's")
+    parser.add_argument("--top-spef", help="instead of the chosen source's; {corner} stands for SS or FF")
+    parser.add_argument("--block-spef", help="instead of the chosen source's; {corner} stands for SS or FF")
+    parser.add_argument("--corners", nargs="+", choices=flat_session.CORNERS, default=flat_session.CORNERS)
+    parser.add_argument("--build", type=Path, default=ROOT / "build/flat")
+    parser.add_argument("--threads", type=int, default=2, help="sta threads per session")
+    parser.add_argument("--jobs", type=int, default=2, help="sessions at a time")
+    parser.add_argument("--timeout", type=int, default=900, help="seconds per session")
+    parser.add_argument("--fresh", action="store_true", help="rerun sessions whose inputs have not changed")
+    parser.add_argument("--self-test", action="store_true", help="run on the small cases in tests/cases")
+    arguments = parser.parse_args()
+
+    if arguments.self_test:
+        return 0 if self_test(arguments.build / "self_test_clocks", arguments.threads) else 1
+    design = flat_session.level_design(arguments.level, arguments.source_build.resolve(), arguments.source)
+    flat_session.override(design, arguments)
+    results = flat_session.run_all(arguments.level, design, arguments.corners, ["func"], arguments.build,
+                                   arguments.threads, arguments.jobs, arguments.timeout, arguments.fresh)
+    return 0 if report(arguments.level, results, arguments.build, LIMITS) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,416 @@
+# Flat timing session in sta, sourced from the settings that scripts/flat_session.py writes
+
+proc flat_emit {channel args} {
+  puts $channel [join $args \t]
+  flush $channel
+}
+
+proc flat_ps {seconds} {
+  format %.2f [expr {$seconds * 1e12}]
+}
+
+proc flat_name {object} {
+  if {$object eq "" || $object eq "NULL"} {
+    return "-"
+  }
+  return [get_full_name $object]
+}
+
+set summary [open $flat_out/summary.tsv w]
+flat_emit $summary started [clock seconds]
+
+# Libraries and netlists
+# The kit's Liberty puts timing groups on some output ports, which sta warns
+# about once per cell and then ignores.
+sta::suppress_msg 1212
+foreach library $flat_libraries {
+  read_liberty $library
+}
+foreach netlist $flat_netlists {
+  read_verilog $netlist
+}
+link_design $flat_top
+flat_emit $summary stage linked [clock seconds]
+
+# Unlinked instances
+# A module or cell that no netlist or library defines is linked as an empty
+# leaf, so any leaf without a Liberty cell that has a signal connected is a
+# miss.
+set unlinked {}
+foreach instance [get_cells -hierarchical *] {
+  if {![$instance is_leaf] || [$instance liberty_cell] ne "NULL"} {
+    continue
+  }
+  set pins [$instance pin_iterator]
+  set connected 0
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin net] ne "NULL"} {
+      set connected 1
+    }
+  }
+  $pins finish
+  if {$connected} {
+    lappend unlinked "[get_full_name $instance] ([get_name [$instance cell]])"
+  }
+}
+flat_emit $summary unlinked [llength $unlinked] {*}[lrange $unlinked 0 19]
+
+# Nets with more than one driver
+set multiple {}
+foreach net [get_nets -hierarchical *] {
+  set drivers [sta::net_driver_pins $net]
+  if {[llength $drivers] > 1} {
+    lappend multiple "[get_full_name $net] ([join [lmap pin $drivers { get_full_name $pin }] {, }])"
+  }
+}
+flat_emit $summary multiple_drivers [llength $multiple] {*}[lrange [lsort -unique $multiple] 0 19]
+
+# Level of a pin
+# The top's own cells form level "top", and every cell below an instance of
+# the block belongs to that instance.
+set top_instance [sta::top_instance]
+set block_instances {}
+if {$flat_block ne ""} {
+  foreach instance [get_cells -hierarchical *] {
+    if {![$instance is_leaf] && [get_name [$instance cell]] eq $flat_block} {
+      lappend block_instances $instance
+    }
+  }
+}
+flat_emit $summary blocks [llength $block_instances] {*}[lmap instance $block_instances { get_full_name $instance }]
+
+proc flat_level {pin} {
+  set instance [$pin instance]
+  if {$instance eq "NULL" || $instance eq $::top_instance} {
+    return top
+  }
+  while {[$instance parent] ne $::top_instance} {
+    set instance [$instance parent]
+  }
+  if {[$instance is_leaf]} {
+    return top
+  }
+  return [get_full_name $instance]
+}
+
+# Parasitics
+proc flat_read_parasitics {} {
+  if {$::flat_top_spef ne ""} {
+    read_spef $::flat_top_spef
+  }
+  if {$::flat_block_spef ne ""} {
+    foreach instance $::block_instances {
+      read_spef -path [get_full_name $instance] $::flat_block_spef
+    }
+  }
+}
+flat_read_parasitics
+flat_emit $summary stage parasitics [clock seconds]
+
+# Constraints
+# The SDC asks the sign-off helper for the mean arrival of a clock once per
+# port group, and each call brings the whole flat timing up to date after the
+# delays set since the last one, which took minutes at the top. Clock
+# arrivals do not move while port delays are set, so on the first call every
+# clock is measured in a row, on one timing update, and the answers are kept.
+namespace eval flat {
+  variable arrival_reference {}
+}
+
+proc flat::measure_arrival {clock} {
+  set start [clock milliseconds]
+  dict set ::flat::arrival_reference $clock [::flat::measured_arrival $clock]
+  flat_emit $::summary measured $clock [expr {([clock milliseconds] - $start) / 1000.0}]
+}
+
+proc flat::keep_arrivals {args} {
+  if {[info commands ::at_mean_arrival] eq ""} {
+    return
+  }
+  if {[string match "*flat::arrival_reference*" [info body ::at_mean_arrival]]} {
+    return
+  }
+  catch {rename ::flat::measured_arrival {}}
+  rename ::at_mean_arrival ::flat::measured_arrival
+  proc ::at_mean_arrival {clock} {
+    if {![dict size $::flat::arrival_reference]} {
+      foreach other [all_clocks] {
+        if {![$other is_virtual]} {
+          flat::measure_arrival [get_name $other]
+        }
+      }
+    }
+    if {![dict exists $::flat::arrival_reference $clock]} {
+      flat::measure_arrival $clock
+    }
+    return [dict get $::flat::arrival_reference $clock]
+  }
+}
+trace add execution source leave flat::keep_arrivals
+
+set ::clock_tree_built 1
+set here [pwd]
+cd $flat_root
+source $flat_sdc
+cd $here
+trace remove execution source leave flat::keep_arrivals
+dict for {clock words} $flat::arrival_reference {
+  set reference "-"
+  set at [lsearch -exact $words -reference_pin]
+  if {$at >= 0} {
+    set reference [flat_name [lindex $words $at+1]]
+  }
+  flat_emit $summary reference $clock $reference
+}
+
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# Port loads from the SDC reach a net's reduced model only when its
+# parasitics are read again. The block's parasitics hold no top port.
+if {$flat_top_spef ne ""} {
+  read_spef $flat_top_spef
+}
+flat_emit $summary stage constrained [clock seconds]
+
+# Annotation
+# A driver with no load is no net to annotate (unread inputs, open outputs).
+# A load that a driver's own parasitics miss is expected where the net
+# crosses into another level, whose parasitics take over at the block pin, so
+# such loads are listed with both levels and judged against the block pins
+# that both levels' parasitics name.
+proc flat_loaded {pin} {
+  set connected [$pin connected_pin_iterator]
+  set loaded 0
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {$other eq $pin} {
+      continue
+    }
+    if {([$other is_leaf] && [$other is_load]) || ([$other is_top_level_port] && [sta::pin_direction $other] ne "input")} {
+      set loaded 1
+      break
+    }
+  }
+  $connected finish
+  return $loaded
+}
+
+proc flat_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    set pin [sta::find_port_pin $name]
+  }
+  return $pin
+}
+
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set report [open $flat_out/annotation.txt w]
+puts $report $annotation
+close $report
+set section ""
+set unannotated {}
+set driver ""
+set loads [open $flat_out/partial.tsv w]
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line]} {
+    set section unannotated
+    continue
+  }
+  if {[regexp {^Found (\d+) partially unannotated drivers} $line]} {
+    set section partial
+    continue
+  }
+  if {$section eq "unannotated" && [regexp {^ (\S.*)$} $line -> name]} {
+    set pin [flat_pin $name]
+    if {$pin eq "NULL" || [flat_loaded $pin]} {
+      lappend unannotated $name
+    }
+  } elseif {$section eq "partial" && [regexp {^ (\S.*)$} $line -> name]} {
+    set driver $name
+    set driver_level [expr {[flat_pin $name] eq "NULL" ? "?" : [flat_level [flat_pin $name]]}]
+  } elseif {$section eq "partial" && [regexp {^  (\S.*)$} $line -> name]} {
+    set load_level [expr {[flat_pin $name] eq "NULL" ? "?" : [flat_level [flat_pin $name]]}]
+    flat_emit $loads $driver $driver_level $name $load_level
+  }
+}
+close $loads
+flat_emit $summary unannotated [llength $unannotated] {*}[lrange $unannotated 0 19]
+
+# Block pins with cells on both sides
+set crossing_pins [open $flat_out/block_pins.tsv w]
+foreach instance $block_instances {
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    set levels {}
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set other [$connected next]
+      if {[$other is_leaf] || [$other is_top_level_port]} {
+        dict set levels [flat_level $other] 1
+      }
+    }
+    $connected finish
+    if {[dict size $levels] > 1} {
+      flat_emit $crossing_pins [get_full_name $instance] [get_name [$pin port]]
+    }
+  }
+  $pins finish
+}
+close $crossing_pins
+
+# Slack per capture clock, over all paths and over those through a block pin
+set boundary {}
+foreach instance $block_instances {
+  lappend boundary {*}[get_pins [get_full_name $instance]/*]
+}
+
+proc flat_slacks {side scope args} {
+  set worst {}
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 -unique_paths_to_endpoint {*}$args] {
+    set clock [$end target_clk]
+    set clock [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+    set endpoint [get_full_name [$end pin]]
+    set slack [$end slack]
+    if {[dict exists $worst $clock $endpoint] && [lindex [dict get $worst $clock $endpoint] 0] <= $slack} {
+      continue
+    }
+    dict set worst $clock $endpoint [list $slack [flat_name [get_property $end startpoint]]]
+  }
+  dict for {clock ends} $worst {
+    set failing 0
+    set total 0.0
+    set least ""
+    dict for {endpoint entry} $ends {
+      lassign $entry slack start
+      if {$slack < 0} {
+        incr failing
+        set total [expr {$total + $slack}]
+      }
+      if {$least eq "" || $slack < [lindex $least 0]} {
+        set least [list $slack $endpoint $start]
+      }
+    }
+    lassign $least slack endpoint start
+    flat_emit $::summary timing $side $scope $clock [dict size $ends] $failing [flat_ps $slack] [flat_ps $total] $endpoint $start
+  }
+}
+
+flat_slacks max all
+flat_slacks min all
+if {[llength $boundary]} {
+  flat_slacks max crossing -through $boundary
+  flat_slacks min crossing -through $boundary
+}
+flat_emit $summary stage timed [clock seconds]
+
+set report [open $flat_out/paths.txt w]
+close $report
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2 >> $flat_out/paths.txt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 2 >> $flat_out/paths.txt
+if {[llength $boundary]} {
+  report_checks -path_delay max -through $boundary -group_path_count 3 -format full_clock_expanded -digits 2 >> $flat_out/paths.txt
+  report_checks -path_delay min -through $boundary -group_path_count 3 -format full_clock_expanded -digits 2 >> $flat_out/paths.txt
+}
+
+# Clock arrival at every register and macro clock pin
+# Early and late arrival of the register's active edge, less the edge's time
+# in the clock's waveform.
+proc flat_arrival {pin clock edge} {
+  set early ""
+  set late ""
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    foreach transition {rise fall} {
+      set paths [$vertex path_iterator $transition $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark]} {
+          continue
+        }
+        if {$name ne [get_name $clock] || $mark ne [expr {$edge eq "rise" ? "^" : "v"}]} {
+          continue
+        }
+        set time [expr {[$path arrival] - [$clock time $edge]}]
+        if {$side eq "min" && ($early eq "" || $time < $early)} {
+          set early $time
+        }
+        if {$side eq "max" && ($late eq "" || $time > $late)} {
+          set late $time
+        }
+      }
+      $paths finish
+    }
+  }
+  if {$early eq "" || $late eq ""} {
+    return {}
+  }
+  return [list $early $late]
+}
+
+set arrivals [open $flat_out/clocks.tsv w]
+set missing 0
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} {
+    continue
+  }
+  foreach edge {rise fall} {
+    foreach pin [all_registers -${edge}_clock $clock -clock_pins -edge_triggered] {
+      set instance [$pin instance]
+      if {[get_property $instance is_clock_gate]} {
+        continue
+      }
+      if {[get_property $instance is_memory] || [get_property $instance is_macro]} {
+        set kind macro
+      } else {
+        set kind register
+      }
+      set times [flat_arrival $pin $clock $edge]
+      if {![llength $times]} {
+        incr missing
+        continue
+      }
+      flat_emit $arrivals [get_full_name $pin] [flat_level $pin] [get_name $clock] $edge $kind {*}[lmap time $times { flat_ps $time }]
+    }
+  }
+}
+close $arrivals
+flat_emit $summary arrivals_missing $missing
+
+# Register pairs on crossings among the core clocks
+# The launch registers of a capture register are the register startpoints in
+# its fan-in over enabled arcs, so that case analysis cuts the scan paths.
+set pairs [open $flat_out/pairs.tsv w]
+set core [get_clocks -quiet $flat_core_clocks]
+foreach launch $core {
+  foreach capture $core {
+    if {$launch eq $capture} {
+      continue
+    }
+    foreach end [sta::find_timing_paths -from $launch -to $capture -path_delay max -group_path_count 100000000 -endpoint_path_count 1] {
+      set clock_path [$end target_clk_path]
+      if {$clock_path eq "NULL"} {
+        continue
+      }
+      set capture_pin [$clock_path pin]
+      foreach start [get_fanin -to [$end pin] -flat -startpoints_only -trace_arcs enabled] {
+        if {[$start is_top_level_port]} {
+          continue
+        }
+        flat_emit $pairs [get_full_name $start] [get_full_name $capture_pin] [get_name $launch] [get_name $capture]
+      }
+    }
+  }
+}
+close $pairs
+
+flat_emit $summary complete [clock seconds]
+close $summary
