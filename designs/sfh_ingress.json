@@ -54,7 +54,20 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=runstart",
+      "+test=credits",
+      "+test=overflow",
+      "+test=silent",
+      "+test=skew",
+      "+test=bursts",
+      "+test=phase",
+      "+test=tables",
+      "+test=random",
+      "+test=wrap"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sfh_model.py",
