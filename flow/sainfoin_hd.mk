@@ -23,8 +23,10 @@ export MACRO_FAST_LIBS = $(PARTITION_VIEWS)/sfh_ingress_fast.lib \
 
 # floorplan
 export TOP_UTILIZATION = 56
-# repair grew the cells by 23% on the placements with switch regions
-export CELL_AREA_GROWTH = 23
+# Placement, the clock tree and repair at global route grew the top's cells
+# by 31% over synthesis (10,186 to 13,307 um2), so the strip is sized for
+# 56% at global route rather than at placement.
+export CELL_AREA_GROWTH = 31
 export SOUTH_GAP = 2.16
 export CHANNEL_HEIGHT = 10
 export SRAM_CHANNEL = 9.94
