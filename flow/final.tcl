@@ -3,7 +3,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_ARGS)
 write_spef $::env(RESULTS_DIR)/final.spef
 source $::env(FLOW_DIR)/report_stage.tcl
 
