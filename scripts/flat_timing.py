@@ -17,7 +17,7 @@ def verdicts(session):
     timing = session.rows("timing")
     if not timing:
         misses.append("no timed endpoint")
-    for side, scope, clock, endpoints, failing, wns, tns, endpoint, start in timing:
+    for side, scope, clock, failing, wns, tns, endpoint, start in timing:
         if float(wns) < 0:
             check = "setup" if side == "max" else "hold"
             where = "across the boundary" if scope == "crossing" else "on all paths"
@@ -29,7 +29,7 @@ def verdicts(session):
 def summarize(session):
     """Worst slack, total negative slack and failing endpoints per check and scope."""
     figures = {}
-    for side, scope, clock, endpoints, failing, wns, tns, endpoint, start in session.rows("timing"):
+    for side, scope, clock, failing, wns, tns, endpoint, start in session.rows("timing"):
         check = "setup" if side == "max" else "hold"
         key = (check, scope)
         wns, tns, failing = float(wns), float(tns), int(failing)
@@ -44,18 +44,17 @@ def summarize(session):
 def table(session):
     """Per capture clock: setup and hold on all paths, then across the boundary."""
     rows = {}
-    for side, scope, clock, endpoints, failing, wns, tns, endpoint, start in session.rows("timing"):
-        rows.setdefault((scope, clock), {})[side] = (float(wns), float(tns), int(failing), int(endpoints))
-    lines = [f"  {'paths':9} {'clock':15} {'setup WNS':>10} {'TNS':>10} {'fail':>6} {'ends':>7}   "
-             f"{'hold WNS':>10} {'TNS':>10} {'fail':>6} {'ends':>7}"]
+    for side, scope, clock, failing, wns, tns, endpoint, start in session.rows("timing"):
+        rows.setdefault((scope, clock), {})[side] = (float(wns), float(tns), int(failing))
+    lines = [f"  {'paths':9} {'clock':15} {'setup WNS':>10} {'TNS':>10} {'fail':>6}   {'hold WNS':>10} {'TNS':>10} {'fail':>6}"]
     for (scope, clock) in sorted(rows, key=lambda key: (key[0] != "all", key[1])):
         cells = []
         for side in ("max", "min"):
             if side in rows[(scope, clock)]:
-                wns, tns, failing, endpoints = rows[(scope, clock)][side]
-                cells.append(f"{wns:10.1f} {tns:10.1f} {failing:6d} {endpoints:7d}")
+                wns, tns, failing = rows[(scope, clock)][side]
+                cells.append(f"{wns:10.1f} {tns:10.1f} {failing:6d}")
             else:
-                cells.append(f"{'-':>10} {'-':>10} {'-':>6} {'-':>7}")
+                cells.append(f"{'-':>10} {'-':>10} {'-':>6}")
         lines.append(f"  {scope:9} {clock:15} {cells[0]}   {cells[1]}")
     return lines
 
@@ -118,6 +117,8 @@ SELF_TEST_CASES = [
     ("clean", case_design(), None),
     ("block parasitics left out", case_design(block_spef={}), "loaded drivers without parasitics"),
     ("block netlist left out", case_design(netlists=[CASES / "pair_top.v"]), "unlinked instances"),
+    ("block output driven twice", case_design(netlists=[CASES / "pair_block.two_drivers.v", CASES / "pair_top.v"]),
+     "nets with several drivers"),
     ("clock period too short", case_design(sdc={mode: CASES / "pair_top.short_period.sdc" for mode in flat_session.MODES}),
      "setup"),
     ("hold margin too large", case_design(sdc={mode: CASES / "pair_top.hold_margin.sdc" for mode in flat_session.MODES}),

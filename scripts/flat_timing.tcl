@@ -57,14 +57,16 @@ foreach instance [get_cells -hierarchical *] {
 flat_emit $summary unlinked [llength $unlinked] {*}[lrange $unlinked 0 19]
 
 # Nets with more than one driver
+# A net that crosses levels is found once per level, so it is counted by its
+# drivers.
 set multiple {}
 foreach net [get_nets -hierarchical *] {
   set drivers [sta::net_driver_pins $net]
   if {[llength $drivers] > 1} {
-    lappend multiple "[get_full_name $net] ([join [lmap pin $drivers { get_full_name $pin }] {, }])"
+    dict set multiple [lsort [lmap pin $drivers { get_full_name $pin }]] [get_full_name $net]
   }
 }
-flat_emit $summary multiple_drivers [llength $multiple] {*}[lrange [lsort -unique $multiple] 0 19]
+flat_emit $summary multiple_drivers [dict size $multiple] {*}[lrange [lmap {drivers net} $multiple { string cat "$net ([join $drivers {, }])" }] 0 19]
 
 # Level of a pin
 # The top's own cells form level "top", and every cell below an instance of
@@ -273,35 +275,45 @@ foreach instance $block_instances {
   lappend boundary {*}[get_pins [get_full_name $instance]/*]
 }
 
+# The worst path of each clock's group gives its WNS, and the failing
+# endpoints give TNS and their count. An endpoint counts once per clock.
 proc flat_slacks {side scope args} {
+  set options [list -path_delay $side -endpoint_path_count 1 -unique_paths_to_endpoint {*}$args]
   set worst {}
-  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1 -unique_paths_to_endpoint {*}$args] {
-    set clock [$end target_clk]
-    set clock [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+  foreach end [sta::find_timing_paths -group_path_count 1 {*}$options] {
+    set clock [flat_clock $end]
+    if {![dict exists $worst $clock] || [$end slack] < [lindex [dict get $worst $clock] 0]} {
+      dict set worst $clock [list [$end slack] [get_full_name [$end pin]] [flat_name [get_property $end startpoint]]]
+    }
+  }
+  set failing {}
+  foreach end [sta::find_timing_paths -group_path_count 100000000 -slack_max -1e-15 {*}$options] {
+    set clock [flat_clock $end]
     set endpoint [get_full_name [$end pin]]
-    set slack [$end slack]
-    if {[dict exists $worst $clock $endpoint] && [lindex [dict get $worst $clock $endpoint] 0] <= $slack} {
-      continue
+    if {![dict exists $failing $clock $endpoint] || [$end slack] < [dict get $failing $clock $endpoint]} {
+      dict set failing $clock $endpoint [$end slack]
     }
-    dict set worst $clock $endpoint [list $slack [flat_name [get_property $end startpoint]]]
   }
-  dict for {clock ends} $worst {
-    set failing 0
+  dict for {clock entry} $worst {
+    lassign $entry slack endpoint start
     set total 0.0
-    set least ""
-    dict for {endpoint entry} $ends {
-      lassign $entry slack start
-      if {$slack < 0} {
-        incr failing
-        set total [expr {$total + $slack}]
-      }
-      if {$least eq "" || $slack < [lindex $least 0]} {
-        set least [list $slack $endpoint $start]
+    set count 0
+    if {[dict exists $failing $clock]} {
+      set count [dict size [dict get $failing $clock]]
+      foreach value [dict values [dict get $failing $clock]] {
+        set total [expr {$total + $value}]
       }
     }
-    lassign $least slack endpoint start
-    flat_emit $::summary timing $side $scope $clock [dict size $ends] $failing [flat_ps $slack] [flat_ps $total] $endpoint $start
+    flat_emit $::summary timing $side $scope $clock $count [flat_ps $slack] [flat_ps $total] $endpoint $start
   }
+}
+
+proc flat_clock {end} {
+  set clock [$end target_clk]
+  if {$clock eq "NULL"} {
+    return unclocked
+  }
+  return [get_name $clock]
 }
 
 flat_slacks max all
@@ -320,6 +332,8 @@ if {[llength $boundary]} {
   report_checks -path_delay max -through $boundary -group_path_count 3 -format full_clock_expanded -digits 2 >> $flat_out/paths.txt
   report_checks -path_delay min -through $boundary -group_path_count 3 -format full_clock_expanded -digits 2 >> $flat_out/paths.txt
 }
+
+flat_emit $summary stage reported [clock seconds]
 
 # Clock arrival at every register and macro clock pin
 # Early and late arrival of the register's active edge, less the edge's time
@@ -357,7 +371,7 @@ proc flat_arrival {pin clock edge} {
 }
 
 set arrivals [open $flat_out/clocks.tsv w]
-set missing 0
+set found {}
 foreach clock [all_clocks] {
   if {[$clock is_virtual]} {
     continue
@@ -375,15 +389,26 @@ foreach clock [all_clocks] {
       }
       set times [flat_arrival $pin $clock $edge]
       if {![llength $times]} {
-        incr missing
         continue
       }
+      dict set found $pin 1
       flat_emit $arrivals [get_full_name $pin] [flat_level $pin] [get_name $clock] $edge $kind {*}[lmap time $times { flat_ps $time }]
     }
   }
 }
 close $arrivals
-flat_emit $summary arrivals_missing $missing
+
+# A clock reaches a register through a clock gate in the register list of its
+# master clock too, so only a register that no clock reaches is missing.
+set missing {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {![dict exists $found $pin] && ![get_property [$pin instance] is_clock_gate]} {
+    lappend missing [get_full_name $pin]
+  }
+}
+flat_emit $summary arrivals_missing [llength $missing] {*}[lrange $missing 0 19]
+
+flat_emit $summary stage arrivals [clock seconds]
 
 # Register pairs on crossings among the core clocks
 # The launch registers of a capture register are the register startpoints in
