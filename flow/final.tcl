@@ -3,7 +3,8 @@
 
 source $::env(FLOW_DIR)/load.tcl
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_ARGS)
+set extract_args [expr {[info exists ::env(EXTRACT_ARGS)] ? $::env(EXTRACT_ARGS) : ""}]
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_args
 write_spef $::env(RESULTS_DIR)/final.spef
 source $::env(FLOW_DIR)/report_stage.tcl
 

@@ -64,7 +64,6 @@ export DETAILED_ROUTE_ITERATIONS = 64
 export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                     DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export EXTRACT_ARGS ?=
 
 # GDS merge
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
