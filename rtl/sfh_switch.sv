@@ -34,6 +34,7 @@ module sfh_switch
 
   // run control
   logic       run_q;
+  logic       run_arbiter;
   logic       run_prev;
   logic       run_start;
   logic [11:0] start_prev;
@@ -41,16 +42,23 @@ module sfh_switch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_q <= 1'b0;
+      run_arbiter <= 1'b0;
       run_prev <= 1'b0;
       start_prev <= '0;
     end else begin
       run_q <= run;
+      run_arbiter <= run;
       run_prev <= run_q;
       start_prev <= start_stamp - 12'd1;
     end
   end
 
   assign run_start = run_q && !run_prev;
+
+  // The requests and retirements take RUN from a copy of their own, away
+  // from the fan-out of the watermark logic.
+  a_run_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    run_arbiter == run_q);
 
   // input buffers
   logic [1:0]             head_valid;
@@ -132,6 +140,8 @@ module sfh_switch
   logic [1:0][11:0] last_mark;
   logic [1:0]       mark_send;
 
+  logic [1:0][11:0] input_mark_next;
+
   logic [1:0] absorb;
   logic [1:0] horizon_in;
   logic [1:0] horizon_covered;
@@ -141,6 +151,7 @@ module sfh_switch
     logic       take_horizon;
 
     assign absorb[i] = run_q && head_valid[i] && head_kind[i] == KIND_WATERMARK;
+    assign input_mark_next[i] = run_start ? start_prev : absorb[i] ? head_data[i][11:0] : input_mark[i];
     assign horizon_in[i] = absorb[i] && head_data[i][24];
     assign horizon_covered[i] = input_horizon_valid[i] && !stamp_newer(input_horizon[i], switch_mark);
     assign take_horizon = !input_horizon_valid[i] || stamp_newer(head_data[i][23:12], input_horizon[i]);
@@ -152,18 +163,15 @@ module sfh_switch
         input_horizon[i] <= '0;
         input_horizon_valid[i] <= 1'b0;
         horizon_sent[i] <= '0;
-      end else if (run_start) begin
-        input_mark[i] <= start_prev;
-        input_horizon_valid[i] <= 1'b0;
-        horizon_sent[i] <= '0;
       end else begin
-        if (absorb[i]) begin
-          input_mark[i] <= head_data[i][11:0];
-        end
+        input_mark[i] <= input_mark_next[i];
 
         // A horizon that arrives while a watermark leaves was not in that
         // watermark, so it restarts the count of outputs it has reached.
-        if (horizon_in[i]) begin
+        if (run_start) begin
+          input_horizon_valid[i] <= 1'b0;
+          horizon_sent[i] <= '0;
+        end else if (horizon_in[i]) begin
           if (take_horizon) begin
             input_horizon[i] <= head_data[i][23:12];
           end
@@ -187,18 +195,31 @@ module sfh_switch
   end
 
   // switch watermark
+  // Which input holds the older mark is registered from the next marks, so
+  // that the oldest-mark select is settled early in the cycle.
+  logic        one_older;
+  logic        oldest_one;
   logic [11:0] oldest_mark;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      one_older <= 1'b0;
+    end else begin
+      one_older <= stamp_newer(input_mark_next[0], input_mark_next[1]);
+    end
+  end
+
+  assign oldest_one = in_enable == 2'b10 || (in_enable == 2'b11 && one_older);
 
   always_comb begin
     oldest_mark = switch_mark;
-    if (in_enable == 2'b11) begin
-      oldest_mark = stamp_newer(input_mark[0], input_mark[1]) ? input_mark[1] : input_mark[0];
-    end else if (in_enable[0]) begin
-      oldest_mark = input_mark[0];
-    end else if (in_enable[1]) begin
-      oldest_mark = input_mark[1];
+    if (in_enable != 2'b00) begin
+      oldest_mark = oldest_one ? input_mark[1] : input_mark[0];
     end
   end
+
+  a_one_older: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    one_older == stamp_newer(input_mark[0], input_mark[1]));
 
   // The switch watermark only moves forward. An input that falls 2048 or
   // more stamps behind the other (a link silent for half a wrap) makes the
@@ -207,8 +228,10 @@ module sfh_switch
   // the same link long before that, through the copies of the others.
   logic mark_forward;
   logic marks_frozen;
+  logic mark_moves;
 
   assign mark_forward = (oldest_mark == switch_mark) || stamp_newer(oldest_mark, switch_mark);
+  assign mark_moves = !marks_frozen && stamp_newer(oldest_mark, switch_mark);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -219,7 +242,7 @@ module sfh_switch
       marks_frozen <= 1'b0;
     end else if (!mark_forward) begin
       marks_frozen <= 1'b1;
-    end else if (!marks_frozen) begin
+    end else if (mark_moves) begin
       switch_mark <= oldest_mark;
     end
   end
@@ -242,21 +265,33 @@ module sfh_switch
   logic [1:0][1:0] request;
 
   for (genvar i = 0; i < 2; i++) begin : g_request
-    assign request[i] = {2{run_q && head_valid[i] && head_kind[i] == KIND_COPY}} & head_want[i];
+    assign request[i] = {2{run_arbiter && head_valid[i]}} & head_want[i];
   end
 
   // arbitration per output
   logic [1:0] priority_one;
   logic [1:0] mark_due;
-  logic [1:0] mark_late;
+  logic [1:0] mark_urgent;
   logic [1:0] copy_ok;
 
   for (genvar h = 0; h < 2; h++) begin : g_arbiter
+    logic       switch_unsent;
+    logic       due_held;
+    logic       due_next;
 
-    // Inequality keeps the modulo compare off this path.
-    assign mark_due[h] = run_q && !run_start && switch_mark != last_mark[h];
-    assign mark_send[h] = mark_due[h] && credit_ok[h] && (mark_late[h] || !(request[0][h] || request[1][h]));
-    assign copy_ok[h] = credit_ok[h] && !mark_send[h];
+    // A watermark is due while the switch watermark differs from the last
+    // one sent. The flag and its second-cycle form (urgent) are registered
+    // from the next values of both marks, which keeps the 12-bit compare off
+    // the grant. Inequality is enough, because the switch watermark only
+    // moves forward.
+    assign switch_unsent = switch_mark != last_mark[h];
+    assign due_held = mark_moves ? oldest_mark != last_mark[h] : switch_unsent;
+    assign due_next = run && run_q && !run_start && (mark_send[h] ? mark_moves : due_held);
+
+    // A copy that asks for this output loses it only to an urgent watermark
+    // or for want of a credit.
+    assign mark_send[h] = credit_ok[h] && (mark_urgent[h] || (mark_due[h] && !(request[0][h] || request[1][h])));
+    assign copy_ok[h] = credit_ok[h] && !mark_urgent[h];
 
     assign grant[0][h] = copy_ok[h] && request[0][h] && (!request[1][h] || !priority_one[h]);
     assign grant[1][h] = copy_ok[h] && request[1][h] && (!request[0][h] || priority_one[h]);
@@ -265,13 +300,15 @@ module sfh_switch
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         priority_one[h] <= 1'b0;
-        mark_late[h] <= 1'b0;
+        mark_due[h] <= 1'b0;
+        mark_urgent[h] <= 1'b0;
         last_mark[h] <= '0;
       end else begin
         if (grant[0][h] || grant[1][h]) begin
           priority_one[h] <= grant[0][h];
         end
-        mark_late[h] <= mark_due[h] && !mark_send[h];
+        mark_due[h] <= due_next;
+        mark_urgent[h] <= due_next && mark_due[h] && !mark_send[h];
         if (run_start) begin
           last_mark[h] <= start_prev;
         end else if (mark_send[h]) begin
@@ -279,6 +316,9 @@ module sfh_switch
         end
       end
     end
+
+    a_due: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      mark_due[h] == (run_q && !run_start && switch_mark != last_mark[h]));
 
     // output register
     always_ff @(posedge clk) begin
@@ -318,7 +358,7 @@ module sfh_switch
 
   // head retirement
   for (genvar i = 0; i < 2; i++) begin : g_retire
-    assign retire[i] = !run_q || head_kind[i] == KIND_WATERMARK || (head_want[i] & ~grant[i]) == 2'b00;
+    assign retire[i] = !run_arbiter || (head_want[i] & ~grant[i]) == 2'b00;
   end
 
 endmodule
