@@ -2,7 +2,9 @@
 
 proc flat_emit {channel args} {
   puts $channel [join $args \t]
-  flush $channel
+  if {$channel eq $::summary} {
+    flush $channel
+  }
 }
 
 proc flat_ps {seconds} {
@@ -336,11 +338,10 @@ if {[llength $boundary]} {
 flat_emit $summary stage reported [clock seconds]
 
 # Clock arrival at every register and macro clock pin
-# Early and late arrival of the register's active edge, less the edge's time
-# in the clock's waveform.
-proc flat_arrival {pin clock edge} {
-  set early ""
-  set late ""
+# Early and late arrival of each clock edge at the pin, less the edge's time
+# in the clock's waveform, read from the pin's clock paths in one pass.
+proc flat_pin_arrivals {pin} {
+  set found {}
   set vertex [lindex [$pin vertices] 0]
   foreach side {min max} {
     foreach transition {rise fall} {
@@ -350,62 +351,67 @@ proc flat_arrival {pin clock edge} {
         if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark]} {
           continue
         }
-        if {$name ne [get_name $clock] || $mark ne [expr {$edge eq "rise" ? "^" : "v"}]} {
-          continue
-        }
-        set time [expr {[$path arrival] - [$clock time $edge]}]
-        if {$side eq "min" && ($early eq "" || $time < $early)} {
-          set early $time
-        }
-        if {$side eq "max" && ($late eq "" || $time > $late)} {
-          set late $time
+        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        set time [expr {[$path arrival] - [[sta::find_clock $name] time $edge]}]
+        set key [list $name $edge $side]
+        if {![dict exists $found $key]} {
+          dict set found $key $time
+        } elseif {$side eq "min"} {
+          dict set found $key [expr {min($time, [dict get $found $key])}]
+        } else {
+          dict set found $key [expr {max($time, [dict get $found $key])}]
         }
       }
       $paths finish
     }
   }
-  if {$early eq "" || $late eq ""} {
-    return {}
-  }
-  return [list $early $late]
+  return $found
 }
 
-set arrivals [open $flat_out/clocks.tsv w]
-set found {}
+# The registers of a clock's active edge. A clock reaches a register through
+# a clock gate in the register list of its master clock too, where the pin
+# shows no path of it.
+set active {}
 foreach clock [all_clocks] {
   if {[$clock is_virtual]} {
     continue
   }
   foreach edge {rise fall} {
     foreach pin [all_registers -${edge}_clock $clock -clock_pins -edge_triggered] {
-      set instance [$pin instance]
-      if {[get_property $instance is_clock_gate]} {
-        continue
-      }
-      if {[get_property $instance is_memory] || [get_property $instance is_macro]} {
-        set kind macro
-      } else {
-        set kind register
-      }
-      set times [flat_arrival $pin $clock $edge]
-      if {![llength $times]} {
-        continue
-      }
-      dict set found $pin 1
-      flat_emit $arrivals [get_full_name $pin] [flat_level $pin] [get_name $clock] $edge $kind {*}[lmap time $times { flat_ps $time }]
+      dict lappend active $pin [list [get_name $clock] $edge]
     }
   }
 }
-close $arrivals
 
-# A clock reaches a register through a clock gate in the register list of its
-# master clock too, so only a register that no clock reaches is missing.
+set arrivals [open $flat_out/clocks.tsv w]
 set missing {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
-  if {![dict exists $found $pin] && ![get_property [$pin instance] is_clock_gate]} {
+dict for {pin edges} $active {
+  set instance [$pin instance]
+  if {[get_property $instance is_clock_gate]} {
+    continue
+  }
+  if {[get_property $instance is_memory] || [get_property $instance is_macro]} {
+    set kind macro
+  } else {
+    set kind register
+  }
+  set times [flat_pin_arrivals $pin]
+  set reached 0
+  foreach entry $edges {
+    lassign $entry clock edge
+    if {![dict exists $times [list $clock $edge min]] || ![dict exists $times [list $clock $edge max]]} {
+      continue
+    }
+    set reached 1
+    set early [dict get $times [list $clock $edge min]]
+    set late [dict get $times [list $clock $edge max]]
+    flat_emit $arrivals [get_full_name $pin] [flat_level $pin] $clock $edge $kind [flat_ps $early] [flat_ps $late]
+  }
+  if {!$reached} {
     lappend missing [get_full_name $pin]
   }
 }
+close $arrivals
 flat_emit $summary arrivals_missing [llength $missing] {*}[lrange $missing 0 19]
 
 flat_emit $summary stage arrivals [clock seconds]
