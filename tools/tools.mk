@@ -7,7 +7,7 @@ EQUIV := eqcheck
 
 # laypnr takes OpenROAD's command line; flow/layout.mk runs stage scripts as
 # $(PNR) -exit SCRIPT with $(PNR_THREADS) cores.
-PNR_THREADS := 4
+PNR_THREADS := 8
 SYNTH_THREADS := 4
 
 # Slow-corner Liberty, in the order synthesis reads it
