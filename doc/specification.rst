@@ -538,22 +538,25 @@ between partitions 0 and 1 and between 2 and 3, the stage-3 switches and
 the repeaters at the middle of the horizontal channel. Clocks, APB and test
 enter west and the array link leaves north.
 
-Every top channel is at most 10 um, so the outline follows from the SRAM
-row and the partitions rather than from the cell area. Sixteen SRAMs take
+Every top channel is at most 10 um, so the width follows from the SRAM row
+and the partitions rather than from the cell area. Sixteen SRAMs take
 200.64 um and seventeen channels of 9.94 um make the die 369.36 um wide.
 Four partitions and five gaps of at most 10 um then need a partition about
 80 um wide (79.92 um), and its height follows from its cell area at 62%
 (77.22 um). The height of the die is the partition, the channel, the lookup
-SRAM and the north strip (140.94 um). For a partition of w x h um the free
-area of the top is 256.6 w + 50 h - 4,657 um2, so the top's own logic at
-56%, with the growth of placement repair, needs more free area than the
-10 um channels give, and the top places at 58% to 63% (``flow/README.rst``
-derives the numbers, ``runs/`` records the placements).
+SRAM and the north strip. The north strip borders the die edge rather than
+two macros, so it is no channel, and it takes what the top's own cells need
+at 56% of the free area. With the strip held at 10 um as well, the top's
+cells filled 64% of the free area, the reorder buffers spread along the
+channels and 16% of the die was over global-route capacity (``runs/``). The
+top's 12,552 um2 of cells (with 23% growth for repair) at 56% need
+22,500 um2 of free area, which a strip of 17.71 um gives on a die of
+369.36 x 149.04 um (``flow/README.rst`` derives the numbers).
 
 ======================= ============== ================
 item                    partition      top
 ======================= ============== ================
-die (um)                79.92 x 77.22  369.36 x 140.94
+die (um)                79.92 x 77.22  369.36 x 149.04
 utilization target      62%            56% of free area
 placed utilization      61.7%          63.0%
 top routing layer       M5             M7
