@@ -113,42 +113,40 @@ flat_read_parasitics
 flat_emit $summary stage parasitics [clock seconds]
 
 # Constraints
-# The SDC asks the sign-off helper for the mean arrival of a clock once per
-# port group, and each call brings the whole flat timing up to date after the
-# delays set since the last one, which took minutes at the top. Clock
-# arrivals do not move while port delays are set, so on the first call every
-# clock is measured in a row, on one timing update, and the answers are kept.
+# The SDC asks the sign-off helper for a clock's mean arrival once per port
+# group. Each call brings the whole timing up to date after the delays set
+# since the last one and then reads every register's clock arrival, which
+# took minutes at the top. Clock arrivals do not move while port delays are
+# set, so the helper's answer for each clock and its table of register
+# arrivals are kept for the rest of the SDC.
 namespace eval flat {
   variable arrival_reference {}
-}
-
-proc flat::measure_arrival {clock} {
-  set start [clock milliseconds]
-  dict set ::flat::arrival_reference $clock [::flat::measured_arrival $clock]
-  flat_emit $::summary measured $clock [expr {([clock milliseconds] - $start) / 1000.0}]
+  variable latencies {}
 }
 
 proc flat::keep_arrivals {args} {
-  if {[info commands ::at_mean_arrival] eq ""} {
-    return
-  }
-  if {[string match "*flat::arrival_reference*" [info body ::at_mean_arrival]]} {
-    return
-  }
-  catch {rename ::flat::measured_arrival {}}
-  rename ::at_mean_arrival ::flat::measured_arrival
-  proc ::at_mean_arrival {clock} {
-    if {![dict size $::flat::arrival_reference]} {
-      foreach other [all_clocks] {
-        if {![$other is_virtual]} {
-          flat::measure_arrival [get_name $other]
-        }
+  if {[info commands ::at_mean_arrival] ne "" && ![string match "*flat::*" [info body ::at_mean_arrival]]} {
+    catch {rename ::flat::measured_arrival {}}
+    rename ::at_mean_arrival ::flat::measured_arrival
+    proc ::at_mean_arrival {clock} {
+      if {![dict exists $::flat::arrival_reference $clock]} {
+        set start [clock milliseconds]
+        dict set ::flat::arrival_reference $clock [::flat::measured_arrival $clock]
+        flat_emit $::summary measured $clock [expr {([clock milliseconds] - $start) / 1000.0}]
       }
+      return [dict get $::flat::arrival_reference $clock]
     }
-    if {![dict exists $::flat::arrival_reference $clock]} {
-      flat::measure_arrival $clock
+  }
+  if {[info commands ::clock_arrival::latencies] ne "" && ![string match "*flat_measured*" [info body ::clock_arrival::latencies]]} {
+    catch {rename ::clock_arrival::flat_measured {}}
+    rename ::clock_arrival::latencies ::clock_arrival::flat_measured
+    proc ::clock_arrival::latencies {args} {
+      set key [list $args [lsort [lmap clock [all_clocks] { get_name $clock }]]]
+      if {![dict exists $::flat::latencies $key]} {
+        dict set ::flat::latencies $key [flat_measured {*}$args]
+      }
+      return [dict get $::flat::latencies $key]
     }
-    return [dict get $::flat::arrival_reference $clock]
   }
 }
 trace add execution source leave flat::keep_arrivals
