@@ -62,7 +62,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 export PLACE_DENSITY = 0.80
 export REGIONS_TCL = $(FLOW_DIR)/regions_top.tcl
 export SWITCH_REGION_WIDTH = 45
-export SWITCH_GAP_DEPTH = 40
+# The restructured switch, with the repair that placement adds, came 339
+# sites short in the stage-2 regions at 40 um of the partition gap.
+export SWITCH_GAP_DEPTH = 48
 export STAGE3_COLUMNS = 2
 export IMAGE_RESOLUTION = 0.2
 
