@@ -27,7 +27,7 @@ LAYOUT_TOP_TARGETS ?= layout-top
 INGRESS_CI_NETLIST ?= $(BUILD)/sfh_ingress/layout/3_place.v
 
 .PHONY: FORCE help synth-ingress synth-top early early-ingress early-top equiv model test \
-  test-bench test-layout signoff signoff-ingress signoff-top ingress-views handoff
+  test-bench test-layout signoff signoff-ingress signoff-top floorplan-checks ingress-views handoff
 
 help:
 	@echo "synth-ingress synth-top early equiv model test signoff handoff"
@@ -137,17 +137,28 @@ ingress-views:
 	for corner in slow typical fast; do cp $(INGRESS_VIEWS_SOURCE)/sfh_ingress_$$corner.lib $(INGRESS_VIEWS)/ || exit 1; done
 	if [ "$(ROUTED)" = 1 ]; then cp $(INGRESS_LAYOUT)/final.gds $(INGRESS_VIEWS)/sfh_ingress.gds; fi
 
-# Whole sign-off, partition first
+# Whole sign-off, partition first, then the project's own checks. A level
+# whose sign-off fails does not stop the rest, and the target fails at the
+# end if any part failed.
 signoff-ingress: synth-ingress
 	$(MAKE) --no-print-directory ROUTED=1 ingress-views
 	signoff run signoff/sfh_ingress.toml
 
-signoff-top: signoff-ingress
+signoff-top:
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory ROUTED=1 $(LAYOUT_TOP_TARGETS)
 	signoff run signoff/sainfoin_hd.toml
 
-signoff: signoff-top
+signoff:
+	@failed=""; \
+	for part in signoff-ingress signoff-top floorplan-checks checks; do \
+	  echo "== $$part"; \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
+floorplan-checks:
+	$(MAKE) --no-print-directory ROUTED=1 floorplan-check floorplan-check-top
 
 # Hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
 HANDOFF := $(BUILD)/handoff
