@@ -268,6 +268,7 @@ foreach instance $block_instances {
   $pins finish
 }
 close $crossing_pins
+flat_emit $summary stage annotated [clock seconds]
 
 # Slack per capture clock, over all paths and over those through a block pin
 set boundary {}
