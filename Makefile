@@ -142,12 +142,12 @@ ingress-views:
 # end if any part failed.
 signoff-ingress: synth-ingress
 	$(MAKE) --no-print-directory ROUTED=1 ingress-views
-	signoff run signoff/sfh_ingress.toml
+	signoff run signoff/sfh_ingress.toml --record
 
 signoff-top:
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory ROUTED=1 $(LAYOUT_TOP_TARGETS)
-	signoff run signoff/sainfoin_hd.toml
+	signoff run signoff/sainfoin_hd.toml --record
 
 signoff:
 	@failed=""; \
