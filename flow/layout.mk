@@ -45,5 +45,5 @@ floorplan-check-top: layout-top
 	$(LAYOUT) LEVEL=sainfoin_hd check
 
 layout-images: layout
-	$(LAYOUT) LEVEL=sfh_ingress image
-	$(LAYOUT) LEVEL=sainfoin_hd image
+	$(LAYOUT) LEVEL=sfh_ingress IMAGE_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) image
+	$(LAYOUT) LEVEL=sainfoin_hd IMAGE_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) image

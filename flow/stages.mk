@@ -101,10 +101,13 @@ $(VIEWS_DIR)/$(LEVEL).lef: $(RESULTS_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tc
 # Picture of the placed level for runs/, drawn by OpenROAD's viewer and cut
 # to 32 colours to keep it small
 OPENROAD ?= openroad
-image: $(RESULTS_DIR)/3_place.odb flow/image.tcl
-	IMAGE_DEF=$(RESULTS_DIR)/3_place.def IMAGE_FILE=$(RESULTS_DIR)/3_place.png QT_QPA_PLATFORM=offscreen \
+# IMAGE_STAGE=final draws the routed level as runs/LEVEL_routed.png
+IMAGE_STAGE ?= 3_place
+IMAGE_NAME = $(if $(filter final,$(IMAGE_STAGE)),routed,placed)
+image: $(RESULTS_DIR)/$(IMAGE_STAGE).odb flow/image.tcl
+	IMAGE_DEF=$(RESULTS_DIR)/$(IMAGE_STAGE).def IMAGE_FILE=$(RESULTS_DIR)/$(IMAGE_STAGE).png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit $(FLOW_DIR)/image.tcl > $(LOGS)/image.log 2>&1
-	convert $(RESULTS_DIR)/3_place.png -colors 32 -strip PNG8:runs/$(LEVEL)_placed.png
+	convert $(RESULTS_DIR)/$(IMAGE_STAGE).png -resize 700x -colors 32 -strip PNG8:runs/$(LEVEL)_$(IMAGE_NAME).png
 
 check: $(RESULTS_DIR)/3_place.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS_DIR)/3_place.def \
