@@ -117,7 +117,7 @@ test-layout:
 
 test:
 	@failed=""; \
-	for part in test-bench model-test test-layout equiv early-ingress early-top; do \
+	for part in test-bench model-test test-layout equiv early-ingress early-top coverage; do \
 	  echo "== $$part"; \
 	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
