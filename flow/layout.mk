@@ -39,10 +39,10 @@ layout-top: layout-ingress build/sainfoin_hd/synth/sainfoin_hd.v
 	$(LAYOUT) LEVEL=sainfoin_hd PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) $(LAYOUT_END)
 
 floorplan-check: ingress-place
-	$(LAYOUT) LEVEL=sfh_ingress check
+	$(LAYOUT) LEVEL=sfh_ingress CHECK_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) check
 
 floorplan-check-top: layout-top
-	$(LAYOUT) LEVEL=sainfoin_hd check
+	$(LAYOUT) LEVEL=sainfoin_hd PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) CHECK_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) check
 
 layout-images: layout
 	$(LAYOUT) LEVEL=sfh_ingress IMAGE_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) image

@@ -109,8 +109,10 @@ image: $(RESULTS_DIR)/$(IMAGE_STAGE).odb flow/image.tcl
 	  $(OPENROAD) -no_init -exit $(FLOW_DIR)/image.tcl > $(LOGS)/image.log 2>&1
 	convert $(RESULTS_DIR)/$(IMAGE_STAGE).png -resize 700x -colors 32 -strip PNG8:runs/$(LEVEL)_$(IMAGE_NAME).png
 
-check: $(RESULTS_DIR)/3_place.odb scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS_DIR)/3_place.def \
+# CHECK_STAGE=final holds the routed level to the same targets
+CHECK_STAGE ?= 3_place
+check: $(RESULTS_DIR)/$(CHECK_STAGE).odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(RESULTS_DIR)/$(CHECK_STAGE).def \
 	  --settings flow/settings.mk flow/$(LEVEL).mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(MACRO_LEFS)
 
 SHELL := /bin/bash

@@ -21,7 +21,9 @@ CHAIN_LIMIT = 1000
 MACRO_HALO = 1.0
 LOOKUP_PIN_REACH = 10.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-TAP_PATTERNS = ["TAPCELL*"]
+# Physical cells that hold no logic: taps, and on a routed DEF fillers and
+# decaps
+TAP_PATTERNS = ["TAPCELL*", "FILLER*", "DECAP*"]
 
 
 class CheckError(Exception):
@@ -258,13 +260,16 @@ def check_pins(level, design, settings, report):
     report.result("pin sides", not wrong, f"{count} signal pins, {len(wrong)} misplaced {wrong[:4]}")
 
 
-def partition_index(design, instance):
-    for net, members in design["nets"].items():
-        if (instance, "lnk_clk0") in members:
-            for kind, name in members:
-                match = re.match(r"^lnk_clk(\d+)$", name) if kind == "PIN" else None
-                if match:
-                    return int(match.group(1)) // 2
+def partition_index(design, instance, lef):
+    """Index of a partition from the link clock port on its lnk_clk0 pin,
+    straight or, once the clock tree is built, through its buffers."""
+    net_of = {member: net for net, members in design["nets"].items() for member in members}
+    start = net_of.get((instance, "lnk_clk0"))
+    for net in buffered(start, design, lef, net_of) if start else []:
+        for kind, name in design["nets"][net]:
+            match = re.match(r"^lnk_clk(\d+)$", name) if kind == "PIN" else None
+            if match:
+                return int(match.group(1)) // 2
     raise CheckError(f"partition {instance} takes no link clock port on lnk_clk0")
 
 
@@ -338,7 +343,7 @@ def check_macros(design, lef, settings, macros, report):
 
     # P0 at the west, and each lookup SRAM over its own partition's lookup pins
     order = sorted(partitions, key=lambda name: partitions[name][0])
-    indices = [partition_index(design, name) for name in order]
+    indices = [partition_index(design, name, lef) for name in order]
     report.result("partition order", indices == [0, 1, 2, 3], f"west to east {indices}")
     partition_pins = lef[partition]["pins"]
     net_of = {member: net for net, members in design["nets"].items() for member in members}
@@ -518,7 +523,7 @@ def check_chains(level, design, lef, settings, report):
         wrong = []
         partitions = [name for name, c in design["components"].items() if c["master"] == settings["PARTITION"]]
         for instance in partitions:
-            index = partition_index(design, instance)
+            index = partition_index(design, instance, lef)
             for local in range(10):
                 for port in ("scan_in", "scan_out"):
                     net = net_of.get((instance, f"{port}[{local}]"))
