@@ -104,7 +104,8 @@ crossing among the three clocks see the divided clock within 80 ps of
 ``clk_fast``, or 100 ps when the two registers are in different levels, at
 SS and at FF. The top tree therefore delivers each clock to a partition's
 pin early by the partition's own insertion delay, which the partition's
-timing view gives. The clock trees have not been built yet.
+timing view gives. The trees of the full pass and their measured insertion
+and skew are recorded in ``runs/first_full_pass.rst``.
 
 Resets:
 
@@ -443,7 +444,9 @@ its core group. The top has 58: the
 partitions' forty, passed through at ``scan_in[10p +: 10]``, seventeen for
 its own core group of about 15,200 flops and one for ``pclk``. In shift mode ``test_mode`` and
 ``scan_en`` are 1, every clock port runs at 100 MHz and the clock gates are
-open.
+open. A shift leaves every register but the phase counter and
+``fast_enable`` undefined, so functional operation after a shift starts with
+every reset (``rst_n``, ``presetn`` and each ``lnk_rst_n``).
 
 Protocol models
 ---------------

@@ -1893,8 +1893,19 @@ module sfh_tb;
     #5;
     test_mode = 1'b0;
 
+    // A shift leaves every register but the phase counter undefined in a
+    // netlist with its chains, so every reset follows it.
     rst_n = 1'b0;
+    presetn = 1'b0;
+    for (int k = 0; k < LINKS; k++) begin
+      lnk_rst_n[k] = 1'b0;
+    end
     #40;
+    for (int k = 0; k < LINKS; k++) begin
+      lnk_rst_n[k] = 1'b1;
+    end
+    presetn = 1'b1;
+    #11;
     rst_n = 1'b1;
     watch_divider("core reset after scan", 1'b0);
     wait_register_access();
