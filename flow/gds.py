@@ -49,5 +49,19 @@ if missing:
     print("gds: no layout for " + " ".join(sorted(missing)))
     sys.exit(1)
 
+# A macro without a layout keeps the pins that its LEF gives, on the drawn
+# layers as well as the pin layers, so that the wires that end on them meet
+# metal in the GDS.
+pin_datatype = options.lefdef_config.pins_datatype
+for cell in layout.each_cell():
+    if cell.name not in design_cells - provided:
+        continue
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype != pin_datatype:
+            continue
+        drawn = layout.layer(info.layer, 0)
+        cell.shapes(drawn).insert(cell.shapes(index))
+
 layout.write(out)
 print("gds: wrote %s, %d cells" % (out, layout.cells()))

@@ -98,6 +98,12 @@ scheme = "other"
 from = ["lnk_rst_n*"]
 reason = "link resets pass straight to the partitions, whose own reset synchronisers are checked at the partition level"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "scan inputs pass straight to the partitions' chains; they are read only in shift mode, where each chain is timed on its own clock, and scan_en holds every scan mux on its functional input otherwise"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
