@@ -35,9 +35,10 @@ class Design:
     sdc: dict
     block: str = ""
     block_spef: dict = field(default_factory=dict)
+    overlays: list = field(default_factory=list)
 
     def inputs(self, corner, mode):
-        files = list(self.netlists) + [self.sdc[mode]]
+        files = list(self.netlists) + [self.sdc[mode]] + list(self.overlays)
         for spefs in (self.top_spef, self.block_spef):
             if spefs.get(corner):
                 files.append(spefs[corner])
@@ -61,7 +62,7 @@ def level_design(level, build, source):
     if level == BLOCK:
         return Design(top=BLOCK, netlists=[netlist(BLOCK)], top_spef=spefs(BLOCK), sdc=sdc)
     return Design(top=TOP, netlists=[netlist(BLOCK), netlist(TOP)], top_spef=spefs(TOP), sdc=sdc,
-                  block=BLOCK, block_spef=spefs(BLOCK))
+                  block=BLOCK, block_spef=spefs(BLOCK), overlays=[ROOT / "scripts/flat_timing.sdc"])
 
 
 def corner_libraries(corner):
@@ -161,6 +162,7 @@ def run(level, design, corner, mode, build, threads=2, timeout=900, fresh=False)
         f"set flat_block {{{design.block}}}",
         f"set flat_block_spef {{{design.block_spef.get(corner, '')}}}",
         f"set flat_sdc {{{design.sdc[mode]}}}",
+        f"set flat_overlays {tcl_list(design.overlays)}",
         f"set flat_core_clocks {tcl_list(core)}",
         f"set flat_out {{{folder}}}",
         f"source {{{SESSION_TCL}}}",
@@ -216,40 +218,63 @@ def spef_warnings(session):
 
 
 @functools.lru_cache(maxsize=8)
-def spef_connections(path):
-    """Ports (*P) and instance pins (*I, as instance and pin) named in a SPEF's
-    connection sections, with its name map applied."""
+def spef_nets(path):
+    """Wire capacitance (fF) of each net in a SPEF, with the ports (*P) and
+    instance pins (*I, as instance and pin) that it connects."""
     names = {}
-    ports = set()
-    pins = set()
+    nets = []
+    scale = 1.0
     section = ""
     with open(path, errors="replace") as spef:
         for line in spef:
-            if line.startswith("*NAME_MAP"):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "*C_UNIT":
+                scale = float(fields[1]) * {"PF": 1000.0, "FF": 1.0}[fields[2].upper()]
+            elif fields[0] == "*NAME_MAP":
                 section = "map"
-                continue
-            if line.startswith("*CONN"):
-                section = "conn"
-                continue
-            if line.startswith("*CAP") or line.startswith("*D_NET") or line.startswith("*PORTS"):
+            elif fields[0] == "*D_NET":
+                nets.append({"capacitance": float(fields[2]) * scale, "ports": [], "pins": []})
                 section = ""
-                continue
-            if section == "map":
-                fields = line.split()
-                if len(fields) == 2 and fields[0].startswith("*"):
-                    names[fields[0]] = fields[1]
-                elif fields:
-                    section = ""
-            elif section == "conn":
-                fields = line.split()
-                if len(fields) < 2:
-                    continue
-                if fields[0] == "*P":
-                    ports.add(names.get(fields[1], fields[1]))
-                elif fields[0] == "*I":
-                    instance, _, pin = fields[1].rpartition(":")
-                    pins.add((names.get(instance, instance).replace("\\", ""), pin))
-    return ports, pins
+            elif fields[0] == "*CONN":
+                section = "conn"
+            elif section == "conn" and fields[0] == "*P":
+                nets[-1]["ports"].append(names.get(fields[1], fields[1]))
+            elif section == "conn" and fields[0] == "*I":
+                instance, _, pin = fields[1].rpartition(":")
+                nets[-1]["pins"].append((names.get(instance, instance).replace("\\", ""), pin))
+            elif fields[0].startswith("*") and fields[0][1:2].isalpha():
+                section = ""
+            elif section == "map" and len(fields) == 2:
+                names[fields[0]] = fields[1]
+    return nets
+
+
+def joined_misses(block_pins, top_spef, block_spef):
+    """Block pins whose joined net does not carry the wire capacitance of the
+    top's net and of the block's port nets on it (within 2% or 0.05 fF)."""
+    port_capacitance = {}
+    for net in spef_nets(str(block_spef)):
+        for port in net["ports"]:
+            port_capacitance[port] = net["capacitance"]
+    top_net = {}
+    for net in spef_nets(str(top_spef)):
+        for pin in net["pins"]:
+            top_net[pin] = net
+    instances = {row[0] for row in block_pins}
+    misses = []
+    for instance, port, measured in block_pins:
+        net = top_net.get((instance, port))
+        if net is None or port not in port_capacitance:
+            side = "top" if net is None else "block"
+            misses.append(f"{instance}/{port} (not in the {side} SPEF)")
+            continue
+        expected = net["capacitance"] + sum(port_capacitance.get(pin, 0.0) for pin_instance, pin in net["pins"]
+                                            if pin_instance in instances)
+        if abs(float(measured) - expected) > max(0.05, 0.02 * expected):
+            misses.append(f"{instance}/{port} ({float(measured):.2f} fF against {expected:.2f} fF)")
+    return misses
 
 
 def soundness(session):
@@ -278,12 +303,13 @@ def soundness(session):
     design = session.design
     block_pins = session.table("block_pins.tsv")
     if block_pins:
-        ports, _ = spef_connections(str(design.block_spef[session.corner])) if design.block_spef else (set(), set())
-        _, pins = spef_connections(str(design.top_spef[session.corner]))
-        unnamed = [f"{instance}/{port}" for instance, port in block_pins
-                   if port not in ports or (instance, port) not in pins]
-        if unnamed:
-            misses.append(f"{len(unnamed)} block pins without parasitics on one side, first " + ", ".join(unnamed[:5]))
+        if not design.block_spef:
+            misses.append(f"{len(block_pins)} block pins and no block SPEF")
+        else:
+            unjoined = joined_misses(block_pins, design.top_spef[session.corner], design.block_spef[session.corner])
+            if unjoined:
+                misses.append(f"{len(unjoined)} block pins whose net lacks one level's parasitics, first "
+                              + ", ".join(unjoined[:5]))
     return misses
 
 

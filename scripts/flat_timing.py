@@ -116,6 +116,9 @@ def case_design(**changes):
 SELF_TEST_CASES = [
     ("clean", case_design(), None),
     ("block parasitics left out", case_design(block_spef={}), "loaded drivers without parasitics"),
+    ("block input net left out of its SPEF",
+     case_design(block_spef={corner: CASES / "pair_block.no_input_net.spef" for corner in flat_session.CORNERS}),
+     "lacks one level's parasitics"),
     ("block netlist left out", case_design(netlists=[CASES / "pair_top.v"]), "unlinked instances"),
     ("block output driven twice", case_design(netlists=[CASES / "pair_block.two_drivers.v", CASES / "pair_top.v"]),
      "nets with several drivers"),

@@ -122,6 +122,13 @@ flat_emit $summary stage parasitics [clock seconds]
 namespace eval flat {
   variable arrival_reference {}
   variable latencies {}
+  variable late_load 0
+}
+
+proc flat::note_load {args} {
+  if {[dict size $::flat::arrival_reference]} {
+    set ::flat::late_load 1
+  }
 }
 
 proc flat::keep_arrivals {args} {
@@ -150,13 +157,18 @@ proc flat::keep_arrivals {args} {
   }
 }
 trace add execution source leave flat::keep_arrivals
+trace add execution set_load enter flat::note_load
 
 set ::clock_tree_built 1
 set here [pwd]
 cd $flat_root
 source $flat_sdc
+foreach overlay $flat_overlays {
+  source $overlay
+}
 cd $here
 trace remove execution source leave flat::keep_arrivals
+trace remove execution set_load enter flat::note_load
 dict for {clock words} $flat::arrival_reference {
   set reference "-"
   set at [lsearch -exact $words -reference_pin]
@@ -175,11 +187,16 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
-# Port loads from the SDC reach a net's reduced model only when its
-# parasitics are read again. The block's parasitics hold no top port.
-if {$flat_top_spef ne ""} {
-  read_spef $flat_top_spef
+# A port load set after the SDC's first arrival request misses the net's
+# reduced model until the parasitics are read again, which costs a full
+# timing update at the top. Our SDCs set the loads first, so the parasitics
+# are read again only when a load came later. The top's SPEF must come before
+# the block's, because a top SPEF read last drops every net that crosses a
+# block pin to its pin capacitance.
+if {$flat::late_load} {
+  flat_read_parasitics
 }
+flat_emit $summary late_load $flat::late_load
 flat_emit $summary stage constrained [clock seconds]
 
 # Annotation
@@ -246,7 +263,9 @@ foreach line [split $annotation \n] {
 close $loads
 flat_emit $summary unannotated [llength $unannotated] {*}[lrange $unannotated 0 19]
 
-# Block pins with cells on both sides
+# Block pins with cells on both sides, with the wire capacitance of the
+# joined net, which must hold both levels' parasitics
+set scene [sta::cmd_scene]
 set crossing_pins [open $flat_out/block_pins.tsv w]
 foreach instance $block_instances {
   set pins [$instance pin_iterator]
@@ -262,7 +281,8 @@ foreach instance $block_instances {
     }
     $connected finish
     if {[dict size $levels] > 1} {
-      flat_emit $crossing_pins [get_full_name $instance] [get_name [$pin port]]
+      set capacitance [[$pin net] wire_capacitance $scene max]
+      flat_emit $crossing_pins [get_full_name $instance] [get_name [$pin port]] [format %.4f [expr {$capacitance * 1e15}]]
     }
   }
   $pins finish
@@ -277,22 +297,36 @@ foreach instance $block_instances {
 }
 
 # The worst path of each clock's group gives its WNS, and the failing
-# endpoints give TNS and their count. An endpoint counts once per clock.
+# endpoints, searched only when some clock fails, give TNS and their count. An
+# endpoint counts once per clock. The worst paths go to the report. A search
+# frees the path ends of the one before, so each is read out at once.
 proc flat_slacks {side scope args} {
   set options [list -path_delay $side -endpoint_path_count 1 -unique_paths_to_endpoint {*}$args]
   set worst {}
+  set texts {}
   foreach end [sta::find_timing_paths -group_path_count 1 {*}$options] {
     set clock [flat_clock $end]
-    if {![dict exists $worst $clock] || [$end slack] < [lindex [dict get $worst $clock] 0]} {
-      dict set worst $clock [list [$end slack] [get_full_name [$end pin]] [flat_name [get_property $end startpoint]]]
+    if {[dict exists $worst $clock] && [$end slack] >= [lindex [dict get $worst $clock] 0]} {
+      continue
     }
+    dict set worst $clock [list [$end slack] [get_full_name [$end pin]] [flat_name [get_property $end startpoint]]]
+    with_output_to_variable text [list sta::report_path_end $end]
+    dict set texts $clock $text
   }
   set failing {}
-  foreach end [sta::find_timing_paths -group_path_count 100000000 -slack_max -1e-15 {*}$options] {
-    set clock [flat_clock $end]
-    set endpoint [get_full_name [$end pin]]
-    if {![dict exists $failing $clock $endpoint] || [$end slack] < [dict get $failing $clock $endpoint]} {
-      dict set failing $clock $endpoint [$end slack]
+  set any 0
+  foreach entry [dict values $worst] {
+    if {[lindex $entry 0] < 0} {
+      set any 1
+    }
+  }
+  if {$any} {
+    foreach end [sta::find_timing_paths -group_path_count 100000000 -slack_max -1e-15 {*}$options] {
+      set clock [flat_clock $end]
+      set endpoint [get_full_name [$end pin]]
+      if {![dict exists $failing $clock $endpoint] || [$end slack] < [dict get $failing $clock $endpoint]} {
+        dict set failing $clock $endpoint [$end slack]
+      }
     }
   }
   dict for {clock entry} $worst {
@@ -307,6 +341,8 @@ proc flat_slacks {side scope args} {
     }
     flat_emit $::summary timing $side $scope $clock $count [flat_ps $slack] [flat_ps $total] $endpoint $start
   }
+  puts $::paths "== $scope paths, [expr {$side eq "max" ? "setup" : "hold"}]"
+  puts $::paths [join [dict values $texts] \n]
 }
 
 proc flat_clock {end} {
@@ -317,24 +353,17 @@ proc flat_clock {end} {
   return [get_name $clock]
 }
 
+set paths [open $flat_out/paths.txt w]
+sta::set_report_path_format full_clock_expanded
+sta::set_report_path_digits 2
 flat_slacks max all
 flat_slacks min all
 if {[llength $boundary]} {
   flat_slacks max crossing -through $boundary
   flat_slacks min crossing -through $boundary
 }
+close $paths
 flat_emit $summary stage timed [clock seconds]
-
-set report [open $flat_out/paths.txt w]
-close $report
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 2 >> $flat_out/paths.txt
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 2 >> $flat_out/paths.txt
-if {[llength $boundary]} {
-  report_checks -path_delay max -through $boundary -group_path_count 3 -format full_clock_expanded -digits 2 >> $flat_out/paths.txt
-  report_checks -path_delay min -through $boundary -group_path_count 3 -format full_clock_expanded -digits 2 >> $flat_out/paths.txt
-}
-
-flat_emit $summary stage reported [clock seconds]
 
 # Clock arrival at every register and macro clock pin
 # Early and late arrival of each clock edge at the pin, less the edge's time
