@@ -219,8 +219,9 @@ def spef_warnings(session):
 
 @functools.lru_cache(maxsize=8)
 def spef_nets(path):
-    """Wire capacitance (fF) of each net in a SPEF, with the ports (*P) and
-    instance pins (*I, as instance and pin) that it connects."""
+    """Each net of a SPEF: its total capacitance, its capacitance to ground
+    alone (both in fF), and the ports (*P) and instance pins (*I, as instance
+    and pin) that it connects."""
     names = {}
     nets = []
     scale = 1.0
@@ -235,10 +236,10 @@ def spef_nets(path):
             elif fields[0] == "*NAME_MAP":
                 section = "map"
             elif fields[0] == "*D_NET":
-                nets.append({"capacitance": float(fields[2]) * scale, "ports": [], "pins": []})
+                nets.append({"total": float(fields[2]) * scale, "ground": 0.0, "ports": [], "pins": []})
                 section = ""
-            elif fields[0] == "*CONN":
-                section = "conn"
+            elif fields[0] in ("*CONN", "*CAP"):
+                section = fields[0][1:].lower()
             elif section == "conn" and fields[0] == "*P":
                 nets[-1]["ports"].append(names.get(fields[1], fields[1]))
             elif section == "conn" and fields[0] == "*I":
@@ -248,32 +249,39 @@ def spef_nets(path):
                 section = ""
             elif section == "map" and len(fields) == 2:
                 names[fields[0]] = fields[1]
+            elif section == "cap" and len(fields) == 3:
+                nets[-1]["ground"] += float(fields[2]) * scale
     return nets
 
 
 def joined_misses(block_pins, top_spef, block_spef):
     """Block pins whose joined net does not carry the wire capacitance of the
-    top's net and of the block's port nets on it (within 2% or 0.05 fF)."""
-    port_capacitance = {}
+    top's net and of the block's port nets on it. sta counts a coupling
+    capacitance in some nets and not in others, so the figure must lie between
+    the nets' capacitance to ground and their total (with 2% or 0.05 fF to
+    spare)."""
+    port_nets = {}
     for net in spef_nets(str(block_spef)):
         for port in net["ports"]:
-            port_capacitance[port] = net["capacitance"]
-    top_net = {}
+            port_nets[port] = net
+    top_nets = {}
     for net in spef_nets(str(top_spef)):
         for pin in net["pins"]:
-            top_net[pin] = net
+            top_nets[pin] = net
     instances = {row[0] for row in block_pins}
     misses = []
     for instance, port, measured in block_pins:
-        net = top_net.get((instance, port))
-        if net is None or port not in port_capacitance:
+        net = top_nets.get((instance, port))
+        if net is None or port not in port_nets:
             side = "top" if net is None else "block"
             misses.append(f"{instance}/{port} (not in the {side} SPEF)")
             continue
-        expected = net["capacitance"] + sum(port_capacitance.get(pin, 0.0) for pin_instance, pin in net["pins"]
-                                            if pin_instance in instances)
-        if abs(float(measured) - expected) > max(0.05, 0.02 * expected):
-            misses.append(f"{instance}/{port} ({float(measured):.2f} fF against {expected:.2f} fF)")
+        inside = [port_nets[pin] for pin_instance, pin in net["pins"] if pin_instance in instances and pin in port_nets]
+        least = net["ground"] + sum(other["ground"] for other in inside)
+        most = net["total"] + sum(other["total"] for other in inside)
+        measured = float(measured)
+        if measured < least - max(0.05, 0.02 * least) or measured > most + max(0.05, 0.02 * most):
+            misses.append(f"{instance}/{port} ({measured:.2f} fF, not within {least:.2f} to {most:.2f} fF)")
     return misses
 
 

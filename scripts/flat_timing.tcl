@@ -115,14 +115,60 @@ flat_emit $summary stage parasitics [clock seconds]
 # Constraints
 # The SDC asks the sign-off helper for a clock's mean arrival once per port
 # group. Each call brings the whole timing up to date after the delays set
-# since the last one and then reads every register's clock arrival, which
+# since the last one and reads every register's clock arrival again, which
 # took minutes at the top. Clock arrivals do not move while port delays are
-# set, so the helper's answer for each clock and its table of register
-# arrivals are kept for the rest of the SDC.
+# set, so on the first call every clock is measured in a row, on one timing
+# update and one table of register arrivals, and the answers are kept. A
+# clock that the helper cannot measure fails only if the SDC asks for it.
 namespace eval flat {
   variable arrival_reference {}
   variable latencies {}
   variable late_load 0
+}
+
+proc flat::measure_arrival {clock} {
+  set start [clock milliseconds]
+  if {[catch {::flat::measured_arrival $clock} words]} {
+    dict set ::flat::arrival_reference $clock [list error $words]
+  } else {
+    dict set ::flat::arrival_reference $clock [list ok $words]
+  }
+  flat_emit $::summary measured $clock [expr {([clock milliseconds] - $start) / 1000.0}]
+}
+
+proc flat::keep_arrivals {args} {
+  if {[info commands ::at_mean_arrival] ne "" && ![string match "*flat::*" [info body ::at_mean_arrival]]} {
+    catch {rename ::flat::measured_arrival {}}
+    rename ::at_mean_arrival ::flat::measured_arrival
+    proc ::at_mean_arrival {clock} {
+      if {![dict size $::flat::arrival_reference]} {
+        foreach other [all_clocks] {
+          if {![$other is_virtual]} {
+            flat::measure_arrival [get_name $other]
+          }
+        }
+      }
+      if {![dict exists $::flat::arrival_reference $clock]} {
+        flat::measure_arrival $clock
+      }
+      lassign [dict get $::flat::arrival_reference $clock] status words
+      if {$status eq "error"} {
+        error $words
+      }
+      return $words
+    }
+  }
+  if {[info commands ::clock_arrival::latencies] ne "" && ![string match "*flat_measured*" [info body ::clock_arrival::latencies]]} {
+    catch {rename ::clock_arrival::flat_measured {}}
+    rename ::clock_arrival::latencies ::clock_arrival::flat_measured
+    proc ::clock_arrival::latencies {args} {
+      set key [list $args [lsort [lmap clock [all_clocks] { get_name $clock }]]]
+      if {![dict exists $::flat::latencies $key]} {
+        dict set ::flat::latencies $key [flat_measured {*}$args]
+      }
+      return [dict get $::flat::latencies $key]
+    }
+  }
 }
 
 proc flat::note_load {args} {
@@ -169,10 +215,11 @@ foreach overlay $flat_overlays {
 cd $here
 trace remove execution source leave flat::keep_arrivals
 trace remove execution set_load enter flat::note_load
-dict for {clock words} $flat::arrival_reference {
+dict for {clock entry} $flat::arrival_reference {
+  lassign $entry status words
   set reference "-"
   set at [lsearch -exact $words -reference_pin]
-  if {$at >= 0} {
+  if {$status eq "ok" && $at >= 0} {
     set reference [flat_name [lindex $words $at+1]]
   }
   flat_emit $summary reference $clock $reference
@@ -203,8 +250,8 @@ flat_emit $summary stage constrained [clock seconds]
 # A driver with no load is no net to annotate (unread inputs, open outputs).
 # A load that a driver's own parasitics miss is expected where the net
 # crosses into another level, whose parasitics take over at the block pin, so
-# such loads are listed with both levels and judged against the block pins
-# that both levels' parasitics name.
+# such loads are listed with both levels, and each block pin's joined net is
+# checked below.
 proc flat_loaded {pin} {
   set connected [$pin connected_pin_iterator]
   set loaded 0
@@ -290,80 +337,10 @@ foreach instance $block_instances {
 close $crossing_pins
 flat_emit $summary stage annotated [clock seconds]
 
-# Slack per capture clock, over all paths and over those through a block pin
-set boundary {}
-foreach instance $block_instances {
-  lappend boundary {*}[get_pins [get_full_name $instance]/*]
-}
-
-# The worst path of each clock's group gives its WNS, and the failing
-# endpoints, searched only when some clock fails, give TNS and their count. An
-# endpoint counts once per clock. The worst paths go to the report. A search
-# frees the path ends of the one before, so each is read out at once.
-proc flat_slacks {side scope args} {
-  set options [list -path_delay $side -endpoint_path_count 1 -unique_paths_to_endpoint {*}$args]
-  set worst {}
-  set texts {}
-  foreach end [sta::find_timing_paths -group_path_count 1 {*}$options] {
-    set clock [flat_clock $end]
-    if {[dict exists $worst $clock] && [$end slack] >= [lindex [dict get $worst $clock] 0]} {
-      continue
-    }
-    dict set worst $clock [list [$end slack] [get_full_name [$end pin]] [flat_name [get_property $end startpoint]]]
-    with_output_to_variable text [list sta::report_path_end $end]
-    dict set texts $clock $text
-  }
-  set failing {}
-  set any 0
-  foreach entry [dict values $worst] {
-    if {[lindex $entry 0] < 0} {
-      set any 1
-    }
-  }
-  if {$any} {
-    foreach end [sta::find_timing_paths -group_path_count 100000000 -slack_max -1e-15 {*}$options] {
-      set clock [flat_clock $end]
-      set endpoint [get_full_name [$end pin]]
-      if {![dict exists $failing $clock $endpoint] || [$end slack] < [dict get $failing $clock $endpoint]} {
-        dict set failing $clock $endpoint [$end slack]
-      }
-    }
-  }
-  dict for {clock entry} $worst {
-    lassign $entry slack endpoint start
-    set total 0.0
-    set count 0
-    if {[dict exists $failing $clock]} {
-      set count [dict size [dict get $failing $clock]]
-      foreach value [dict values [dict get $failing $clock]] {
-        set total [expr {$total + $value}]
-      }
-    }
-    flat_emit $::summary timing $side $scope $clock $count [flat_ps $slack] [flat_ps $total] $endpoint $start
-  }
-  puts $::paths "== $scope paths, [expr {$side eq "max" ? "setup" : "hold"}]"
-  puts $::paths [join [dict values $texts] \n]
-}
-
-proc flat_clock {end} {
-  set clock [$end target_clk]
-  if {$clock eq "NULL"} {
-    return unclocked
-  }
-  return [get_name $clock]
-}
-
-set paths [open $flat_out/paths.txt w]
-sta::set_report_path_format full_clock_expanded
-sta::set_report_path_digits 2
-flat_slacks max all
-flat_slacks min all
-if {[llength $boundary]} {
-  flat_slacks max crossing -through $boundary
-  flat_slacks min crossing -through $boundary
-}
-close $paths
-flat_emit $summary stage timed [clock seconds]
+# Arrivals are read before any search with -from or -through, after which
+# sta brings them up to date one vertex at a time, which took minutes at the
+# top.
+sta::find_timing_cmd 0
 
 # Clock arrival at every register and macro clock pin
 # Early and late arrival of each clock edge at the pin, less the edge's time
@@ -443,6 +420,81 @@ close $arrivals
 flat_emit $summary arrivals_missing [llength $missing] {*}[lrange $missing 0 19]
 
 flat_emit $summary stage arrivals [clock seconds]
+
+# Slack per capture clock, over all paths and over those through a block pin
+set boundary {}
+foreach instance $block_instances {
+  lappend boundary {*}[get_pins [get_full_name $instance]/*]
+}
+
+# The worst path of each clock's group gives its WNS, and the failing
+# endpoints, searched only when some clock fails, give TNS and their count. An
+# endpoint counts once per clock. The worst paths go to the report. A search
+# frees the path ends of the one before, so each is read out at once.
+proc flat_slacks {side scope args} {
+  set options [list -path_delay $side -endpoint_path_count 1 -unique_paths_to_endpoint {*}$args]
+  set worst {}
+  set texts {}
+  foreach end [sta::find_timing_paths -group_path_count 1 {*}$options] {
+    set clock [flat_clock $end]
+    if {[dict exists $worst $clock] && [$end slack] >= [lindex [dict get $worst $clock] 0]} {
+      continue
+    }
+    dict set worst $clock [list [$end slack] [get_full_name [$end pin]] [flat_name [get_property $end startpoint]]]
+    with_output_to_variable text [list sta::report_path_end $end]
+    dict set texts $clock $text
+  }
+  set failing {}
+  set any 0
+  foreach entry [dict values $worst] {
+    if {[lindex $entry 0] < 0} {
+      set any 1
+    }
+  }
+  if {$any} {
+    foreach end [sta::find_timing_paths -group_path_count 100000000 -slack_max -1e-15 {*}$options] {
+      set clock [flat_clock $end]
+      set endpoint [get_full_name [$end pin]]
+      if {![dict exists $failing $clock $endpoint] || [$end slack] < [dict get $failing $clock $endpoint]} {
+        dict set failing $clock $endpoint [$end slack]
+      }
+    }
+  }
+  dict for {clock entry} $worst {
+    lassign $entry slack endpoint start
+    set total 0.0
+    set count 0
+    if {[dict exists $failing $clock]} {
+      set count [dict size [dict get $failing $clock]]
+      foreach value [dict values [dict get $failing $clock]] {
+        set total [expr {$total + $value}]
+      }
+    }
+    flat_emit $::summary timing $side $scope $clock $count [flat_ps $slack] [flat_ps $total] $endpoint $start
+  }
+  puts $::paths "== $scope paths, [expr {$side eq "max" ? "setup" : "hold"}]"
+  puts $::paths [join [dict values $texts] \n]
+}
+
+proc flat_clock {end} {
+  set clock [$end target_clk]
+  if {$clock eq "NULL"} {
+    return unclocked
+  }
+  return [get_name $clock]
+}
+
+set paths [open $flat_out/paths.txt w]
+sta::set_report_path_format full_clock_expanded
+sta::set_report_path_digits 2
+flat_slacks max all
+flat_slacks min all
+if {[llength $boundary]} {
+  flat_slacks max crossing -through $boundary
+  flat_slacks min crossing -through $boundary
+}
+close $paths
+flat_emit $summary stage timed [clock seconds]
 
 # Register pairs on crossings among the core clocks
 # The launch registers of a capture register are the register startpoints in
