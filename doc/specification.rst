@@ -526,7 +526,9 @@ Counts are logic cells (buffers and ties aside) from synthesis at the slow
 corner with every register kept, at commit ``ef9b633``, before scan
 insertion. The whole block counts four partitions. The repeater stage and
 the top's reset and configuration copies, added later, bring the top's
-registers to about 15,200.
+registers to about 15,200. At RTL freeze (commit ``202f4dd``) synthesis
+gives 21,461 cells for the partition and 63,918 for the top, with 15,301
+registers.
 
 Floorplan
 ---------
@@ -552,16 +554,21 @@ two macros, so it is no channel, and it takes what the top's own cells need
 at 56% of the free area. With the strip held at 10 um as well, the top's
 cells filled 64% of the free area, the reorder buffers spread along the
 channels and 16% of the die was over global-route capacity (``runs/``). The
-top's 12,552 um2 of cells (with 23% growth for repair) at 56% need
-22,500 um2 of free area, which a strip of 17.71 um gives on a die of
-369.36 x 149.04 um (``flow/README.rst`` derives the numbers).
+top's cells grew by 31% over synthesis up to global routing, so the strip
+is sized for 56% at that stage. The top's 13,357 um2 of cells (10,196 um2
+from synthesis with 31% growth) at 56% need 23,852 um2 of free area, which
+a strip of 21.49 um gives on a die of 369.36 x 152.82 um (``flow/README.rst``
+derives the numbers). This is the outline at RTL freeze. The routed levels
+fill 63.6% of the partition's core and 54.9% of the top's free area
+(``runs/first_full_pass.rst``).
 
 ======================= ============== ================
 item                    partition      top
 ======================= ============== ================
-die (um)                79.92 x 77.22  369.36 x 149.04
+die (um)                79.92 x 77.22  369.36 x 152.82
+die area (um2)          6,171.4        56,445.6
 utilization target      62%            56% of free area
-placed utilization      61.7%          63.0%
+routed utilization      63.6%          54.9%
 top routing layer       M5             M7
 ======================= ============== ================
 

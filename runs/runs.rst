@@ -7,20 +7,30 @@ corner, 5% OCV and the SDC's uncertainty, with ideal clocks, on the worst
 and routing figures wait for the first clock tree and route. Overflow is the
 trial global route that placement reports, in gcell edges. Area is the die.
 
-=============================== ============ ======= ========== ====== ========== ===== ==================
-run                             stage        WNS ps  TNS ps     hold   overflow   DRC   die um
-=============================== ============ ======= ========== ====== ========== ===== ==================
-first placement, partition      placement    +87.3   0          --     0          --    63.72 x 82.08
-first placement, top            placement    -361.5  -298,238   --     12,270     --    340.42 x 136.08
-top floorplan, partition        placement    +74.0   0          --     0          --    79.92 x 77.22
-top floorplan, top              placement    -55.6   -871.0     --     5,917      --    369.36 x 140.94
-repeater, top                   placement    -559.8  -16,955.8  --     --         --    369.36 x 140.94
-reset copies, top               placement    -234.7  -11,448.9  --     --         --    369.36 x 140.94
-repeater in region, top         placement    -77.9   -3,012.7   --     11.4% [1]  --    369.36 x 140.94
-read-pointer buffer (not kept)  placement    -151.4  -4,837.7   --     11.5% [1]  --    369.36 x 140.94
-=============================== ============ ======= ========== ====== ========== ===== ==================
+=============================== ============ ======= ========== ====== ========== ====== ==================
+run                             stage        WNS ps  TNS ps     hold   overflow   DRC    die um
+=============================== ============ ======= ========== ====== ========== ====== ==================
+first placement, partition      placement    +87.3   0          --     0          --     63.72 x 82.08
+first placement, top            placement    -361.5  -298,238   --     12,270     --     340.42 x 136.08
+top floorplan, partition        placement    +74.0   0          --     0          --     79.92 x 77.22
+top floorplan, top              placement    -55.6   -871.0     --     5,917      --     369.36 x 140.94
+repeater, top                   placement    -559.8  -16,955.8  --     --         --     369.36 x 140.94
+reset copies, top               placement    -234.7  -11,448.9  --     --         --     369.36 x 140.94
+repeater in region, top         placement    -77.9   -3,012.7   --     11.4% [1]  --     369.36 x 140.94
+read-pointer buffer (not kept)  placement    -151.4  -4,837.7   --     11.5% [1]  --     369.36 x 140.94
+full pass, partition            sign-off     +162.2  0          +10.6  0          0      79.92 x 77.22
+full pass, top, strip 10 um     clock tree   -778.1  -328,372   +2.3   16% [1]    --     369.36 x 140.94
+full pass, top, strip 17.7 um   global route -100.5  -15,476    -9.4   13% [1]    17,539 369.36 x 149.04
+full pass, top, final           sign-off     -41.6   --         -7.9   9% [1]     1,050  369.36 x 152.82
+=============================== ============ ======= ========== ====== ========== ====== ==================
 
 [1] share of the die above capacity in the trial route; the gcell edge count
 was not recorded for this run.
 
-Records: ``first_placement.rst``, ``top_floorplan.rst``, ``top_repeater.rst``.
+From the full pass on, slack is at every corner (the worst of SS and FF for
+hold) with propagated clocks, from sign-off where the stage says so, and
+DRC counts the router's markers. The top's trial at 17.7 um was stopped
+after five detailed-route iterations.
+
+Records: ``first_placement.rst``, ``top_floorplan.rst``, ``top_repeater.rst``,
+``first_full_pass.rst``, ``coverage.rst``.
