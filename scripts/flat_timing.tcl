@@ -202,6 +202,12 @@ proc flat::keep_arrivals {args} {
     }
   }
 }
+# Analysis settings come first, since a change after the SDC's first arrival
+# request would time the whole design again.
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
 trace add execution source leave flat::keep_arrivals
 trace add execution set_load enter flat::note_load
 
@@ -230,9 +236,6 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
-set_operating_conditions -analysis_type on_chip_variation
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
 
 # A port load set after the SDC's first arrival request misses the net's
 # reduced model until the parasitics are read again, which costs a full
