@@ -145,6 +145,12 @@ The top's sign-off, on the layout above::
              42 of 32868 endpoints miss
    PASS  power        12 of 12 items passed
    PASS  corners      11 of 11 items passed
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 2.2774 % (at most 2), 15.9 mV at clkbuf_2_1__f__05585_
+   FAIL  drc          2 of 11 items passed
+           fail rule/M4.S.2: 422 of 'Min. horizontal spacing between M4 : 40nm'
+           fail rule/V6.S.1-2-3: 38394 of 'Min. spacing between V6 : 45nm'
+   FAIL  routing      2 of 40 items passed
 
 The first sign-off of the top also found the phase run failing on the
 routed netlist: the shift scrambled the APB slave, and only the core reset
@@ -165,6 +171,10 @@ Open
   where global routing still overflows (9% of the die). The register
   engine's buses and the hold chains at the SRAM inputs crowd the channel
   over partition 1.
+* Top power grid: the M6 to M7 via arrays stand at the default cut pitch,
+  and 38,394 V6 pairs are closer than 45 nm. add_pdn_connect needs a cut
+  pitch there; the change was not made in this pass. The static drop is
+  2.28% against the top's 2%.
 * Top GDS: 39,424 shapes at the reorder SRAMs' M4 supply connections are
   missing. Keeping the empty SRAM cells' LEF pins on the drawn layers did not
   change the count.
