@@ -183,11 +183,16 @@ Open
   wire.
 * The skew run fails at both levels, and with it sign-off's coverage,
   mutants and the skew runs of gate simulation.
-* Flat timing across the hierarchy did not finish: the functional sessions
-  timed out at 900 s on the loaded machine and the shift sessions stopped in
-  ``at_mean_arrival``, which finds ``clk_fast`` reaching every register
-  inverted in the flat netlist. The clock skew and crossing check, which
-  needs the same sessions, was not run.
+* Flat timing across the hierarchy ran at SS in functional mode only, with
+  a longer time-out (832 s); the first attempt timed out at 900 s on the
+  loaded machine, and its shift sessions stopped in ``at_mean_arrival``. On
+  paths across the partition pins setup misses by 44.4 ps (``clk_fast_gated``,
+  stage-1 outputs into a stage-2 switch, 19 endpoints) and hold is met
+  (+59.6 ps). Inside the partitions it reports -873 ps on ``clk_div2`` and
+  misses on every link clock, on the FIFO words and Gray pointers, because
+  the session reads the top's SDC alone and so lacks the partitions' crossing
+  exceptions; those figures are not the design's. FF was not run, nor the
+  clock skew and crossing check, which needs the same sessions.
 * The scan shift check passed on both levels' routed netlists (10 and 58
   chains, 5,826 and 38,644 flops). The floorplan check passed on both routed
   levels. It failed on the placed top (50.6% against 56 +- 3), since the
