@@ -177,31 +177,6 @@ proc flat::note_load {args} {
   }
 }
 
-proc flat::keep_arrivals {args} {
-  if {[info commands ::at_mean_arrival] ne "" && ![string match "*flat::*" [info body ::at_mean_arrival]]} {
-    catch {rename ::flat::measured_arrival {}}
-    rename ::at_mean_arrival ::flat::measured_arrival
-    proc ::at_mean_arrival {clock} {
-      if {![dict exists $::flat::arrival_reference $clock]} {
-        set start [clock milliseconds]
-        dict set ::flat::arrival_reference $clock [::flat::measured_arrival $clock]
-        flat_emit $::summary measured $clock [expr {([clock milliseconds] - $start) / 1000.0}]
-      }
-      return [dict get $::flat::arrival_reference $clock]
-    }
-  }
-  if {[info commands ::clock_arrival::latencies] ne "" && ![string match "*flat_measured*" [info body ::clock_arrival::latencies]]} {
-    catch {rename ::clock_arrival::flat_measured {}}
-    rename ::clock_arrival::latencies ::clock_arrival::flat_measured
-    proc ::clock_arrival::latencies {args} {
-      set key [list $args [lsort [lmap clock [all_clocks] { get_name $clock }]]]
-      if {![dict exists $::flat::latencies $key]} {
-        dict set ::flat::latencies $key [flat_measured {*}$args]
-      }
-      return [dict get $::flat::latencies $key]
-    }
-  }
-}
 # Analysis settings come first, since a change after the SDC's first arrival
 # request would time the whole design again.
 set_operating_conditions -analysis_type on_chip_variation
