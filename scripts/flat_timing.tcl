@@ -315,9 +315,9 @@ foreach instance $block_instances {
 close $crossing_pins
 flat_emit $summary stage annotated [clock seconds]
 
-# Arrivals are read before any search with -from or -through, after which
-# sta brings them up to date one vertex at a time, which took minutes at the
-# top.
+# Arrivals are brought up to date once and read before any search with -from
+# or -through. Read after those searches they took 173 s at the top, against
+# 11 s after one update.
 sta::find_timing_cmd 0
 
 # Clock arrival at every register and macro clock pin
