@@ -239,7 +239,7 @@ def main():
     parser.add_argument("--build", type=Path, default=ROOT / "build/flat")
     parser.add_argument("--threads", type=int, default=2, help="sta threads per session")
     parser.add_argument("--jobs", type=int, default=2, help="sessions at a time")
-    parser.add_argument("--timeout", type=int, default=900, help="seconds per session")
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds per session")
     parser.add_argument("--fresh", action="store_true", help="rerun sessions whose inputs have not changed")
     parser.add_argument("--self-test", action="store_true", help="run on the small cases in tests/cases")
     arguments = parser.parse_args()

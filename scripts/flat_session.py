@@ -121,7 +121,7 @@ class Session:
         return [line.split("\t") for line in path.read_text().splitlines() if line]
 
 
-def run(level, design, corner, mode, build, threads=2, timeout=900, fresh=False):
+def run(level, design, corner, mode, build, threads=2, timeout=1200, fresh=False):
     """Run one session, or take the kept one if its inputs have not changed."""
     folder = build.resolve() / level / f"{corner}-{mode}"
     session = Session(level, corner, mode, folder, design)
