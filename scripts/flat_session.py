@@ -135,7 +135,6 @@ def run(level, design, corner, mode, build, threads=2, timeout=1200, fresh=False
     missing = [path for path in libraries if not Path(path).is_file()]
     if missing:
         raise SessionError(f"{session.name}: missing library " + ", ".join(missing))
-    core = CORE_CLOCKS
     files = design.inputs(corner, mode) + [Path(path) for path in libraries] + [SESSION_TCL]
     files += sorted((ROOT / "constraints").glob(f"{design.top}.*.sdc"))
     stamp = fingerprint(files)
@@ -163,7 +162,7 @@ def run(level, design, corner, mode, build, threads=2, timeout=1200, fresh=False
         f"set flat_block_spef {{{design.block_spef.get(corner, '')}}}",
         f"set flat_sdc {{{design.sdc[mode]}}}",
         f"set flat_overlays {tcl_list(design.overlays)}",
-        f"set flat_core_clocks {tcl_list(core)}",
+        f"set flat_core_clocks {tcl_list(CORE_CLOCKS)}",
         f"set flat_out {{{folder}}}",
         f"source {{{SESSION_TCL}}}",
     ]
