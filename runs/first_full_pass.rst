@@ -183,16 +183,18 @@ Open
   wire.
 * The skew run fails at both levels, and with it sign-off's coverage,
   mutants and the skew runs of gate simulation.
-* Flat timing across the hierarchy ran at SS in functional mode only, with
-  a longer time-out (832 s); the first attempt timed out at 900 s on the
-  loaded machine, and its shift sessions stopped in ``at_mean_arrival``. On
-  paths across the partition pins setup misses by 44.4 ps (``clk_fast_gated``,
-  stage-1 outputs into a stage-2 switch, 19 endpoints) and hold is met
-  (+59.6 ps). Inside the partitions it reports -873 ps on ``clk_div2`` and
-  misses on every link clock, on the FIFO words and Gray pointers, because
-  the session reads the top's SDC alone and so lacks the partitions' crossing
-  exceptions; those figures are not the design's. FF was not run, nor the
-  clock skew and crossing check, which needs the same sessions.
+* Flat timing of the routed top (both levels' sign-off netlists and SPEFs,
+  with the partitions' crossing bounds added from ``scripts/flat_timing.sdc``)
+  fails: setup -69.6 ps at SS in functional mode (68 endpoints, stage-1
+  outputs into a stage-2 switch, which sign-off cannot see on the partition's
+  view), hold -15.0 ps at FF in functional mode (scan inputs from
+  ``clk_fast`` to ``clk_div2`` in ``u_part0``, where ``clk_div2`` arrives
+  18 ps after ``clk_fast_gated``) and -33.0 ps at FF in shift mode. The
+  sessions took 380 to 445 s each. TT was not run.
+* The clock check meets every skew and crossing limit (top skew 68.7 ps,
+  boundary 68.7 ps, worst crossing pair 53.7 ps at SS) but fails on six clock
+  pins of the open leaf net, which have no parasitics. Insertion at the top
+  registers is 369 ps mean against the 350 ps target on ``clk_fast_gated``.
 * The scan shift check passed on both levels' routed netlists (10 and 58
   chains, 5,826 and 38,644 flops). The floorplan check passed on both routed
   levels. It failed on the placed top (50.6% against 56 +- 3), since the
