@@ -3,6 +3,7 @@
 # Run as: klayout -zz -rd def_file=F -rd lefs="A B" -rd gds="C D" -rd lyt=T
 #   -rd allow_empty=REGEX -rd out=G -r flow/gds.py
 
+import os
 import re
 import sys
 
@@ -29,11 +30,23 @@ design_cells = {cell.name for cell in layout.each_cell() if cell.name in macros}
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 provided = set()
-for path in gds.split():
+for index, path in enumerate(gds.split()):
     library = pya.Layout()
     library.read(path)
     provided.update(cell.name for cell in library.each_cell())
+
+    # A block's GDS brings its own via cells, named as the level's DEF names
+    # different vias. Only macros may overwrite, so the others are renamed.
+    prefix = os.path.basename(path).split(".")[0]
+    renamed = [cell for cell in library.each_cell() if cell.name not in macros]
+    for cell in renamed:
+        cell.name = "%s_%s" % (prefix, cell.name)
+    if renamed:
+        path = "%s.merge%d.gds" % (out, index)
+        library.write(path)
     layout.read(path, merge)
+    if renamed:
+        os.remove(path)
 
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():

@@ -16,7 +16,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacks from the rails to M7 end in a row of V6 cuts, which at the
+# default pitch stand closer than the deck's 45 nm.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 
 # SRAMs
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells "$::env(LOOKUP_SRAM) $::env(REORDER_SRAM)" -halo 1.0

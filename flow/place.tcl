@@ -16,7 +16,8 @@ if {[info exists ::env(REGIONS_TCL)] && $::env(REGIONS_TCL) ne ""} {
   source $::env(REGIONS_TCL)
 }
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+set routability [expr {[info exists ::env(GPL_ROUTABILITY_DRIVEN)] && $::env(GPL_ROUTABILITY_DRIVEN) ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
 
 # Port buffers, before the scan ports carry anything. Port buffering leaves
 # out inputs under case analysis and asynchronous resets, which get one by
@@ -47,10 +48,18 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -incremental -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
 
+# Ports under case analysis keep all their loads in repair, so those that
+# run across the die are freed for it and held again afterwards
 estimate_parasitics -placement
+if {[info exists ::env(REPAIR_CASE_PORTS)]} {
+  unset_case_analysis [get_ports $::env(REPAIR_CASE_PORTS)]
+}
 repair_design
+if {[info exists ::env(REPAIR_CASE_PORTS)]} {
+  set_case_analysis 0 [get_ports $::env(REPAIR_CASE_PORTS)]
+}
 detailed_placement
 check_placement -verbose
 

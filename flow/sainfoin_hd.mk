@@ -47,6 +47,11 @@ export DETAILED_ROUTE_ITERATIONS = 12
 export OUTLINE_TCL = $(FLOW_DIR)/outline_top.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_top.tcl
 
+# Hold repair after the tree took 3,674 buffers at the top, in chains of up
+# to 15 at the SRAM inputs, so the kit's delay cells are allowed for it.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R \
+                          HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # pins
 export PIN_PITCH_TRACKS = 3
 export PINS_TCL = $(FLOW_DIR)/pins_top.tcl
@@ -60,6 +65,13 @@ export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 
 # placement
 export PLACE_DENSITY = 0.80
+# Global routing overflowed 9% of the die, mostly in the stage-2 regions and
+# the SRAM channel that holds the register engine, so the placer makes room
+# for wires where its trial routes crowd.
+export GPL_ROUTABILITY_DRIVEN = 1
+# test_mode reaches the four partitions across the die, and repair leaves a
+# port under case analysis alone unless it is freed for it
+export REPAIR_CASE_PORTS = test_mode
 export REGIONS_TCL = $(FLOW_DIR)/regions_top.tcl
 export SWITCH_REGION_WIDTH = 45
 # The restructured switch, with the repair that placement adds, came 339
