@@ -52,6 +52,35 @@ global_placement -incremental -timing_driven {*}$routability -density $::env(PLA
 
 # Ports under case analysis keep all their loads in repair, so those that
 # run across the die are freed for it and held again afterwards
+# A block pin that the block's view leaves untimed gets no slew in timing,
+# so repair passes it by. Each such pin on these nets gets a buffer of its
+# own at the pin, and repair then sees the wire to the buffers.
+if {[info exists ::env(REPAIR_CASE_PORTS)]} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  foreach port $::env(REPAIR_CASE_PORTS) {
+    set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+    set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+    foreach iterm [$port_buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set buffer [insert_buffer -buffer_cell $::env(SCAN_PORT_BUFFER) \
+        -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${port}_pin_buffer -net_name ${port}_pin]
+      set_dont_touch $buffer
+    }
+  }
+  detailed_placement
+}
+
 estimate_parasitics -placement
 if {[info exists ::env(REPAIR_CASE_PORTS)]} {
   unset_case_analysis [get_ports $::env(REPAIR_CASE_PORTS)]
