@@ -18,7 +18,15 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Delay cells serve hold repair alone, or port buffering and repair pick
+# the smallest of them as buffers
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+}
 detailed_placement
 check_placement -verbose
 

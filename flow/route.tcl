@@ -17,7 +17,15 @@ global_route -congestion_report_file $reports/5_global_route_congestion.rpt -ver
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Delay cells serve hold repair alone, or port buffering and repair pick
+# the smallest of them as buffers
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+}
 
 # Repaired cells are legalized and their nets routed again
 global_route -start_incremental
