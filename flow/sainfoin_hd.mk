@@ -64,7 +64,12 @@ export PINS_WEST_LAYERS = M4 M6
 export PDN_TCL = $(FLOW_DIR)/pdn_top.tcl
 
 # placement
-export PLACE_DENSITY = 0.80
+# At 0.80 the placer packed the stage-2 regions over one partition gap to
+# 85-92% of their area while those over the other stayed near 60%. At 0.70
+# with the 48 um regions the placement legalizes, and the trial took the
+# global-route slack from -36.6 to -9.2 ps and the tracks over 115% from
+# 2,900 to 2,149.
+export PLACE_DENSITY = 0.70
 # Global routing overflowed 9% of the die, mostly in the stage-2 regions and
 # the SRAM channel that holds the register engine, so the placer makes room
 # for wires where its trial routes crowd.
