@@ -50,8 +50,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 global_placement -incremental -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
 
-# Ports under case analysis keep all their loads in repair, so those that
-# run across the die are freed for it and held again afterwards
+# Regions hold each switch together in global placement only. Left in, they
+# keep every repair and hold buffer of a switch's nets outside it, and a
+# post-route repair that filled one could not be legalized and was undone.
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # A block pin that the block's view leaves untimed gets no slew in timing,
 # so repair passes it by. Each such pin on these nets gets a buffer of its
 # own at the pin, and repair then sees the wire to the buffers.
@@ -81,6 +86,8 @@ if {[info exists ::env(REPAIR_CASE_PORTS)]} {
   detailed_placement
 }
 
+# Ports under case analysis keep all their loads in repair, so those that
+# run across the die are freed for it and held again afterwards
 estimate_parasitics -placement
 if {[info exists ::env(REPAIR_CASE_PORTS)]} {
   unset_case_analysis [get_ports $::env(REPAIR_CASE_PORTS)]
