@@ -15,7 +15,9 @@ global_route -congestion_report_file $reports/5_global_route_congestion.rpt -ver
   {*}[expr {[info exists ::env(ALLOW_CONGESTION)] ? "-allow_congestion" : ""}]
 
 estimate_parasitics -global_routing
-repair_design
+if {![info exists ::env(SKIP_GRT_REPAIR_DESIGN)] || !$::env(SKIP_GRT_REPAIR_DESIGN)} {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Delay cells serve hold repair alone, or port buffering and repair pick
 # the smallest of them as buffers

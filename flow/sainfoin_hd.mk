@@ -43,6 +43,11 @@ export ROUTING_LAYER_ADJUSTMENTS = M4 0.15 M5 0.1 M6 0.1 M7 0.1
 # die over capacity), so it goes on to detailed routing with the overflow,
 # whose violations stopped falling near 17,500 after five iterations.
 export ALLOW_CONGESTION = 1
+# On global routes, repair of slew and load at the top asked for 76,000
+# buffers in 67,000 nets while timing saw nine slew misses. Until the
+# regions went, each such repair found no room and was taken back, so the
+# top leaves it to the repair on extracted wires after detailed routing.
+export SKIP_GRT_REPAIR_DESIGN = 1
 export DETAILED_ROUTE_ITERATIONS = 12
 export OUTLINE_TCL = $(FLOW_DIR)/outline_top.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_top.tcl
