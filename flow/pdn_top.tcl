@@ -17,8 +17,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offse
 
 add_pdn_connect -grid top -layers {M1 M2}
 # The stacks from the rails to M7 end in a row of V6 cuts, which at the
-# default pitch stand closer than the deck's 45 nm.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+# default pitch stand closer than the deck's 45 nm. At 78 nm a row of five
+# V5 cuts gave an M5 pad 336 nm wide, an even multiple of M5's width that
+# the deck forbids; at 80 nm no row of up to seven gives one.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.080 0.080}
 
 # SRAMs
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells "$::env(LOOKUP_SRAM) $::env(REORDER_SRAM)" -halo 1.0
