@@ -22,10 +22,21 @@ full pass, partition            sign-off     +162.2  0          +10.6  0        
 full pass, top, strip 10 um     clock tree   -778.1  -328,372   +2.3   16% [1]    --     369.36 x 140.94
 full pass, top, strip 17.7 um   global route -100.5  -15,476    -9.4   13% [1]    17,539 369.36 x 149.04
 full pass, top, final           sign-off     -41.6   --         -7.9   9% [1]     1,050  369.36 x 152.82
+closure A, top (stopped)        detail route -52.2   -329.8     -20.8  7.5% [1]   121    369.36 x 152.82
+closure C, top                  final        +59.0   0          -15.1  6.9% [1]   268    369.36 x 152.82
+closure E, top, density 0.70    final        +44.6   0          -12.6  6.7% [1]   160    369.36 x 152.82
+closure F, top (stopped)        placement    -104.5  -295.1     --     0.6% [1]   --     369.36 x 152.82
+closure G, top                  sign-off     +28.6   0          +8.1   4.3% [1]   0 [2]  369.36 x 152.82
+closure H, top, placement       final        +46.4   0          -7.1   4.4% [1]   0      369.36 x 152.82
+repair (trial)
 =============================== ============ ======= ========== ====== ========== ====== ==================
 
-[1] share of the die above capacity in the trial route; the gcell edge count
-was not recorded for this run.
+[1] share of the die above capacity in the trial route (placement) or the
+global route (later stages); the gcell edge count was not recorded for these
+runs.
+
+[2] router markers; sign-off's DRC found 374 M4 spacings, all between the
+SRAMs' own LEF pins.
 
 From the full pass on, slack is at every corner (the worst of SS and FF for
 hold) with propagated clocks, from sign-off where the stage says so, and
@@ -33,4 +44,8 @@ DRC counts the router's markers. The top's trial at 17.7 um was stopped
 after five detailed-route iterations.
 
 Records: ``first_placement.rst``, ``top_floorplan.rst``, ``top_repeater.rst``,
-``first_full_pass.rst``, ``coverage.rst``.
+``first_full_pass.rst``, ``coverage.rst``, ``top_closure.rst``. The closure
+runs A to G use the full pass's netlists and routed partition. Run A was
+stopped after detailed routing, so its slack is the global route's. Run F
+was stopped in the repair on global routes, so its slack is the
+placement's. Run H placed at +65.4 ps and is not signed off.

@@ -1,4 +1,21 @@
 name,figure,value
+sainfoin_hd,bench_cycles,23459
+sainfoin_hd,bench_delivered_pct,100
+sainfoin_hd,bench_link_load_pct,100
+sainfoin_hd,bench_outputs_per_hit,1.8
+sainfoin_hd,cell_area_um2,13100.9
+sainfoin_hd,core_area_um2,55882.8
+sainfoin_hd,die_area_um2,56445.6
+sainfoin_hd,excepted_endpoints,624
+sainfoin_hd,exceptions,16
+sainfoin_hd,hold_slack_ns,0.008132
+sainfoin_hd,max_delays_ns,1.777
+sainfoin_hd,period_ns,0.8889
+sainfoin_hd,power_mw,128.246
+sainfoin_hd,setup_slack_ns,0.028592
+sainfoin_hd,synth_cells,63918
+sainfoin_hd,timed_endpoints,68182
+sainfoin_hd,wire_length_um,849301
 sfh_ingress,bench_cycles,23459
 sfh_ingress,bench_delivered_pct,100
 sfh_ingress,bench_link_load_pct,100
