@@ -3,14 +3,18 @@
 # estimates until the partition is routed.
 
 source $::env(FLOW_DIR)/load.tcl
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEWS_DIR)
+# The extraction reaches timing only through a SPEF read back; a view written
+# straight after it had no wires and came 40 ps short on the output arcs.
 if {$::env(ABSTRACT_STAGE) eq "final"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views/$::env(DESIGN_NAME)_$corner.spef
+  read_spef $views/$::env(DESIGN_NAME)_$corner.spef
 } else {
   estimate_parasitics -placement
 }
 
-set corner $::env(VIEW_CORNER)
-set views $::env(VIEWS_DIR)
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
