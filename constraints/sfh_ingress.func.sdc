@@ -10,6 +10,12 @@ create_clock -name clk_div4 -period 3555.6 -waveform {0 444.45} [get_ports clk_d
 set_clock_uncertainty -setup 26.7 [get_clocks clk_fast]
 set_clock_uncertainty -setup 53.4 [get_clocks clk_div2]
 set_clock_uncertainty -setup 106.7 [get_clocks clk_div4]
+# The same 40 ps for the top between two core clocks, on top of the
+# capture clock's own 3% (see "Core clocks across each other" in the
+# interface constraints)
+set_clock_uncertainty -setup 66.7 -from [get_clocks {clk_div2 clk_div4}] -to [get_clocks clk_fast]
+set_clock_uncertainty -setup 93.4 -from [get_clocks {clk_fast clk_div4}] -to [get_clocks clk_div2]
+set_clock_uncertainty -setup 146.7 -from [get_clocks {clk_fast clk_div2}] -to [get_clocks clk_div4]
 
 # Link clocks
 create_clock -name lnk_clk0 -period 3200 [get_ports lnk_clk0]

@@ -16,6 +16,23 @@ set_timing_derate -late 1.05 -net_delay
 
 source /opt/signoff/sdc.tcl
 
+# Core clocks across each other
+# clk_fast, clk_div2 and clk_div4 reach the partition's pins through three
+# gated branches of the top's tree, which share only the tree above the
+# gates. Alone, the partition sees its three clock ports at one time, but in
+# flat timing of the top (the specification, Clocking: up to 80 ps between
+# registers of a crossing) a register pair across two of these clocks met
+# up to 39 ps more of arrival difference and branch derate at FF than the
+# partition alone had counted. A path between two of them therefore keeps
+# 40 ps for the top beside the 8 ps of hold uncertainty.
+foreach launch {clk_fast clk_div2 clk_div4} {
+  foreach capture {clk_fast clk_div2 clk_div4} {
+    if {$launch ne $capture} {
+      set_clock_uncertainty -hold 48 -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}
+
 # Port budgets come from the top floorplan, where every partition port meets
 # top logic or an SRAM within a short distance. Times are the share that the
 # top takes outside the partition pin, counted from the mean clock arrival.
