@@ -96,6 +96,11 @@ repair_design
 if {[info exists ::env(REPAIR_CASE_PORTS)]} {
   set_case_analysis 0 [get_ports $::env(REPAIR_CASE_PORTS)]
 }
+# Setup repair on the placed cells before they are made legal, where the
+# level asks for it
+if {[info exists ::env(PLACE_REPAIR_SETUP)] && $::env(PLACE_REPAIR_SETUP)} {
+  repair_timing -setup -setup_margin 0
+}
 detailed_placement
 check_placement -verbose
 

@@ -82,6 +82,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # test_mode reaches the four partitions across the die, and repair leaves a
 # port under case analysis alone unless it is freed for it
 export REPAIR_CASE_PORTS = test_mode
+# Placement left the top 49.6 ps short at SS on reset copies into the
+# reorder buffers' counters, which repair after the tree mended. Setup repair
+# before legal placement took the placed slack to +65.4 ps on the same
+# netlist (runs/top_closure.rst, run H).
+export PLACE_REPAIR_SETUP = 1
 export REGIONS_TCL = $(FLOW_DIR)/regions_top.tcl
 export SWITCH_REGION_WIDTH = 45
 # The restructured switch, with the repair that placement adds, came 339
