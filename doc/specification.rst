@@ -104,8 +104,15 @@ crossing among the three clocks see the divided clock within 80 ps of
 ``clk_fast``, or 100 ps when the two registers are in different levels, at
 SS and at FF. The top tree therefore delivers each clock to a partition's
 pin early by the partition's own insertion delay, which the partition's
-timing view gives. The trees of the full pass and their measured insertion
-and skew are recorded in ``runs/first_full_pass.rst``.
+timing view gives. The three core clocks reach a partition through separate
+gated branches of the top's tree, which share only the tree above the
+gates, so the partition keeps 40 ps for the top on every path between two
+of them, beside the 8 ps of hold uncertainty and above the capture clock's
+own setup uncertainty (``sfh_ingress`` constraints, "Core clocks across
+each other"). Flat timing of run G in the top's closure record found up to
+39 ps of arrival difference and branch derate at FF on such a pair. The
+trees of the full pass and their measured insertion and skew are recorded
+in ``runs/first_full_pass.rst``.
 
 Resets:
 
