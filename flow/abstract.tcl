@@ -6,7 +6,8 @@ source $::env(FLOW_DIR)/load.tcl
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
 # The extraction reaches timing only through a SPEF read back; a view written
-# straight after it had no wires and came 40 ps short on the output arcs.
+# straight after it had no wires, and its clock to net1_data[0] came 27 ps
+# under the partition timed alone at SS.
 if {$::env(ABSTRACT_STAGE) eq "final"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $views/$::env(DESIGN_NAME)_$corner.spef
