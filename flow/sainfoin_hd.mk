@@ -49,6 +49,9 @@ export ALLOW_CONGESTION = 1
 # top leaves it to the repair on extracted wires after detailed routing.
 export SKIP_GRT_REPAIR_DESIGN = 1
 export DETAILED_ROUTE_ITERATIONS = 12
+# The markers that routing and its repair leave are routed again by an ECO
+# stage on the routed database
+export ROUTE_ECO = 1
 export OUTLINE_TCL = $(FLOW_DIR)/outline_top.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros_top.tcl
 

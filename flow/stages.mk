@@ -28,15 +28,20 @@ CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(SDC_FILE) flow/settings.mk flow/$(LEVE
   flow/load.tcl flow/cts.tcl flow/report_stage.tcl $(MACRO_LIBS)
 ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/route.tcl $(POST_ROUTE_TCL) $(MACRO_LIBS)
-FINAL_INPUTS = $(RESULTS_DIR)/5_route.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
+# A level with ROUTE_ECO = 1 routes its markers again before the final stage
+ROUTED_DB = $(RESULTS_DIR)/$(if $(filter 1,$(ROUTE_ECO)),5_2_eco,5_route).odb
+ECO_INPUTS = $(RESULTS_DIR)/5_route.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
+  flow/load.tcl flow/route_eco.tcl $(ECO_ROUTE_TCL) $(MACRO_LIBS)
+FINAL_INPUTS = $(ROUTED_DB) $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/final.tcl flow/report_stage.tcl $(MACRO_LIBS)
 
-.PHONY: floorplan place cts route final gds abstract image check FORCE
+.PHONY: floorplan place cts route eco final gds abstract image check FORCE
 .DELETE_ON_ERROR:
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
 cts: $(RESULTS_DIR)/4_cts.odb
 route: $(RESULTS_DIR)/5_route.odb
+eco: $(RESULTS_DIR)/5_2_eco.odb
 final: $(RESULTS_DIR)/final.odb
 gds: $(RESULTS_DIR)/final.gds
 abstract: $(VIEWS_DIR)/$(LEVEL).lef
@@ -60,7 +65,10 @@ $(RESULTS_DIR)/cts.inputs: FORCE $(RESULTS_DIR)/3_place.odb
 $(RESULTS_DIR)/route.inputs: FORCE $(RESULTS_DIR)/4_cts.odb
 	$(call stamp,$(ROUTE_INPUTS))
 
-$(RESULTS_DIR)/final.inputs: FORCE $(RESULTS_DIR)/5_route.odb
+$(RESULTS_DIR)/eco.inputs: FORCE $(RESULTS_DIR)/5_route.odb
+	$(call stamp,$(ECO_INPUTS))
+
+$(RESULTS_DIR)/final.inputs: FORCE $(ROUTED_DB)
 	$(call stamp,$(FINAL_INPUTS))
 
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/floorplan.inputs
@@ -75,8 +83,11 @@ $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/cts.inputs
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/route.inputs
 	CLOCK_TREE_BUILT=1 HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(RESULTS_DIR)/4_cts.odb $(PNR) -exit $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/5_route.log; test $${PIPESTATUS[0]} -eq 0
 
+$(RESULTS_DIR)/5_2_eco.odb: $(RESULTS_DIR)/eco.inputs
+	CLOCK_TREE_BUILT=1 HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(RESULTS_DIR)/5_route.odb $(PNR) -exit $(FLOW_DIR)/route_eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log; test $${PIPESTATUS[0]} -eq 0
+
 $(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/final.inputs
-	STAGE=6_final CLOCK_TREE_BUILT=1 HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(RESULTS_DIR)/5_route.odb $(PNR) -exit $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/6_final.log; test $${PIPESTATUS[0]} -eq 0
+	STAGE=6_final CLOCK_TREE_BUILT=1 HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(ROUTED_DB) $(PNR) -exit $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/6_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # GDS merge by KLayout, with the cells' and blocks' layouts
 KLAYOUT ?= klayout
