@@ -6,6 +6,9 @@ PNR_CTS_ARGS := -max_skew 50
 # Repair on extracted wires after detailed routing
 PNR_POST_ROUTE := tools/post_route.tcl
 
+# Routing ECO on the markers that the route stage left
+PNR_ECO_ROUTE := tools/eco_route.tcl
+
 # Final extraction keeps its parasitics where routing left shorts, so that a
 # dirty layout still reaches its reports and sign-off
 PNR_EXTRACT_ARGS := -allow_connection_faults
