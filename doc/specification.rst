@@ -443,16 +443,16 @@ Flops are replaced by scan flops after the floorplan and stitched by
 location after the first global placement. A chain holds at most 1,000
 flops and never mixes the core group (``clk_fast``, ``clk_div2``,
 ``clk_div4``), a ``lnk_clk`` or ``pclk``. The clock generator's phase
-counter and ``fast_enable`` register stay off the chains, as do the reset
-synchronisers' asynchronous flops, and no chain ends on a synchroniser's
+counter, its ``fast_enable`` register and the core reset register, which
+holds the counter, stay off the chains, as do the reset synchronisers'
+asynchronous flops, and no chain ends on a synchroniser's
 first stage. A partition has ten chains (``scan_in[9:0]``): two for each
 link's ``lnk_clk`` flops (a FIFO of 24 words alone holds 1,224) and six for
 its core group. The top has 58: the
 partitions' forty, passed through at ``scan_in[10p +: 10]``, seventeen for
 its own core group of about 15,200 flops and one for ``pclk``. In shift mode ``test_mode`` and
 ``scan_en`` are 1, every clock port runs at 100 MHz and the clock gates are
-open. A shift leaves every register but the phase counter and
-``fast_enable`` undefined, so functional operation after a shift starts with
+open. A shift leaves every register but these three undefined, so functional operation after a shift starts with
 every reset (``rst_n``, ``presetn`` and each ``lnk_rst_n``).
 
 Protocol models

@@ -101,7 +101,9 @@ export IMAGE_RESOLUTION = 0.2
 # scan: partition p passes its chains through scan_in and scan_out 10p to
 # 10p+9, the top's own flops take 40 to 56 (core) and 57 (pclk). The phase
 # counter and the fast gate's enable stay plain flops, so that no shift
-# pattern can close a clock gate.
+# pattern can close a clock gate. The core reset register also holds the
+# counter, so it stays off too: on a chain it kept the counter at 0 for an
+# extra edge after scan_en fell whenever a 0 was shifted into it.
 export SCAN_PORT_EDGE = west
 export SCAN_GROUPS = clk_fast:40-56 pclk:57
-export SCAN_EXCLUDE = *u_clkgen.phase* *u_clkgen.fast_enable*
+export SCAN_EXCLUDE = *u_clkgen.phase* *u_clkgen.fast_enable* *u_clkgen.core_reset_q*

@@ -27,7 +27,7 @@ LEVELS = {
     "sfh_ingress": {"chains": 10, "groups": {"lnk_clk0": 2, "lnk_clk1": 2, "core": 6}},
     "sainfoin_hd": {"chains": 58, "groups": {"core": 17, "pclk": 1}},
 }
-OFF_CHAIN = re.compile(r"(^|[./])u_clkgen[./](phase_q|fast_enable_q)\b")
+OFF_CHAIN = re.compile(r"(^|[./])u_clkgen[./](phase_q|fast_enable_q|core_reset_q)\b")
 SYNC_FIRST_STAGE = re.compile(r"(^|[./])stage1(\[\d+\])?(\$|$)")
 
 # Cell classes by the kit's names
