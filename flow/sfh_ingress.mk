@@ -25,6 +25,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
 
 # placement
 export PLACE_DENSITY = 0.66
+
+# Once the paths between the core clocks kept 40 ps for the top, hold repair
+# after the tree took 1,163 buffers and the routed cells filled 65.4% of the
+# core, so the kit's delay cells are allowed for it, as at the top
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R \
+                          HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 export IMAGE_RESOLUTION = 0.1
 
 # scan: a link clock fills two chains since the FIFO depth of 24, which
