@@ -46,4 +46,4 @@ floorplan-check-top: layout-top
 
 layout-images: layout
 	$(LAYOUT) LEVEL=sfh_ingress IMAGE_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) image
-	$(LAYOUT) LEVEL=sainfoin_hd IMAGE_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) image
+	$(LAYOUT) LEVEL=sainfoin_hd PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) IMAGE_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) image
