@@ -535,7 +535,9 @@ insertion. The whole block counts four partitions. The repeater stage and
 the top's reset and configuration copies, added later, bring the top's
 registers to about 15,200. At RTL freeze (commit ``202f4dd``) synthesis
 gives 21,461 cells for the partition and 63,918 for the top, with 15,301
-registers.
+registers. The second full pass, with the same RTL, new partition
+constraints and the partition's timing views on extracted wires, gives
+21,401 and 65,018 cells.
 
 Floorplan
 ---------
@@ -567,7 +569,11 @@ from synthesis with 31% growth) at 56% need 23,852 um2 of free area, which
 a strip of 21.49 um gives on a die of 369.36 x 152.82 um (``flow/README.rst``
 derives the numbers). This is the outline at RTL freeze. The routed levels
 fill 63.6% of the partition's core and 54.9% of the top's free area
-(``runs/first_full_pass.rst``).
+(``runs/first_full_pass.rst``). In the second full pass the top's
+synthesis gave 10,292 um2 of cells with scan flops (13,482 um2 with the
+growth), so the strip came to 22.03 um and the die to 369.36 x 153.36 um
+(56,644.9 um2), and the routed levels fill 64.5% and 53.4%
+(``runs/second_full_pass.rst``).
 
 ======================= ============== ================
 item                    partition      top

@@ -23,12 +23,17 @@ full pass, top, strip 10 um     clock tree   -778.1  -328,372   +2.3   16% [1]  
 full pass, top, strip 17.7 um   global route -100.5  -15,476    -9.4   13% [1]    17,539 369.36 x 149.04
 full pass, top, final           sign-off     -41.6   --         -7.9   9% [1]     1,050  369.36 x 152.82
 closure A, top (stopped)        detail route -52.2   -329.8     -20.8  7.5% [1]   121    369.36 x 152.82
-closure C, top                  final        +59.0   0          -15.1  6.9% [1]   268    369.36 x 152.82
-closure E, top, density 0.70    final        +44.6   0          -12.6  6.7% [1]   160    369.36 x 152.82
+closure C, top                  final [3]    +59.0   0          -15.1  6.9% [1]   268    369.36 x 152.82
+closure E, top, density 0.70    final [3]    +44.6   0          -12.6  6.7% [1]   160    369.36 x 152.82
 closure F, top (stopped)        placement    -104.5  -295.1     --     0.6% [1]   --     369.36 x 152.82
 closure G, top                  sign-off     +28.6   0          +8.1   4.3% [1]   0 [2]  369.36 x 152.82
-closure H, top, placement       final        +46.4   0          -7.1   4.4% [1]   0      369.36 x 152.82
+closure H, top, placement       final [3]    +46.4   0          -7.1   4.4% [1]   0      369.36 x 152.82
 repair (trial)
+second pass I, partition        sign-off     +76.7   0          +9.7   0          0      79.92 x 77.22
+second pass I, top              final        +37.6   0          +10.6  4.4% [1]   77 [4] 369.36 x 152.82
+second pass J, top              final        +16.9   0          +8.9   4.9% [1]   0      369.36 x 152.82
+second pass K, partition        sign-off     +76.8   0          +10.5  0          0      79.92 x 77.22
+second pass K, top              final        +34.0   0          +9.6   5.0% [1]   0      369.36 x 153.36
 =============================== ============ ======= ========== ====== ========== ====== ==================
 
 [1] share of the die above capacity in the trial route (placement) or the
@@ -38,13 +43,19 @@ runs.
 [2] router markers; sign-off's DRC found 374 M4 spacings, all between the
 SRAMs' own LEF pins.
 
+[3] Until run I the final stage timed without the extracted wires, which it
+wrote but did not read back.
+
+[4] after routing; the ECO stage left none.
+
 From the full pass on, slack is at every corner (the worst of SS and FF for
 hold) with propagated clocks, from sign-off where the stage says so, and
 DRC counts the router's markers. The top's trial at 17.7 um was stopped
 after five detailed-route iterations.
 
 Records: ``first_placement.rst``, ``top_floorplan.rst``, ``top_repeater.rst``,
-``first_full_pass.rst``, ``coverage.rst``, ``top_closure.rst``. The closure
+``first_full_pass.rst``, ``coverage.rst``, ``top_closure.rst``,
+``second_full_pass.rst``. The closure
 runs A to G use the full pass's netlists and routed partition. Run A was
 stopped after detailed routing, so its slack is the global route's. Run F
 was stopped in the repair on global routes, so its slack is the

@@ -3,33 +3,33 @@ sainfoin_hd,bench_cycles,23459
 sainfoin_hd,bench_delivered_pct,100
 sainfoin_hd,bench_link_load_pct,100
 sainfoin_hd,bench_outputs_per_hit,1.8
-sainfoin_hd,cell_area_um2,13100.9
-sainfoin_hd,core_area_um2,55882.8
-sainfoin_hd,die_area_um2,56445.6
+sainfoin_hd,cell_area_um2,12869.5
+sainfoin_hd,core_area_um2,56081.7
+sainfoin_hd,die_area_um2,56645
 sainfoin_hd,excepted_endpoints,624
 sainfoin_hd,exceptions,16
-sainfoin_hd,hold_slack_ns,0.008132
+sainfoin_hd,hold_slack_ns,0.00705
 sainfoin_hd,max_delays_ns,1.777
 sainfoin_hd,period_ns,0.8889
-sainfoin_hd,power_mw,128.246
-sainfoin_hd,setup_slack_ns,0.028592
-sainfoin_hd,synth_cells,63918
-sainfoin_hd,timed_endpoints,68182
-sainfoin_hd,wire_length_um,849301
+sainfoin_hd,power_mw,128.347
+sainfoin_hd,setup_slack_ns,0.040394
+sainfoin_hd,synth_cells,65046
+sainfoin_hd,timed_endpoints,68180
+sainfoin_hd,wire_length_um,841060
 sfh_ingress,bench_cycles,23459
 sfh_ingress,bench_delivered_pct,100
 sfh_ingress,bench_link_load_pct,100
 sfh_ingress,bench_outputs_per_hit,1.8
-sfh_ingress,cell_area_um2,3815.57
+sfh_ingress,cell_area_um2,3871.49
 sfh_ingress,core_area_um2,6002.88
 sfh_ingress,die_area_um2,6171.42
 sfh_ingress,excepted_endpoints,832
 sfh_ingress,exceptions,10
-sfh_ingress,hold_slack_ns,0.010574
+sfh_ingress,hold_slack_ns,0.010463
 sfh_ingress,max_delays_ns,1.777
 sfh_ingress,period_ns,0.8889
-sfh_ingress,power_mw,5.15693
-sfh_ingress,setup_slack_ns,0.162211
-sfh_ingress,synth_cells,21461
+sfh_ingress,power_mw,5.28458
+sfh_ingress,setup_slack_ns,0.076831
+sfh_ingress,synth_cells,21401
 sfh_ingress,timed_endpoints,23740
-sfh_ingress,wire_length_um,109989
+sfh_ingress,wire_length_um,109911

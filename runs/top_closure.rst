@@ -163,3 +163,7 @@ trial route, and reached +46.4 ps setup in the flow's final report with no
 router marker left. It ran from an uncommitted change to the place stage
 and was not signed off, so run G stays the top's layout. The partition was not rebuilt, and its layout
 and sign-off are those of the full pass.
+
+The second full pass (``second_full_pass.rst``) took run H's setup repair
+into the place stage and rebuilt the partition with a budget for the top's
+clock branches.
