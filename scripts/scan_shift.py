@@ -1094,11 +1094,15 @@ def rule_cases(chains, report):
     def phase_counter(flops):
         flops[1].name = "u_clkgen.phase_q[0]$_DFF_P_"
 
+    def core_reset(flops):
+        flops[1].name = "u_clkgen.core_reset_q$_DFF_P_"
+
     changed(f"a chain of {MAX_FLOPS + 1} flops", f"above {MAX_FLOPS}", lengthen)
     changed("a lnk_clk flop in a core chain", "mixes clock groups", mix)
     changed(f"a chain that ends on {stage.name}", "ends on a synchroniser's first stage", end_on_stage)
     changed("a flop whose scan enable comes from logic", "scan enable not from scan_en", enable_from_logic)
     changed("the phase counter on a chain", "which stays off the chains", phase_counter)
+    changed("the core reset register on a chain", "which stays off the chains", core_reset)
     return cases
 
 
