@@ -5,9 +5,11 @@ Flat timing of run G (``top_closure.rst``) failed where the two sign-offs
 passed: setup at SS on paths out of partition 1 into stage 2, and hold at FF
 on paths inside the partitions between two of the three core clocks. Both
 levels were built again from the RTL of the freeze, in three runs (I, J and
-K) that go from synthesis to GDS. Runs J and K were built from a clean
-checkout with ``make ROUTED=1``, and run J gave a partition identical to
-run I's, netlist and views alike.
+K) that go from synthesis to GDS. Run J was built with ``make ROUTED=1`` in a
+fresh checkout, and gave a partition identical to run I's, netlist and
+views alike. Run K was built in the same checkout, where the content
+checksums redid the partition from its floorplan and the top from its
+synthesis.
 
 Cause and fix
 -------------
