@@ -181,8 +181,8 @@ and 409.8 ps for ``clk_div4`` at SS (run G: 380.2 and 383.0), against the
 350 and 420 ps targets, which the check does not judge. The scan shift
 passes on all 10 and 58 chains, and the floorplan check passes on both
 routed levels (64.5% of the partition's core, 53.4% of the top's free area,
-channels 9.88 to 9.96 um). A CI trial on a clean clone of ``c200297`` with
-an empty HOME passed in 13 min 41 s.
+channels 9.88 to 9.96 um). CI trials on clean clones with an empty HOME
+passed at ``c200297`` in 13 min 41 s and at ``d4c6e22`` in 13 min 44 s.
 
 Not done
 --------
