@@ -17,11 +17,18 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 
 source /opt/signoff/sdc.tcl
 
+# Each group takes its reference once, before its -max and -min lines.
+# at_mean_arrival updates timing, and when the SDC is read again after the
+# tree, an update between the two lines would find an output's -max on the
+# reference pin but its -min still on the clock edge, and the router warns
+# of a -min over the -max.
+
 # Links (lnk_clk0 to lnk_clk7)
 for {set link 0} {$link < 8} {incr link} {
   set words [get_ports "rx${link}_valid rx${link}_data*"]
-  set_input_delay {*}[at_mean_arrival lnk_clk$link] -max 1400 $words
-  set_input_delay {*}[at_mean_arrival lnk_clk$link] -min 0 $words
+  set reference [at_mean_arrival lnk_clk$link]
+  set_input_delay {*}$reference -max 1400 $words
+  set_input_delay {*}$reference -min 0 $words
 }
 
 # Array link (arr_clk)
@@ -38,10 +45,11 @@ set_input_delay -clock arr_clk -min 0 [get_ports arr*_credit]
 # APB (pclk)
 set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
-set_input_delay {*}[at_mean_arrival pclk] -max 4000 $apb_inputs
-set_input_delay {*}[at_mean_arrival pclk] -min 0 $apb_inputs
-set_output_delay {*}[at_mean_arrival pclk] -max 4000 $apb_outputs
-set_output_delay {*}[at_mean_arrival pclk] -min 0 $apb_outputs
+set reference [at_mean_arrival pclk]
+set_input_delay {*}$reference -max 4000 $apb_inputs
+set_input_delay {*}$reference -min 0 $apb_inputs
+set_output_delay {*}$reference -max 4000 $apb_outputs
+set_output_delay {*}$reference -min 0 $apb_outputs
 
 # Resets
 # rst_n, presetn and lnk_rst_n0 to lnk_rst_n7 are asynchronous and enter

@@ -36,15 +36,22 @@ foreach launch {clk_fast clk_div2 clk_div4} {
 # Port budgets come from the top floorplan, where every partition port meets
 # top logic or an SRAM within a short distance. Times are the share that the
 # top takes outside the partition pin, counted from the mean clock arrival.
+# Each group takes its reference once, before its -max and -min lines.
+# at_mean_arrival updates timing, and when the SDC is read again after the
+# tree, an update between the two lines would find an output's -max on the
+# reference pin but its -min still on the clock edge, and the router warns
+# of a -min over the -max.
 
 # Links (lnk_clk0, lnk_clk1)
 # The top takes 1400 ps outside its own link pins, which lie on the south
 # edge right at the partition's south pins. We add 100 ps for the skew across
 # the boundary, and the top's input buffer and few um of wire fit in the rest.
-set_input_delay {*}[at_mean_arrival lnk_clk0] -max 1500 [get_ports {rx0_valid rx0_data*}]
-set_input_delay {*}[at_mean_arrival lnk_clk0] -min 0 [get_ports {rx0_valid rx0_data*}]
-set_input_delay {*}[at_mean_arrival lnk_clk1] -max 1500 [get_ports {rx1_valid rx1_data*}]
-set_input_delay {*}[at_mean_arrival lnk_clk1] -min 0 [get_ports {rx1_valid rx1_data*}]
+set reference [at_mean_arrival lnk_clk0]
+set_input_delay {*}$reference -max 1500 [get_ports {rx0_valid rx0_data*}]
+set_input_delay {*}$reference -min 0 [get_ports {rx0_valid rx0_data*}]
+set reference [at_mean_arrival lnk_clk1]
+set_input_delay {*}$reference -max 1500 [get_ports {rx1_valid rx1_data*}]
+set_input_delay {*}$reference -min 0 [get_ports {rx1_valid rx1_data*}]
 
 # Lookup, address out (clk_div2)
 # The lookup SRAM stands right above the lookup pins, its address pins within
@@ -52,14 +59,16 @@ set_input_delay {*}[at_mean_arrival lnk_clk1] -min 0 [get_ports {rx1_valid rx1_d
 # buffers at the SRAM input (100 ps at SS), the SRAM setup of 50 ps with its
 # 10% derate and 100 ps of skew across the boundary, about 300 ps. We leave
 # the top twice that, which still gives the partition 1124 ps.
-set_output_delay {*}[at_mean_arrival clk_div2] -max 600 [get_ports {lut*_req lut*_addr*}]
-set_output_delay {*}[at_mean_arrival clk_div2] -min 0 [get_ports {lut*_req lut*_addr*}]
+set reference [at_mean_arrival clk_div2]
+set_output_delay {*}$reference -max 600 [get_ports {lut*_req lut*_addr*}]
+set_output_delay {*}$reference -min 0 [get_ports {lut*_req lut*_addr*}]
 
 # Lookup, data in (clk_div2)
 # SRAM clock to output 218 ps, 240 ps with the derate, 40 ps of wire and
 # 100 ps of skew.
-set_input_delay {*}[at_mean_arrival clk_div2] -max 400 [get_ports lut*_rdata*]
-set_input_delay {*}[at_mean_arrival clk_div2] -min 0 [get_ports lut*_rdata*]
+set reference [at_mean_arrival clk_div2]
+set_input_delay {*}$reference -max 400 [get_ports lut*_rdata*]
+set_input_delay {*}$reference -min 0 [get_ports lut*_rdata*]
 
 # Stage-1 outputs (clk_fast)
 # The stage-2 switch sits in the channel above the partition pair, within
@@ -67,37 +76,42 @@ set_input_delay {*}[at_mean_arrival clk_div2] -min 0 [get_ports lut*_rdata*]
 # its routing, arbitration and select into its output register in the same
 # cycle: 50 ps of wire, about 330 ps of switch logic, 20 ps setup and 100 ps of
 # skew. The partition keeps 362 ps from its output register to the pin.
-set_output_delay {*}[at_mean_arrival clk_fast] -max 500 [get_ports {net*_valid net*_kind net*_mask* net*_data*}]
-set_output_delay {*}[at_mean_arrival clk_fast] -min 0 [get_ports {net*_valid net*_kind net*_mask* net*_data*}]
+set reference [at_mean_arrival clk_fast]
+set_output_delay {*}$reference -max 500 [get_ports {net*_valid net*_kind net*_mask* net*_data*}]
+set_output_delay {*}$reference -min 0 [get_ports {net*_valid net*_kind net*_mask* net*_data*}]
 
 # Stage-1 credits in (clk_fast)
 # Each credit leaves a register of the stage-2 switch: 50 ps clock to output,
 # 50 ps of wire and buffer, 100 ps of skew, and 50 ps of margin.
-set_input_delay {*}[at_mean_arrival clk_fast] -max 250 [get_ports net*_credit]
-set_input_delay {*}[at_mean_arrival clk_fast] -min 0 [get_ports net*_credit]
+set reference [at_mean_arrival clk_fast]
+set_input_delay {*}$reference -max 250 [get_ports net*_credit]
+set_input_delay {*}$reference -min 0 [get_ports net*_credit]
 
 # Configuration bus (clk_div4)
 # The register engine sits at the west end, up to 260 um from partition 3:
 # 60 ps clock to output, about 200 ps of buffered wire and 100 ps of skew.
 # Register accesses land in clk_div4 registers, so the engine may decode in
 # the cycle it drives the bus, and we leave it 1200 ps.
-set_input_delay {*}[at_mean_arrival clk_div4] -max 1200 [get_ports {cfg_addr* cfg_wr cfg_rd cfg_wdata*}]
-set_input_delay {*}[at_mean_arrival clk_div4] -min 0 [get_ports {cfg_addr* cfg_wr cfg_rd cfg_wdata*}]
-set_output_delay {*}[at_mean_arrival clk_div4] -max 1200 [get_ports cfg_rdata*]
-set_output_delay {*}[at_mean_arrival clk_div4] -min 0 [get_ports cfg_rdata*]
+set reference [at_mean_arrival clk_div4]
+set_input_delay {*}$reference -max 1200 [get_ports {cfg_addr* cfg_wr cfg_rd cfg_wdata*}]
+set_input_delay {*}$reference -min 0 [get_ports {cfg_addr* cfg_wr cfg_rd cfg_wdata*}]
+set_output_delay {*}$reference -max 1200 [get_ports cfg_rdata*]
+set_output_delay {*}$reference -min 0 [get_ports cfg_rdata*]
 
 # Run settings (clk_div4)
 # RUN, START_STAMP and the link enables leave engine registers directly and
 # reach the stage-1 switch, which samples them on the next clk_fast edge. The
 # same 360 ps of register, wire and skew apply, with 40 ps of margin.
-set_input_delay {*}[at_mean_arrival clk_div4] -max 400 [get_ports {cfg_run cfg_start_stamp* cfg_link_en*}]
-set_input_delay {*}[at_mean_arrival clk_div4] -min 0 [get_ports {cfg_run cfg_start_stamp* cfg_link_en*}]
+set reference [at_mean_arrival clk_div4]
+set_input_delay {*}$reference -max 400 [get_ports {cfg_run cfg_start_stamp* cfg_link_en*}]
+set_input_delay {*}$reference -min 0 [get_ports {cfg_run cfg_start_stamp* cfg_link_en*}]
 
 # Core reset (clk_fast)
 # core_rst_n leaves a clk_fast register in the clock generator at the west
 # end: 60 ps, 200 ps of wire over 260 um, 100 ps of skew and 40 ps of margin.
-set_input_delay {*}[at_mean_arrival clk_fast] -max 400 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival clk_fast] -min 0 [get_ports rst_n]
+set reference [at_mean_arrival clk_fast]
+set_input_delay {*}$reference -max 400 [get_ports rst_n]
+set_input_delay {*}$reference -min 0 [get_ports rst_n]
 
 # Link resets
 # lnk_rst_n0 and lnk_rst_n1 are asynchronous and enter reset synchronisers.
