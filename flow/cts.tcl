@@ -1,13 +1,87 @@
-# Clock tree stage: the tree on the placed design, setup and hold repair on
-# the propagated clocks, legal placement
+# Clock tree on the placed design, built with the slow corner alone;
+# cts_repair.tcl repairs behind it at both corners
 
 source $::env(FLOW_DIR)/load.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
+# Matched clock gates
+# The gates of the fast and the divided clocks are one cell, side by side in
+# a row at their placed centre, and held there and at that size through the
+# tree and every later stage, so that their delays match.
+if {[info exists ::env(CLOCK_GATE_MASTER)]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(CLOCK_GATE_MASTER)]
+  set gates {}
+  foreach name [lsort [lmap inst [$block getInsts] {$inst getName}]] {
+    if {[string match $::env(CLOCK_GATES) $name]} {
+      lappend gates [$block findInst $name]
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set mean_x [expr {$sum_x / [llength $gates]}]
+  set mean_y [expr {$sum_y / [llength $gates]}]
+  set gates_row {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set box [$row getBBox]
+    if {$mean_x < [$box xMin] || $mean_x > [$box xMax]} {
+      continue
+    }
+    if {$gates_row eq "" || abs($row_y - $mean_y) < abs([lindex [$gates_row getOrigin] 1] - $mean_y)} {
+      set gates_row $row
+    }
+  }
+  lassign [$gates_row getOrigin] row_x y
+  set site_width [[$gates_row getSite] getWidth]
+  set x [expr {$row_x + round(($mean_x - [$master getWidth] * [llength $gates] / 2 - $row_x) / double($site_width)) \
+    * $site_width}]
+
+  set x [expr {max($x, [[$gates_row getBBox] xMin])}]
+
+  # Two sites clear of the row's taps and end caps, which the legalizer
+  # keeps apart from other cells
+  set width [expr {[$master getWidth] * [llength $gates]}]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ni {FIXED LOCKED} || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set clear [expr {[$box xMax] + 2 * $site_width}]
+      if {[$box yMin] <= $y && [$box yMax] > $y && [$box xMin] - 2 * $site_width < $x + $width && $clear > $x} {
+        set x [expr {$row_x + int(ceil(($clear - $row_x) / double($site_width))) * $site_width}]
+        set moved 1
+      }
+    }
+  }
+  if {$x + $width > [[$gates_row getBBox] xMax]} {
+    error "no room for the clock gates in row [$gates_row getName]"
+  }
+  foreach gate $gates {
+    $gate swapMaster $master
+    $gate setOrient [$gates_row getOrient]
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    set_dont_touch [$gate getName]
+    puts [format "clock gate %s %s at (%.3f, %.3f)" [$gate getName] [$master getName] [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]]
+    incr x [$master getWidth]
+  }
+}
+
 # Clock trunk
 # Where the clock gates stand far from the clock port, a buffer at the port
-# drives one wide wire to a buffer beside the gates. Both stay as placed,
+# drives one upper-layer wire to a buffer beside the gates. Both stay as placed,
 # since the tree builder otherwise strings its own small buffers along the
 # way (four stages and 150 ps to the gates of the top).
 if {[info exists ::env(CLOCK_TRUNK_BUFFER)]} {
@@ -36,9 +110,17 @@ if {[info exists ::env(CLOCK_TRUNK_BUFFER)]} {
   set gates_buffer [insert_buffer -buffer_cell $::env(CLOCK_TRUNK_BUFFER) -net [$gates_net getName] \
     -location [list [expr {$gates_x - 3.0}] $gates_y] -buffer_name clock_trunk_gates -net_name clock_trunk]
   set trunk [[$gates_buffer findITerm A] getNet]
-  set_dont_touch [list [$port_buffer getName] [$gates_buffer getName] [$trunk getName]]
-  create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+
+  # The port's net is held too, or the tree puts its root buffer between
+  # the port and the trunk (24 ps at SS).
+  set_dont_touch [list [$port_buffer getName] [$gates_buffer getName] [$trunk getName] $::env(CLOCK_PORT)]
+
+  # The router writes wide wires on M5 to M7 at the least width, so the
+  # trunk keeps to the lower-resistance horizontal M6 and its vertical
+  # partner M7, with twice the spacing and the layers' own width.
+  create_ndr -name clock_trunk -spacing {M6:M7 *2}
   assign_ndr -ndr clock_trunk -net [$trunk getName]
+  set_net_routing -layers M6-M7 [$trunk getName]
   puts [format "clock trunk %s from (2.0, %.2f) to (%.2f, %.2f)" [$trunk getName] $port_y \
     [expr {$gates_x - 3.0}] $gates_y]
   estimate_parasitics -placement
@@ -51,29 +133,4 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable {*}$::env(CTS_ARGS) {*}$level_args
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The SDC is read again so that the port budgets take the tree's arrival.
-set ::env(CLOCK_TREE_BUILT) 1
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-# Delay cells serve hold repair alone, or port buffering and repair pick
-# the smallest of them as buffers
-if {[info exists ::env(HOLD_DELAY_CELLS)]} {
-  unset_dont_use $::env(HOLD_DELAY_CELLS)
-}
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-if {[info exists ::env(HOLD_DELAY_CELLS)]} {
-  set_dont_use $::env(HOLD_DELAY_CELLS)
-}
-detailed_placement
-check_placement -verbose
-
-# Supply pins of the cells added in this stage
-global_connect
-write_db $::env(RESULTS_DIR)/4_cts.odb
-source $::env(FLOW_DIR)/report_stage.tcl
+write_db $::env(RESULTS_DIR)/4_1_cts.odb

@@ -28,6 +28,17 @@ set pin_pitch [expr {$::env(PIN_PITCH_TRACKS) * [dict get $track_pitch $::env(PI
 foreach {edge patterns y} [list north $::env(PINS_NORTH) $die_top south $::env(PINS_SOUTH) $die_bottom] {
   set names [ports_in_order $block $patterns]
   set count [llength $names]
+
+  # Centred pins
+  # The clock pins stand at the middle of the edge, from where the
+  # partition's own tree is shortest to every corner of the core.
+  if {[info exists ::env(PINS_CENTRED)]} {
+    set centred [lmap name [ports_in_order $block $::env(PINS_CENTRED)] {
+      expr {$name in $names ? $name : [continue]}
+    }]
+    set names [lmap name $names {expr {$name in $centred ? [continue] : $name}}]
+    set names [linsert $names [expr {($count - [llength $centred]) / 2}] {*}$centred]
+  }
   set usable [expr {$die_right - $die_left - 2 * $pin_pitch}]
   set step [expr {$usable / $count}]
   if {$step < $pin_pitch} {

@@ -115,6 +115,10 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL B
 # 8 to 15 ps off the placed tree at SS (runs/closure.rst).
 export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_GATES = u_clkgen.u_gate_*
+# The three gates are one SLVT ICGx4, the size that the tree builder chose
+# for the fast gate's 9,600 registers and four partitions, so that the fast
+# and the divided clocks leave the generator with equal delays
+export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_SL
 export CTS_LEVEL_ARGS = -distance_between_buffers 120 -sink_clustering_max_diameter 60 $(CTS_TOP_ARGS)
 
 # scan: partition p passes its chains through scan_in and scan_out 10p to

@@ -16,6 +16,7 @@ export PIN_PITCH_TRACKS = 3
 export PIN_TRACK_LAYER = M5
 export PINS_SOUTH = lnk_clk0 lnk_rst_n0 rx0_valid rx0_data* lnk_clk1 lnk_rst_n1 rx1_valid rx1_data*
 export PINS_NORTH = lut0_* cfg_* clk_fast clk_div2 clk_div4 rst_n test_mode scan_en scan_in* scan_out* lut1_* net0_* net1_*
+export PINS_CENTRED = clk_fast clk_div2 clk_div4
 
 export OUTLINE_TCL = $(FLOW_DIR)/outline_partition.tcl
 export PINS_TCL = $(FLOW_DIR)/pins_partition.tcl
@@ -25,6 +26,14 @@ export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
 
 # placement
 export PLACE_DENSITY = 0.66
+
+# clock tree
+# The partition's tree is three buffer stages deep. In SLVT each stage takes
+# 25 to 32 ps at SS against 30 to 46 in LVT, which took 20 ps off the placed
+# tree (139 to 117 ps on clk_div2). Its buffers are under 1% of the
+# partition's cells.
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # Once the paths between the core clocks kept 40 ps for the top, hold repair
 # after the tree took 1,163 buffers and the routed cells filled 65.4% of the

@@ -12,27 +12,29 @@ PNR ?= openroad
 export RESULTS_DIR := $(abspath build/$(LEVEL)/layout)
 export NETLIST ?= $(abspath build/$(LEVEL)/synth/$(LEVEL).v)
 export SDC_FILE ?= $(abspath constraints/$(LEVEL).func.sdc)
+# The SDC sources the port budgets, which count as its content
+SDC_FILES = $(SDC_FILE) $(abspath constraints/$(LEVEL).ports.sdc)
 LOGS := $(RESULTS_DIR)/logs
 REPORTS := $(RESULTS_DIR)/reports
 
-FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
+FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pin_order.tcl $(OUTLINE_TCL) $(PINS_TCL) $(PDN_TCL) \
   $(MACRO_PLACEMENT_TCL) $(MACRO_LEFS) $(MACRO_LIBS)
-PLACE_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
+PLACE_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(REGIONS_TCL) $(MACRO_LIBS)
 
 ABSTRACT_STAGE ?= 3_place
 VIEWS_DIR = $(RESULTS_DIR)/views_$(ABSTRACT_STAGE)
 
-CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
-  flow/load.tcl flow/cts.tcl flow/report_stage.tcl $(MACRO_LIBS)
-ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
+CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
+  flow/load.tcl flow/cts.tcl flow/cts_repair.tcl flow/report_stage.tcl $(MACRO_LIBS)
+ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/route.tcl $(POST_ROUTE_TCL) $(MACRO_LIBS)
 # A level with ROUTE_ECO = 1 routes its markers again before the final stage
 ROUTED_DB = $(RESULTS_DIR)/$(if $(filter 1,$(ROUTE_ECO)),5_2_eco,5_route).odb
-ECO_INPUTS = $(RESULTS_DIR)/5_route.odb $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
+ECO_INPUTS = $(RESULTS_DIR)/5_route.odb $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/route_eco.tcl $(ECO_ROUTE_TCL) $(MACRO_LIBS)
-FINAL_INPUTS = $(ROUTED_DB) $(SDC_FILE) flow/settings.mk flow/$(LEVEL).mk \
+FINAL_INPUTS = $(ROUTED_DB) $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/final.tcl flow/report_stage.tcl $(MACRO_LIBS)
 
 .PHONY: floorplan place cts route eco final gds abstract image check FORCE
@@ -77,8 +79,13 @@ $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/floorplan.inputs
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/place.inputs
 	LOAD_DB=$(RESULTS_DIR)/2_floorplan.odb $(PNR) -exit $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/3_place.log; test $${PIPESTATUS[0]} -eq 0
 
+# The tree is built in a session with the slow corner alone. With the fast
+# corner loaded too, the tree builder sized two clock gates down and put one
+# more buffer ahead of the clock generator's own registers, 5 to 15 ps later
+# at SS (runs/release_1.1.rst).
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/cts.inputs
-	STAGE=4_cts HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(RESULTS_DIR)/3_place.odb $(PNR) -exit $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
+	LOAD_DB=$(RESULTS_DIR)/3_place.odb $(PNR) -exit $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log; test $${PIPESTATUS[0]} -eq 0
+	STAGE=4_cts CLOCK_TREE_BUILT=1 HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(RESULTS_DIR)/4_1_cts.odb $(PNR) -exit $(FLOW_DIR)/cts_repair.tcl 2>&1 | tee $(LOGS)/4_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/route.inputs
 	CLOCK_TREE_BUILT=1 HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(RESULTS_DIR)/4_cts.odb $(PNR) -exit $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/5_route.log; test $${PIPESTATUS[0]} -eq 0
