@@ -109,7 +109,7 @@ export IMAGE_RESOLUTION = 0.2
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 # The gates stand at the die's centre line, 180 um from the clock port, so
-# a trunk of two BUFx24 and one wide wire takes clk_fast to them. Longer
+# a trunk of two BUFx24 and one wire on M6 and M7 takes clk_fast to them. Longer
 # runs between buffers and wider leaf clusters take a stage off the far
 # branches. Each of these, and a leaf slew of 55 ps at SS (tools/), took
 # 8 to 15 ps off the placed tree at SS (runs/closure.rst).

@@ -68,10 +68,18 @@ loaded, wires estimated) and then on the routed layout:
    horizontal channel, the clock generator stands in a region at the head
    of the middle partition gap, from where its three gated trees spread
    east and west, and the tree uses SLVT buffers (a few hundred cells).
-2. A trunk. A BUFx24 at the port drives one wire, at twice the width and
-   spacing on M5 to M7, to a second BUFx24 beside the gates. Both are held
-   as placed, since otherwise the tree builder strings its own small
-   buffers along the channel (four stages and 150 ps to the gates).
+2. A trunk. A BUFx24 at the port drives one wire to a second BUFx24 beside
+   the gates. Both are held as placed, since otherwise the tree builder
+   strings its own small buffers along the channel (four stages and 150 ps
+   to the gates). The wire was given a rule of twice the width and spacing
+   on M5 to M7, but the routed layout does not have it. Run L's route log
+   says that the router wrote about 210 um of the rule's wire as taper, at
+   the least width and without the rule's spacing (DRT-9973, DRT-9922),
+   because the layers' tables of widths lack the doubled width, and run L's
+   ``final.def`` has the net ``clock_trunk36602`` in TAPER segments only,
+   jogging between M5, M6 and M7. The placed tree was judged with a wire
+   that the layout does not have. Release 1.1 keeps the trunk on M6 and M7
+   with a rule of spacing alone (``release_1.1.rst``).
 3. Larger leaf clusters. A leaf slew of 55 ps at SS (the sign-off allows
    60 ps at TT), runs of 120 um between buffers and clusters up to 60 um
    across took one stage off the far branches.
