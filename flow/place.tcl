@@ -57,6 +57,8 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+source $::env(FLOW_DIR)/spares.tcl
+
 # A block pin that the block's view leaves untimed gets no slew in timing,
 # so repair passes it by. Each such pin on these nets gets a buffer of its
 # own at the pin, and repair then sees the wire to the buffers.

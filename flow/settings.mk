@@ -45,6 +45,18 @@ export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 \
 export SCAN_MAX_LENGTH = 1000
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
+# spare cells, a group in every SPARE_PITCH tile of the core that has rows
+export SPARE_PITCH = 30
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+# The kit has no 2:1 mux, so AO22x1 stands in, with one of the inverters on
+# its select
+export SPARE_CELLS = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+                     NOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+# The groups hold no flop. A flop with its clock tied is an unclocked
+# register pin to check_setup, which the hand-off read-back and the
+# sign-off's timing both fail on. A flop master here (DFFHQNx1_ASAP7_75t_R)
+# adds one to each group.
+export SPARE_FLOP =
 
 # clock tree
 export CLOCK_WIRE_LAYER = M5

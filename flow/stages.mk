@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/floorplan.tcl flow/scan_replace.tcl flow/pin_order.tcl $(OUTLINE_TCL) $(PINS_TCL) $(PDN_TCL) \
   $(MACRO_PLACEMENT_TCL) $(MACRO_LEFS) $(MACRO_LIBS)
 PLACE_INPUTS = $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
-  flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl $(REGIONS_TCL) $(MACRO_LIBS)
+  flow/load.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report_place.tcl $(REGIONS_TCL) $(MACRO_LIBS)
 
 ABSTRACT_STAGE ?= 3_place
 VIEWS_DIR = $(RESULTS_DIR)/views_$(ABSTRACT_STAGE)

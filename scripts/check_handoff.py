@@ -2,6 +2,7 @@
 """Check of a hand-off folder against its manifest and its layout, with every netlist read back in sta."""
 
 import argparse
+import csv
 import json
 import os
 import re
@@ -207,12 +208,54 @@ def check_level_layout(folder, manifest, level, facts):
             print(f"{entry['path']}: partitions with shapes: "
                   + (", ".join(name for name, full in filled.items() if full) or "none"))
 
+    for entry in [entry for entry in present if entry["kind"] == "spares"]:
+        failures += check_spares(folder / entry["path"], layout, entry["path"])
+
     for entry in [entry for entry in present if entry["kind"] == "lef"]:
         size = lef_size(folder / entry["path"], level)
         print(f"{entry['path']}: SIZE {size[0]:g} BY {size[1]:g}")
         if not near(size, (width, height)):
             failures.append(f"{entry['path']}: SIZE {size[0]:g} BY {size[1]:g}, "
                             f"the layout's die is {width:g} x {height:g} um")
+    return failures
+
+
+def check_spares(table, layout, label):
+    """The spares table against the spare cells of the layout: the same instances, masters and places."""
+    try:
+        placed = handoff.spare_cells(layout)
+    except handoff.HandoffError as error:
+        return [f"{label}: {error}"]
+    with open(table, newline="") as stream:
+        rows = list(csv.reader(stream))
+    if not rows or rows[0] != handoff.SPARES_HEADER:
+        return [f"{label}: header is not {','.join(handoff.SPARES_HEADER)}"]
+    failures = []
+    listed = {}
+    for number, row in enumerate(rows[1:], start=2):
+        try:
+            group, cell, instance, master, x, y = row
+            listed[instance] = (int(group), cell, master, float(x), float(y))
+        except ValueError:
+            failures.append(f"{label}: line {number} not understood: {','.join(row)}")
+            continue
+        if instance != f"spare_{group}_{cell}":
+            failures.append(f"{label}: line {number} names {instance}, not spare_{group}_{cell}")
+    if not listed and not placed:
+        failures.append(f"{label}: neither the table nor the layout holds a spare cell")
+    for instance in sorted(set(placed) - set(listed)):
+        failures.append(f"{label}: {instance} is in the layout, not in the table")
+    for instance in sorted(set(listed) - set(placed)):
+        failures.append(f"{label}: {instance} is in the table, not in the layout")
+    for instance in sorted(set(listed) & set(placed)):
+        group, cell, master, x, y = listed[instance]
+        if master != placed[instance][2]:
+            failures.append(f"{label}: {instance} is {master}, the layout has {placed[instance][2]}")
+        if not near((x, y), placed[instance][3:]):
+            failures.append(f"{label}: {instance} at ({x:g}, {y:g}) um, the layout has "
+                            f"({placed[instance][3]:g}, {placed[instance][4]:g})")
+    groups = len({facts[0] for facts in listed.values()})
+    print(f"{label}: {len(listed)} spare cells in {groups} groups, {len(placed)} in the layout")
     return failures
 
 
@@ -652,6 +695,8 @@ def case_folder(folder):
             shutil.copyfile(CASES / f"{CASE}.lef", target)
         elif kind == "gds":
             write_gds(target, CASE, die[2] - die[0], die[3] - die[1])
+        elif kind == "spares":
+            handoff.write_spares_table(target, layout)
         else:
             target.write_text(STAND_IN)
     files = [{**handoff.file_entry(folder, path, kind, attributes), "level": CASE}
@@ -704,6 +749,31 @@ def other_signed_off_gds(folder):
     (folder / handoff.MANIFEST).write_text(json.dumps(manifest, indent=1) + "\n")
 
 
+def edit_spares(edit):
+    """An edit of the spares table's rows, as lists of fields below the header."""
+    def change(folder):
+        path = folder / f"{CASE}/{CASE}.spares.csv"
+        with open(path, newline="") as stream:
+            header, *rows = list(csv.reader(stream))
+        with open(path, "w", newline="") as stream:
+            csv.writer(stream).writerows([header] + edit(rows))
+        refresh(folder, f"{CASE}/{CASE}.spares.csv")
+    return change
+
+
+def spare_moved(rows):
+    return [row[:4] + [f"{float(row[4]) + 0.54:.3f}", row[5]] if row[2] == "spare_0_nand2x1_0" else row
+            for row in rows]
+
+
+def spare_dropped(rows):
+    return [row for row in rows if row[2] != "spare_0_invx2_1"]
+
+
+def missing_spares(folder):
+    (folder / f"{CASE}/{CASE}.spares.csv").unlink()
+
+
 def unclocked_register(folder):
     shutil.copyfile(CASES / f"{CASE}.unclocked.sdc", folder / f"{CASE}/{CASE}.func.sdc")
     refresh(folder, f"{CASE}/{CASE}.func.sdc")
@@ -730,6 +800,11 @@ SELF_TEST_CASES = [
      [f"is not the file that the sign-off of {CASE} read as {GDS_KEY}"]),
     ("a GDS whose top cell is handoff_other", wrong_top_cell, ["top cell handoff_other"]),
     ("a LEF 0.054 um too wide", lef_size_off, ["SIZE 10.854 BY 8.64"]),
+    ("the spares table missing", missing_spares, [f"{CASE}.spares.csv: missing"]),
+    ("a spare cell 0.54 um east of its place in the table", edit_spares(spare_moved),
+     ["spare_0_nand2x1_0 at (2.484, 4.32) um, the layout has (1.944, 4.32)"]),
+    ("a spare cell of the layout left out of the table", edit_spares(spare_dropped),
+     ["spare_0_invx2_1 is in the layout, not in the table"]),
     ("a register whose clock the SDC leaves out", unclocked_register,
      ["1 unclocked register clock pins", "2 unconstrained endpoints"]),
     ("rst_n without its set_max_delay and hold false path", drop_func_lines(r"get_ports rst_n\]"),

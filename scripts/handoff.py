@@ -41,7 +41,8 @@ def expected_files(level, role):
     files = [(f"{level}/{level}.gds", "gds", {}),
              (f"{level}/{level}.synth.v", "netlist", {"stage": "synth"}),
              (f"{level}/{level}.final.v", "netlist", {"stage": "final"}),
-             (f"{level}/{level}.scan.csv", "scan", {})]
+             (f"{level}/{level}.scan.csv", "scan", {}),
+             (f"{level}/{level}.spares.csv", "spares", {})]
     if role == "top":
         files.append((f"{level}/{level}.flat.v", "netlist", {"stage": "flat"}))
     else:
@@ -236,6 +237,62 @@ def write_scan_table(path, level_name, netlist, partition_netlist, report, parti
     return summary
 
 
+# Spare cells
+
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
+SPARES_HEADER = ["group", "cell", "instance", "master", "x", "y"]
+COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)")
+PLACEMENT = re.compile(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+
+
+def spare_cells(def_path):
+    """{instance: (group, cell, master, x, y)} of the spare cells in a DEF, x and y in um."""
+    units = None
+    cells = {}
+    statement = ""
+    inside = False
+    with open(def_path, errors="replace") as stream:
+        for line in stream:
+            fields = line.split()
+            if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(fields[3].rstrip(";"))
+            elif fields[:1] == ["COMPONENTS"]:
+                inside = True
+            elif fields[:2] == ["END", "COMPONENTS"]:
+                break
+            elif inside:
+                statement += " " + line.strip()
+                if not statement.rstrip().endswith(";"):
+                    continue
+                text = statement.strip()
+                statement = ""
+                component = COMPONENT.match(text)
+                name = SPARE_NAME.match(component[1]) if component else None
+                if not name:
+                    continue
+                place = PLACEMENT.search(text)
+                if units is None or place is None:
+                    raise HandoffError(f"{def_path}: spare cell {component[1]} without units or placement")
+                cells[component[1]] = (int(name[1]), name[2], component[2],
+                                       int(place[1]) / units, int(place[2]) / units)
+    if not inside:
+        raise HandoffError(f"{def_path}: no COMPONENTS section")
+    return cells
+
+
+def write_spares_table(path, def_path):
+    """One row per spare cell of the layout, by group. Returns the group and cell counts."""
+    cells = spare_cells(def_path)
+    if not cells:
+        raise HandoffError(f"{def_path} holds no spare cells")
+    with open(path, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(SPARES_HEADER)
+        for instance, (group, cell, master, x, y) in sorted(cells.items(), key=lambda item: (item[1][0], item[0])):
+            writer.writerow([group, cell, instance, master, f"{x:.3f}", f"{y:.3f}"])
+    return len({group for group, *_ in cells.values()}), len(cells)
+
+
 # Scan conditions
 
 CASE_ANALYSIS = re.compile(r"^\s*set_case_analysis\s+([01])\s+\[get_ports\s+(\w+)\]", re.M)
@@ -424,6 +481,13 @@ def build(source, out, versions_command):
         print(f"{level}: {len(chains[level])} chains, {sum(length for _, length, _ in chains[level])} registers")
     print(f"traced in {time.monotonic() - traced:.0f} s")
     (out / CONDITIONS).write_text(scan_conditions(chains))
+
+    print("== spare cells")
+    for level in ROLES:
+        path = f"{level}/{level}.spares.csv"
+        groups, cells = write_spares_table(out / path, layouts[level])
+        sources[path] = [signoff.entry(layouts[level])]
+        print(f"{level}: {groups} spare groups, {cells} cells")
     sources[CONDITIONS] = [signoff.entry(ROOT / f"constraints/{level}.{mode}.sdc")
                            for level in ROLES for mode in MODES]
 
