@@ -126,6 +126,52 @@ if {[info exists ::env(CLOCK_TRUNK_BUFFER)]} {
   estimate_parasitics -placement
 }
 
+# Partition branches
+# Each partition clock pin behind a gate gets a held pair of buffers: one
+# beside the gates drives a wire on M6 and M7 to one at the pin. Left to
+# the tree builder, the branch to a far partition took three small buffers
+# on M4 and M5, 120 ps from the gate to the pin at SS.
+if {[info exists ::env(CLOCK_BRANCH_BUFFERS)]} {
+  lassign $::env(CLOCK_BRANCH_BUFFERS) near_cell far_cell
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  create_ndr -name clock_branch -spacing {M6:M7 *2}
+  set branches 0
+  foreach name [lsort [lmap inst [$block getInsts] {$inst getName}]] {
+    if {![string match $::env(CLOCK_GATES) $name]} {
+      continue
+    }
+    set gate [$block findInst $name]
+    lassign [$gate getLocation] gate_x gate_y
+    foreach output [$gate getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $::env(PARTITION)} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set far [insert_buffer -buffer_cell $far_cell \
+          -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+          -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 1.5}]] \
+          -buffer_name clock_branch_far -net_name clock_branch_pin]
+        set near [insert_buffer -buffer_cell $near_cell -load_pins [get_pins [$far getName]/A] \
+          -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu) + 1.08}]] \
+          -buffer_name clock_branch_near -net_name clock_branch]
+        set wire [[$far findITerm A] getNet]
+        set_dont_touch [list [$near getName] [$far getName] [$wire getName] [[[$far findITerm Y] getNet] getName]]
+        assign_ndr -ndr clock_branch -net [$wire getName]
+        set_net_routing -layers M6-M7 [$wire getName]
+        incr branches
+      }
+    }
+  }
+  puts "clock branches to partition pins: $branches"
+  estimate_parasitics -placement
+}
+
 # The tree's buffers may be of a flavour that repair does not use
 set level_args [expr {[info exists ::env(CTS_LEVEL_ARGS)] ? $::env(CTS_LEVEL_ARGS) : {}}]
 unset_dont_use [concat $::env(CTS_ROOT_BUFFER) $::env(CTS_BUFFERS)]

@@ -119,6 +119,8 @@ export CLOCK_GATES = u_clkgen.u_gate_*
 # for the fast gate's 9,600 registers and four partitions, so that the fast
 # and the divided clocks leave the generator with equal delays
 export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_SL
+# Held pairs of buffers from the gates to each partition clock pin
+export CLOCK_BRANCH_BUFFERS = BUFx24_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_LEVEL_ARGS = -distance_between_buffers 120 -sink_clustering_max_diameter 60 $(CTS_TOP_ARGS)
 
 # scan: partition p passes its chains through scan_in and scan_out 10p to
