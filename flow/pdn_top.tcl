@@ -20,7 +20,13 @@ add_pdn_connect -grid top -layers {M1 M2}
 # default pitch stand closer than the deck's 45 nm. At 78 nm a row of five
 # V5 cuts gave an M5 pad 336 nm wide, an even multiple of M5's width that
 # the deck forbids; at 80 nm no row of up to seven gives one.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.080 0.080}
+# Each stack is held to three cuts across. At the full seven its M3 and M5
+# pads, one on every rail, closed every vertical track under the M7 strap
+# pairs, a fifth of the free area's M3 and M5, and most of the top's
+# vertical global route overflow lay in those columns. The mean drop on the
+# cells rises by about a third, and the worst drop, in the reorder SRAMs,
+# does not change.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.080 0.080} -max_columns 3
 
 # SRAMs
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells "$::env(LOOKUP_SRAM) $::env(REORDER_SRAM)" -halo 1.0

@@ -105,6 +105,7 @@ proc channel_over {gap srams channel_top sram_top} {
 # channel over it. With the whole gap the switch stood 130 um tall, and the
 # write enables of its input buffers ran through a chain of 13 buffers.
 set width $::env(SWITCH_REGION_WIDTH)
+set arms [dict create]
 for {set g 0} {$g < 2} {incr g} {
   set gap [partition_gap $partitions [expr {2 * $g}] $south]
   lassign $gap left bottom right top
@@ -120,6 +121,8 @@ for {set g 0} {$g < 2} {incr g} {
                                [list $middle $channel_bottom [expr {$middle + $width}] $channel_top] \
                                [list $above $channel_top $east $sram_top]] \
     [list "g_stage2\[$g\].g_half\[1\].u_switch/"]
+  dict set arms stage2_${g}_0 [list [expr {$middle - $width}] $middle]
+  dict set arms stage2_${g}_1 [list $middle [expr {$middle + $width}]]
 }
 
 # Stage 3. The channel between the stage-2 regions is cut into four equal
@@ -158,6 +161,25 @@ foreach {h output} {0 0 0 1 1 0 1 1} {
   }
   make_region stage3_${h}_$output $boxes [list "g_stage3\[$h\].g_output\[$output\]."]
   incr index
+}
+
+# SRAM channels over the stage-2 arms
+# A channel that stage 3 left free and that lies over a stage-2 arm joins
+# that switch's region. Left out, such a channel filled with the register
+# engine's cells (about 400 between g_lut[2] and g_lut[3]), while the arm
+# below it was filled to 89% of its rows and held half of the top's global
+# route overflow.
+foreach column $columns {
+  lassign $column x0 y0 x1 y1
+  dict for {name span} $arms {
+    lassign $span arm_west arm_east
+    if {$x0 >= $arm_west && $x1 <= $arm_east} {
+      set region [$block findRegion $name]
+      odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+      puts [format "region %-12s takes the SRAM channel at %.1f to %.1f um" $name $x0 $x1]
+    }
+  }
 }
 
 # Clock generator at the head of the middle partition gap, under the

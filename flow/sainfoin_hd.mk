@@ -39,9 +39,9 @@ export MAX_ROUTING_LAYER = M7
 # The network's buses cross the SRAM row, where the SRAMs leave only M5 to
 # M7, so the upper layers keep less in reserve than the platform's 25%.
 export ROUTING_LAYER_ADJUSTMENTS = M4 0.15 M5 0.1 M6 0.1 M7 0.1
-# The top still overflows global routing in the SRAM channels (13% of the
-# die over capacity), so it goes on to detailed routing with the overflow,
-# whose violations stopped falling near 17,500 after five iterations.
+# Global routing still leaves 13 tracks over capacity at the top, one or two
+# in each of 11 gcells, most of them under the M7 straps in the horizontal
+# channel, so the top goes on to detailed routing with that overflow.
 export ALLOW_CONGESTION = 1
 # On global routes, repair of slew and load at the top asked for 76,000
 # buffers in 67,000 nets while timing saw nine slew misses. Until the
