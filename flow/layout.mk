@@ -25,7 +25,7 @@ LAYOUT_INGRESS_TARGETS = layout-ingress
 LAYOUT_TOP_TARGETS = layout-top
 INGRESS_CI_NETLIST = build/sfh_ingress/layout/3_place.v
 
-.PHONY: layout layout-ingress layout-top ingress-place floorplan-check floorplan-check-top layout-images
+.PHONY: layout layout-ingress layout-top ingress-place floorplan-check floorplan-check-top layout-images clock-segments
 
 layout: layout-ingress layout-top
 
@@ -49,3 +49,7 @@ floorplan-check-top: layout-top
 layout-images: layout
 	$(LAYOUT) LEVEL=sfh_ingress IMAGE_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) image
 	$(LAYOUT) LEVEL=sainfoin_hd PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) IMAGE_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) image
+
+# Clock arrival along the top's trunk, gates and branches, on the routed top
+clock-segments:
+	$(LAYOUT) LEVEL=sainfoin_hd PARTITION_VIEWS=$(abspath build/sfh_ingress/layout/views_final) segments

@@ -37,7 +37,7 @@ ECO_INPUTS = $(RESULTS_DIR)/5_route.odb $(SDC_FILES) flow/settings.mk flow/$(LEV
 FINAL_INPUTS = $(ROUTED_DB) $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/final.tcl flow/report_stage.tcl $(MACRO_LIBS)
 
-.PHONY: floorplan place cts route eco final gds abstract image check FORCE
+.PHONY: floorplan place cts route eco final gds abstract image check segments FORCE
 .DELETE_ON_ERROR:
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
@@ -115,6 +115,12 @@ $(VIEWS_DIR)/$(LEVEL).lef: $(RESULTS_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tc
 	  $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
 	$(if $(filter final,$(ABSTRACT_STAGE)),CLOCK_TREE_BUILT=1) ABSTRACT_STAGE=$(ABSTRACT_STAGE) SFH_TIMING_VIEW=1 VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) LIB_FILES="$(LIB_FILES_FAST)" LOAD_DB=$< \
 	  $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_fast.log; test $${PIPESTATUS[0]} -eq 0
+
+# Clock arrival at SS along the trunk, the gates and the partition branches,
+# on the routed level's own extraction
+segments: $(RESULTS_DIR)/final.odb flow/clock_segments.tcl
+	CLOCK_TREE_BUILT=1 SPEF_FILE=$(RESULTS_DIR)/final.spef LOAD_DB=$< $(PNR) -exit $(FLOW_DIR)/clock_segments.tcl 2>&1 | \
+	  tee $(LOGS)/clock_segments.log | grep -E '^(cell|pin|registers) ' > $(REPORTS)/clock_segments.txt; test $${PIPESTATUS[0]} -eq 0
 
 # Picture of the placed level for runs/, drawn by OpenROAD's viewer and cut
 # to 32 colours to keep it small
