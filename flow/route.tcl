@@ -29,10 +29,17 @@ if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   set_dont_use $::env(HOLD_DELAY_CELLS)
 }
 
-# Repaired cells are legalized and their nets routed again
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_global_route_incremental.rpt
+# Repaired cells are legalized and their nets routed again, at a level
+# with GLOBAL_REROUTE = 1 by a whole second global route
+if {[info exists ::env(GLOBAL_REROUTE)] && $::env(GLOBAL_REROUTE)} {
+  detailed_placement
+  global_route -congestion_report_file $reports/5_global_route_repaired.rpt \
+    {*}[expr {[info exists ::env(ALLOW_CONGESTION)] ? "-allow_congestion" : ""}]
+} else {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_global_route_incremental.rpt
+}
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
 estimate_parasitics -global_routing
 set ::env(STAGE) 5_1_grt

@@ -39,10 +39,15 @@ export MAX_ROUTING_LAYER = M7
 # The network's buses cross the SRAM row, where the SRAMs leave only M5 to
 # M7, so the upper layers keep less in reserve than the platform's 25%.
 export ROUTING_LAYER_ADJUSTMENTS = M4 0.15 M5 0.1 M6 0.1 M7 0.1
-# Global routing still leaves 13 tracks over capacity at the top, one or two
-# in each of 11 gcells, most of them under the M7 straps in the horizontal
-# channel, so the top goes on to detailed routing with that overflow.
+# Global routing still leaves about 26 gcell edges one track over the
+# adjusted capacity (free tracks remain on each), in the horizontal channel
+# where the stage-2 and stage-3 switches meet and over the SRAM at x 280,
+# so the top goes on to detailed routing with that overflow.
 export ALLOW_CONGESTION = 1
+# Routed incrementally after repair, the repaired nets found the first
+# route's overflow still in place, and detailed routing got 91 tracks over
+# capacity. A whole second global route hands it 44.
+export GLOBAL_REROUTE = 1
 # On global routes, repair of slew and load at the top asked for 76,000
 # buffers in 67,000 nets while timing saw nine slew misses. Until the
 # regions went, each such repair found no room and was taken back, so the
