@@ -37,6 +37,11 @@ second pass K, top              final        +34.0   0          +9.6   5.0% [1] 
 closure L, partition            sign-off     +76.8   0          +10.5  0          0      79.92 x 77.22
 closure L, top                  final        +12.5   0          +12.9  --         0      369.36 x 153.36
 closure L, top                  sign-off     +24.8   0          +12.2  --         0      369.36 x 153.36
+release 1.1 M, partition        sign-off     +86.8   0          +9.9   0          0      79.92 x 77.22
+release 1.1 M, top              final        +6.5    0          +10.8  4.6% [1]   0      369.36 x 153.36
+release 1.1 N, top              final        +37.8   0          +12.3  2.7% [1]   0      369.36 x 153.36
+release 1.1 O, top              final        +36.7   0          +12.3  2.7% [1]   0      369.36 x 153.36
+release 1.1 O, top              sign-off     +42.8   0          +12.2  2.7% [1]   0      369.36 x 153.36
 =============================== ============ ======= ========== ====== ========== ====== ==================
 
 [1] share of the die above capacity in the trial route (placement) or the
@@ -58,7 +63,9 @@ after five detailed-route iterations.
 
 Records: ``first_placement.rst``, ``top_floorplan.rst``, ``top_repeater.rst``,
 ``first_full_pass.rst``, ``coverage.rst``, ``top_closure.rst``,
-``second_full_pass.rst``, ``closure.rst``, ``release_1.0.rst``. The closure
+``second_full_pass.rst``, ``closure.rst``, ``release_1.0.rst``,
+``release_1.1.rst``. The partition of release 1.1 is the same in runs M to
+O. The closure
 runs A to G use the full pass's netlists and routed partition. Run A was
 stopped after detailed routing, so its slack is the global route's. Run F
 was stopped in the repair on global routes, so its slack is the
