@@ -20,14 +20,14 @@ apart lose the copies that would overtake the drain, and at eight stamps
 apart every copy of a leading link beyond the window is dropped as early
 (specification, sections Reorder buffer and Traffic and throughput).
 
-Measured figures below are those of run L, the closure run after the
-second full pass, in which both levels were built again from the RTL with
-the reorder buffer's next lap and the top's new clock plan. Where run L
-has no figure yet, the figure of run K, the second full pass, stands and is
-marked as run K's. Positions and sizes come from the routed DEF, clock
-arrivals from the clock check on the layout, and timing, power, drop and
-cell counts from the sign-off reports. Every figure names its run, and will
-change with later runs.
+Measured figures below are those of run O, the layout of release 1.1, in
+which both levels were built again from synthesis with the same RTL as
+release 1.0, a new clock tree at the top and spare cells. Where a figure
+was not measured again on run O, the figure of run L (release 1.0) stands
+and is marked as run L's. Positions and sizes come from the routed DEF,
+clock arrivals from the clock check on the sign-off's extraction, and
+timing, power, drop and cell counts from the sign-off reports. Every figure
+names its run, and will change with later runs.
 
 Outline
 -------
@@ -35,14 +35,16 @@ Outline
 ============================ ================================================
 item                         value
 ============================ ================================================
-die, run L                   369.36 x 153.36 um (56,644.9 um2)
+die, run O                   369.36 x 153.36 um (56,645.0 um2)
 origin                       lower left corner of the die at (0, 0)
 rows                         site ``asap7sc7p5t``, 0.54 um inside the die edge
 routing layers               M1 to M7, nothing above M7
 supply pins                  VDD and VSS straps on M7
-signal pins, run L           1,810 (west 207, south 536, north 1,067)
-cells of the top, run L      64,244 from synthesis, buffers and ties aside,
+signal pins, run O           1,810 (west 207, south 536, north 1,067)
+cells of the top, run O      64,090 from synthesis, buffers and ties aside,
                              with 15,437 registers (130,000 planned)
+spare cells, run O           54 groups at the top and 9 in each partition
+                             (see Spare cells)
 east edge                    no pins
 views of the top             routed DEF, GDS, netlist and SPEF, and from the
                              hand-off the constraints of both modes and a
@@ -63,7 +65,8 @@ their layouts. Sign-off takes them as black boxes drawn as their LEF pins.
 Inside the block the partitions stand in a row along the south edge, each
 under its own links' pins. The SRAM row stands above a horizontal channel,
 with all SRAM tops level at 131.328 um, and the north strip above it holds
-the array-link logic. Positions are those of run L's routed layout.
+the array-link logic. Positions are those of run O's routed layout, the
+same as run L's.
 
 =================================== ================== =============== ================================= ======
 instance                            master             size (um)       lower left (um)                   orient
@@ -79,16 +82,17 @@ SRAMs 2p (R0) and 2p+1 (MY), so that every SRAM pin edge faces a channel.
 Pins
 ----
 
-The pin script places every signal pin on the die edge, and along each
-edge neighbouring pins alternate between the two layers of that edge. The
-order and layers below come from the flow's settings. The positions are
-those of run L's routed DEF, in um along the edge from the die's lower left
-corner. West pins are spread evenly over the die height and move when the
-height changes. ``clk_fast`` takes the west slot on M6 nearest the middle
-of the horizontal channel, which lies between the partition tops (79.38 um)
-and the SRAM bottoms (89.328 um), and the other west pins keep their order
-around it. North pins are spread over the fixed width. Every south pin
-stands right under the partition pin that it feeds, on that pin's layer.
+The pin script places every signal pin on the die edge, and along each edge
+neighbouring pins alternate between the two layers of that edge. The order
+and layers below come from the flow's settings. The positions are those of
+run O's routed DEF, in um along the edge from the die's lower left corner,
+and no pin moved from run L. West pins are spread evenly over the die
+height and move when the height changes. ``clk_fast`` takes the west slot
+on M6 nearest the middle of the horizontal channel, which lies between the
+partition tops (79.38 um) and the SRAM bottoms (89.328 um), and the other
+west pins keep their order around it. North pins are spread over the fixed
+width. Every south pin stands right under the partition pin that it feeds,
+on that pin's layer.
 
 ===== =================================================== ======= ====== ===================
 edge  pins, in order                                      count   layers position (um)
@@ -145,7 +149,7 @@ the straps of its grid on M7, which run north to south over the whole die
 in VSS and VDD pairs.
 
 ===== ====== ========== ========== ============================ ===== =====================
-net   layer  width (um) pitch (um) first strap, left edge (um)  count extent in y (um), run L
+net   layer  width (um) pitch (um) first strap, left edge (um)  count extent in y (um), run O
 ===== ====== ========== ========== ============================ ===== =====================
 VSS   M7     0.544      5.4        x = 2.268                    68    0.513 to 152.847
 VDD   M7     0.544      5.4        x = 2.940                    68    0.531 to 152.829
@@ -156,7 +160,10 @@ straps (0.288 um, 5.4 um pitch) run only over the partitions and the SRAMs.
 Over a partition they land on its own supply pins, which are M5 straps
 (0.12 um, 5.4 um pitch). Over an SRAM they meet M5 straps (0.12 um, 2.16 um
 pitch) that reach its M4 supply pins. The free area has no M6 straps,
-because they blocked the via stacks from the rails to M7.
+because they blocked the via stacks from the rails to M7. Since run O
+these stacks are three cuts across (at an 80 nm cut pitch), where run L's
+were seven, so that their M3 and M5 pads leave the vertical tracks under
+the M7 strap pairs free for signal routing.
 
 Clocks
 ------
@@ -222,75 +229,100 @@ The clock generator stands near the die's centre line, 180 um from the
 equal distances. Its cells are placed in a region at the head of the
 gap between ``u_part1`` and ``u_part2``, just under the horizontal channel
 (x = 180.7 to 188.6 um, y = 73.4 to 79.4 um). A trunk takes ``clk_fast``
-there along the channel. A ``BUFx24_ASAP7_75t_SL`` beside the pin drives
-one wire, at twice the usual width and spacing on M5 to M7, to a second one
-at the head of the gap (lower left at x = 180.846, y = 77.490 um). Both
-buffers and the wire are held as placed, because the tree builder otherwise
-strings its own small buffers along the channel. The rest of the top's tree
-is built of SLVT buffers, about 600 of them in run L.
+there. A ``BUFx24_ASAP7_75t_SL`` beside the pin (lower left at x = 2.700,
+y = 83.700 um) drives one wire on M6 and M7 to a second one beside the
+gates (lower left at x = 180.846, y = 74.250 um). The wire has the layers'
+own width and twice their spacing (rule ``clock_trunk`` in the DEF). No
+wide rule is asked for, because the router wrote run L's wide trunk at the
+least width anyway. Both buffers, the wire and the port's net are held,
+because the tree builder otherwise strings its own small buffers along the
+channel and puts a root buffer between the pin and the trunk. In run O the
+router took the trunk over ``u_part0`` and ``u_part1``, 205 um in all, 177
+um of it on M6.
 
-The region holds the cells in global placement only. In run L the clock
-tree stage resized the three gates, which the RTL instantiates as
-``ICGx2_ASAP7_75t_R``, to ``ICGx4_ASAP7_75t_L`` (fast) and
-``ICGx3_ASAP7_75t_L`` (divided clocks), and moved them 15 to 22 um north,
-under reorder SRAM 3 and into the SRAM channel east of it (x = 173.5 to
-181.3 um, y = 92.3 to 99.4 um). The registers stayed in or beside the
-region (x = 180.3 to 181.3 um, y = 75.9 to 80.7 um).
+The RTL instantiates the three clock gates as ``ICGx2_ASAP7_75t_R``. The
+tree stage makes all three ``ICGx4_ASAP7_75t_SL``, places them side by side
+in one row at their placed centre and holds them in place and size through
+routing, so that the fast and the divided clocks leave the generator with
+matched delays. In run O they stand in the region at x = 180.954 to
+184.356 um, y = 74.520 um, with ``u_gate_div2``, ``u_gate_div4`` and
+``u_gate_fast`` from west to east. The tree builder put one
+``BUFx16f_ASAP7_75t_SL`` ahead of the fast gate, so the gates' outputs
+still lie 14 ps apart (125.5, 129.5 and 139.8 ps late at SS for div2, div4
+and fast). The region holds the cells in global placement only, and the
+generator's six registers lie in or just below it (x = 181.3 to 183.9 um,
+y = 72.1 to 77.2 um).
+
+Each of the twelve partition clock pins has a held branch of its own. A
+``BUFx24_ASAP7_75t_SL`` beside the gates drives an M6 and M7 wire with the
+same spacing rule (``clock_branch``) to a ``BUFx12_ASAP7_75t_SL`` just north
+of the pin. In run O these wires are 50 to 57 um long to ``u_part1`` and
+``u_part2`` and 139 to 149 um to ``u_part0`` and ``u_part3``. The partition
+takes its three clock pins at the middle of its north edge (``clk_fast``,
+``clk_div2`` and ``clk_div4`` at x = 39.756, 39.969 and 40.140 um from its
+west edge, on M5, M3 and M5), and its own tree is built of SLVT buffers,
+137 of them in run O. The rest of the top's tree is also SLVT, 594 buffers
+in run O besides the trunk's 2 and the branches' 24.
 
 Here is where the time goes on the way to a register of output 6's packer
 on ``clk_div4``, at SS with the derates of 0.95 (early) and 1.05 (late).
-The arrivals come from a path of the clock check's report on run L's
-layout, and the check itself takes the mean of early and late.
+The arrivals come from the clock check's report on run O's sign-off
+extraction (the launch and capture clock paths of ``arr6_eoe[0]`` and the
+register's own arrival), and the check itself takes the mean of early and
+late.
 
 ========================================= ============ ============
 point on the way                          early (ps)   late (ps)
 ========================================= ============ ============
-``clk_fast`` pin                          4.0          5.7
-root buffer beside the pin                24.7         29.2
-first trunk buffer                        45.6         52.4
-second trunk buffer, after the wide wire  122.2        139.1
-output of ``u_gate_div4``                 176.2        201.9
-register clock pin, five buffers later    336.4        388.1
+``clk_fast`` pin                          4.4          6.1
+trunk buffer beside the pin               27.0         31.6
+trunk buffer beside the gates             87.9         100.7
+output of ``u_gate_div4``                 112.8        129.5
+register clock pin, five buffers later    296.8        341.0
 ========================================= ============ ============
 
 The tree balances the top's registers against the partitions' within its
-50 ps skew bound. The six ``clk_fast`` registers of the clock generator are
-delayed through a chain of ten ``BUFx4`` to the same arrival, so that the
-crossing pairs stay within 80 ps.
+50 ps skew bound. The held branches bring the partitions' clock pins to 226
+to 253 ps (the mean of early and late at SS, from the clock segment report
+on the layout's own extraction), and the partitions' own trees add 81.5 to
+96.0 ps (the mean arrival by clock in the partition's sign-off), so the
+top's registers are now the latest sinks.
+The six ``clk_fast`` registers of the clock generator are delayed through
+the fast gate's ``BUFx16f`` and a chain of ten ``BUFx4`` to the same
+arrival, so that the crossing pairs stay within 80 ps.
 
 The clock check measures the arrival at every register's clock pin from the
 ``clk_fast`` pin, with the partitions' netlists and wires in place.
-Insertion is the greatest arrival in a group. The figures of run L are
+Insertion is the greatest arrival in a group. The figures of run O are
 those of ``make check-clocks`` on the sign-off's extraction of both levels,
 at SS and at FF.
 
 ================================================= ============== ============== ==============
-measure                                           target         run L, SS      run L, FF
+measure                                           target         run O, SS      run O, FF
 ================================================= ============== ============== ==============
-insertion at the top's registers, clk_fast        350 ps         387.5 ps,      266.4 ps
-                                                                 missed
-insertion at the top's registers, clk_fast_gated  350 ps         387.4 ps,      275.0 ps
-                                                                 missed
-insertion at the top's registers, clk_div2        420 ps         376.7 ps       269.3 ps
-insertion at the top's registers, clk_div4        420 ps         376.2 ps       270.3 ps
-insertion at the partitions' registers,           595 ps         378.0 ps       263.4 ps
+insertion at the top's registers, clk_fast        350 ps         324.1 ps       219.0 ps
+insertion at the top's registers, clk_fast_gated  350 ps         332.9 ps       230.8 ps
+insertion at the top's registers, clk_div2        420 ps         337.3 ps       239.8 ps
+insertion at the top's registers, clk_div4        420 ps         331.2 ps       231.8 ps
+insertion at the partitions' registers,           595 ps         329.7 ps       232.9 ps
 clk_fast_gated
-insertion at the partitions' registers, clk_div2  714 ps         369.2 ps       259.4 ps
-insertion at the partitions' registers, clk_div4  714 ps         364.8 ps       255.7 ps
-skew within a domain, top                         80 ps          19.3 ps        23.1 ps
-skew within a domain, partition                   80 ps          12.4 ps        9.2 ps
-skew across the partition boundary                100 ps         36.8 ps        33.5 ps
-worst crossing pair between core clocks, within   80 ps          18.4 ps        21.9 ps
+insertion at the partitions' registers, clk_div2  714 ps         333.2 ps       233.8 ps
+insertion at the partitions' registers, clk_div4  714 ps         326.5 ps       231.1 ps
+skew within a domain, top                         80 ps          20.6 ps        23.0 ps
+skew within a domain, partition                   80 ps          6.0 ps         6.6 ps
+skew across the partition boundary                100 ps         31.1 ps        23.0 ps
+worst crossing pair between core clocks, within   80 ps          25.3 ps        20.9 ps
 a level
-worst crossing pair between core clocks, across   100 ps         35.8 ps        24.4 ps
+worst crossing pair between core clocks, across   100 ps         26.2 ps        22.6 ps
 the boundary
-clock slew at TT (top sign-off)                   60 ps          40.6 ps
+clock slew at TT (top sign-off)                   60 ps          41.3 ps
 ================================================= ============== ============== ==============
 
-The targets are judged at SS. The check fails on every missed insertion target, and on run L it fails on
-``clk_fast`` and ``clk_fast_gated`` at the top (see Open items). The
-partitions' targets count from the top's pin. Run K, built with the stock
-tree, reached 427.8 ps for ``clk_fast`` at the top's registers.
+The targets are judged at SS, and the check fails on every missed
+insertion target. On run O it passes. The partitions' targets count from
+the top's pin. Run L missed the top's 350 ps target with 387.5 ps for
+``clk_fast`` and 387.4 ps for ``clk_fast_gated``, and the release 1.1
+record (``runs/release_1.1.rst``) gives the changes segment by segment.
 
 Resets
 ------
@@ -400,9 +432,9 @@ holds the block to the same budgets in both modes. In the shift mode the
 tester takes a fifth of the 10 ns period on each side, against the clock
 of the port's chain.
 
-In run L the array outputs keep at least +16.4 ps of hold at FF in the
-top's sign-off (``arr3_data[121]``), and the layout's final report gives
-the array link +1,394.6 ps of setup.
+In run O the array outputs keep at least +15.8 ps of hold at FF in the
+top's sign-off (``arr4_data[93]``), and the layout's final report gives
+the array link +1,302.5 ps of setup.
 
 The partition's budgets come from the top floorplan, where each partition
 pin meets top logic or an SRAM within a short distance. They are the top's
@@ -466,10 +498,11 @@ The flops are replaced by scan flops after the floorplan and stitched by
 location after the first global placement, so the scan ports are wired in
 the layout and not in the RTL. The block has 58 chains, chain c running from
 ``scan_in[c]`` to ``scan_out[c]``. A chain holds at most 1,000 flops and
-never mixes clock groups. The lengths are those of run L.
+never mixes clock groups. The lengths are those of run O, the same as
+run L's.
 
 ================================ ================================= ============== ==============
-chains                           clock group                       level          flops, run L
+chains                           clock group                       level          flops, run O
 ================================ ================================= ============== ==============
 10p and 10p+1                    ``lnk_clk{2p}``                   partition p    663 and 664
 10p+2 and 10p+3                  ``lnk_clk{2p+1}``                 partition p    663 and 664
@@ -485,9 +518,38 @@ chain ends on the first stage of a synchroniser. The scan flops of the kit
 have an inverted output only, so the polarity and order of each chain must
 be taken from the hand-off's scan table, which gives every register's
 position and whether the chain inverts. Shifting needs ``test_mode`` and
-``scan_en`` at 1 and every clock port at 100 MHz. In run L the scan shift
-check passes on the partition's 10 chains and on the top's 58, which hold
-38,731 flops in all, so a full load takes 903 shift cycles.
+``scan_en`` at 1 and every clock port at 100 MHz. The chains hold 38,731
+flops in all, so a full load takes 903 shift cycles. The scan shift check
+passed on run L's partition (10 chains) and top (58 chains) and was not
+run again on run O, whose chains have the same lengths.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare gates, so that a late logic fix can be
+made in the metal layers alone. Every spare instance is named
+``spare_<group>_<cell>`` and each group's tie net ``spare_<group>_low``, so
+``spare_*`` finds them all. A group holds a ``TIELOx1`` that drives every
+input of the group low, three ``INVx2``, a ``NAND2x1``, a ``NOR2x1``, an
+``AO22x1`` (the 2:1 mux, since the kit has none) and a ``BUFx2``, all RVT,
+with their outputs open and dont_touch set. The groups hold no flop,
+because a flop with its clock tied is an unclocked register pin to the
+timing checks, so a fix that needs a register cannot be made with spares.
+
+=========== ================ ============== ==========
+level       groups, run O    cells          reach (um)
+=========== ================ ============== ==========
+partition   9 in each copy   72 in each     18.1
+top         54               432            21.2
+=========== ================ ============== ==========
+
+Reach is the farthest that any row point lies from a group, as the
+placement stage logged it before legal placement.
+
+The hand-off lists every spare with its group, cell, instance, master and
+place (x, y in um) in ``LEVEL.spares.csv`` (``sainfoin_hd.spares.csv`` and
+``sfh_ingress.spares.csv``). The partition's spares lie inside its macro,
+so a fix that uses them changes the partition's GDS and views as well.
 
 Power and IR drop
 -----------------
@@ -504,10 +566,10 @@ worst drop lies on the reorder SRAMs, whose power is the assumed one.
 ============================================ ========================== ======
 item                                         value                      run
 ============================================ ========================== ======
-static IR drop, top (limit 2%)               0.86% (6.04 mV)            L
-static IR drop, partition (limit 1%)         0.16% (1.13 mV)            L
-power on the workload at TT, top             128.257 mW                 L
-power on the workload at TT, one partition   5.285 mW                   L
+static IR drop, top (limit 2%)               0.86% (6.04 mV)            O
+static IR drop, partition (limit 1%)         0.22% (1.51 mV)            O
+power on the workload at TT, top             128.086 mW                 O
+power on the workload at TT, one partition   5.203 mW                   O
 lookup SRAM ``fakeram_256x64``, assumed      1.5 mW each, eight         setting
 reorder SRAM ``fakeregfile_128x64``, assumed 2.5 mW each, eight         setting
 ============================================ ========================== ======
@@ -517,23 +579,28 @@ Timing at sign-off
 
 Sign-off times the top with each partition replaced by its timing view, and
 the partition alone against its budgets, both on sign-off's own
-parasitics. Worst slacks of run L:
+parasitics. Worst slacks of run O:
 
 ====== ====== ============== ============== ============== ==============
 mode   corner top setup      top hold       partition      partition
                                             setup          hold
 ====== ====== ============== ============== ============== ==============
-func   SS     +24.8 ps       +30.2 ps       +76.8 ps       +33.5 ps
-func   TT     +278.9 ps      +20.6 ps       +173.0 ps      +19.3 ps
-func   FF     +420.4 ps      +12.2 ps       +220.9 ps      +10.5 ps
-shift  SS     +1,380.0 ps    +30.2 ps       +772.7 ps      +33.5 ps
-shift  TT     +1,514.1 ps    +20.6 ps       +1,116.8 ps    +19.3 ps
-shift  FF     +1,589.3 ps    +12.2 ps       +1,302.5 ps    +10.5 ps
+func   SS     +42.8 ps       +28.5 ps       +86.8 ps       +39.3 ps
+func   TT     +285.5 ps      +19.3 ps       +178.4 ps      +21.8 ps
+func   FF     +419.9 ps      +12.2 ps       +225.4 ps      +9.9 ps
+shift  SS     +1,239.1 ps    +28.5 ps       +784.5 ps      +39.3 ps
+shift  TT     +1,419.1 ps    +19.3 ps       +1,124.0 ps    +21.8 ps
+shift  FF     +1,520.6 ps    +12.2 ps       +1,306.5 ps    +9.9 ps
 ====== ====== ============== ============== ============== ==============
 
-The top's worst setup path runs from a network output of ``u_part1`` into
-a stage-2 switch. Run K's top had +40.4 ps of setup at SS and +7.1 ps of
-hold at FF.
+The top's worst setup path now lies inside reorder buffer 3, from
+``u_rob3/u_drain/drain_step`` to ``u_rob3/u_slots/in_window``, and its worst
+hold path at FF runs between two neighbouring scan flops of a stage-3
+switch (``out_data[118]`` to the scan input of ``out_data[119]``). The
+partition's worst setup path is its core reset (``rst_n`` to
+``rst_div4_n``), and its worst hold path at FF runs from ``lut1_rdata[6]``.
+Run L's top had +24.8 ps of setup at SS, and its partition +76.8 ps of
+setup and +10.5 ps of hold at FF.
 
 Hold at the boundary
 --------------------
@@ -551,48 +618,43 @@ reports the paths through a partition pin on their own. Hold slack at FF:
 ========================================================= ============ ==========
 boundary and how it is timed                              hold slack   run
 ========================================================= ============ ==========
-block ports and all top paths (top sign-off)              +12.2 ps     L
-paths through a partition pin (flat, func and shift)      +36.1 ps     L
-all paths of the block (flat, func and shift)             +12.9 ps     L
-inside the partition (partition sign-off)                 +10.5 ps     L
+block ports and all top paths (top sign-off)              +12.2 ps     O
+paths through a partition pin (flat, func and shift)      +41.6 ps     O
+all paths of the block (flat, func and shift)             +12.2 ps     O
+inside the partition (partition sign-off)                 +9.9 ps      O
 ========================================================= ============ ==========
 
-The top's worst hold path at FF runs from ``rx6_data[39]`` to the
-partition pin ``u_part3/rx0_data[39]``.
+In run O the worst hold path through a partition pin at FF runs from
+``u_part0/u_stage1.out_data[114]`` into a stage-2 switch on
+``clk_fast_gated``. The worst of the whole block is the stage-3 switch's
+scan path of the top's sign-off (see Timing at sign-off).
 
 Open items
 ----------
 
-Run L's own sign-offs failed on two items that were then fixed: the
-partition's mutants (24 of 30 caught against 26) and the sign-off settings'
-missing uncertainty for ``arr_clk``. The release run from a clean checkout
-(``runs/release_1.0.rst``) gives the verdicts of both levels. These items
-are open:
+Both levels of run O pass sign-off, and their figures are recorded in
+``runs/signoff.csv``. That was a recording run on the build tree, not a
+release run from a clean checkout like release 1.0's
+(``runs/release_1.0.rst``). The release 1.1 record is
+``runs/release_1.1.rst``. The clock insertion at the top, which run L
+missed, is met on run O (see Clock tree). This item is open:
 
 =============================== ============================================ ============================================
 item                            state                                        reason
 =============================== ============================================ ============================================
-clock insertion at the top      387.5 ps for ``clk_fast`` and 387.4 ps for   the gated branch to the far partitions
-                                ``clk_fast_gated`` at SS against 350 ps      runs from the west pin to the gates at the
-                                (run L, sign-off extraction), and the clock  centre line and back out, and the
-                                check fails on it                            partition's own tree then takes 96 to
-                                                                             110 ps. The tree balances the top's
-                                                                             registers against the partitions', so
-                                                                             they come as late. The target needs a
-                                                                             faster partition tree or a way to the far
-                                                                             partitions without the detour
 unknown test inputs             ``arr_clk`` is unknown after reset when      the gates' test enable is then unknown.
                                 ``test_mode`` and ``scan_en`` are unknown    With both at 0 no control output is unknown
 =============================== ============================================ ============================================
 
-Since run K the skew run passes with the next lap, and in run L's
+Since run K the skew run passes with the next lap, and in run O's
 sign-offs the gate-level runs, coverage and mutants ran again at both
-levels. At the top they pass, with 99.2% of lines and 98.1% of branches
-covered and 26 of 30 mutants caught. The M4 spacing markers at the SRAMs'
-pin edges went when the SRAMs were streamed as empty cells, and run L's top
-has no judged DRC marker and passes LVS. The top's cell count is no longer
-an item, because its planned size is now 130,000 cells. The array link is
-now timed against ``arr_clk`` at its pin.
+levels and pass. At the top 99.2% of lines and 98.1% of branches are
+covered and 29 of 30 mutants caught, and in the partition 99.5%, 99.0% and
+26 of 30. The M4 spacing markers at the SRAMs' pin edges went when the
+SRAMs were streamed as empty cells, and run O's top has no judged DRC
+marker and passes LVS. The top's cell count is no longer an item, because
+its planned size is now 130,000 cells. The array link is timed against
+``arr_clk`` at its pin.
 
 Links up to 6 stamps apart lose no copy in the chip bench's skew run, at
 the traffic of the specification's workload. At the full rate the network

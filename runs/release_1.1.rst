@@ -98,8 +98,8 @@ Three routed builds of the top decided this release, each from synthesis
 with the partition built first:
 
 ================ ============================================= =========== ======= ====== =========
-run              change                                        top setup   hold    DRC    clk_fast_
-                                                               (ps, SS)    (ps)           gated max
+run              change                                        top setup   hold    DRC    gated
+                                                               (ps, SS)    (ps)           max (ps)
 ================ ============================================= =========== ======= ====== =========
 M (``c20a1f3``)  SS-alone tree, matched gates, trunk on M6-M7,  +6.5        +10.8   0      344.5
                  partition pins and SLVT tree, held branches,
@@ -133,7 +133,7 @@ gate outputs (fast, div2, div4)             187.2, 168.5  107           140.2, 1
                                                                         130.2
 partition clock pins                        281.6 to      207           241.2 to
                                             288.9                       269.5
-top registers, ``clk_fast_gated``, late     --            --            up to 355.0
+top registers, ``clk_fast_gated``, late     not measured  not set       up to 355.0
 top registers, ``clk_fast_gated``, mean of  387.4         300 to 320    330.8
 early and late
 =========================================== ============= ============= ============
@@ -145,8 +145,8 @@ The trunk gained less than budgeted. Held to M6 and M7 it is routed at the
 layers' own width with twice their spacing (run O's ``final.def``: the net
 ``clock_trunk39898`` carries the rule ``clock_trunk``, WIDTH 32 and SPACING
 64 on M6 and M7, with TAPER only at the two pins), but the router took it
-over the partitions to keep clear of the channel, 240 um for a straight
-180 um, and it still takes 69 ps. A repeater halfway was tried on the
+over partitions 0 and 1 to keep clear of the channel, 205 um of wire (177
+um on M6, 29 um on M7) for a straight 180 um, and it still takes 69 ps. A repeater halfway was tried on the
 placed tree and came 7 ps later, so it was not kept.
 
 The gates now stand side by side at (180.95 to 184.36, 74.52) um as three
@@ -169,7 +169,7 @@ greatest arrivals are:
 clock               top registers     partition         target     verdict
                     (ps)              registers (ps)    (top)
 =================== ================= ================= ========== ===========
-``clk_fast``        324.1             --                350        met
+``clk_fast``        324.1             none              350        met
 ``clk_fast_gated``  332.9             329.7             350        met
 ``clk_div2``        337.3             333.2             420        met
 ``clk_div4``        331.2             326.5             420        met
@@ -258,7 +258,7 @@ global route, top               release 1.0 (run L)     release 1.1 (run O)
 =============================== ======================= =====================
 first route, over capacity      242 edges, 4.4% of the  26 edges, 2.7% of the
                                 die, worst 121%         die, worst 121%
-handed to detailed routing      --                      44 edges
+handed to detailed routing      not recorded            44 edges
 after detailed routing          0 violations            0 violations
 =============================== ======================= =====================
 
