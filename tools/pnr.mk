@@ -13,6 +13,9 @@ PNR_POST_ROUTE := tools/post_route.tcl
 # Routing ECO on the markers that the route stage left
 PNR_ECO_ROUTE := tools/eco_route.tcl
 
+# Layers of the held clock trunk and branch wires
+PNR_CLOCK_WIRE := tools/clock_wire.tcl
+
 # Final extraction keeps its parasitics where routing left shorts, so that a
 # dirty layout still reaches its reports and sign-off
 PNR_EXTRACT_ARGS := -allow_connection_faults
