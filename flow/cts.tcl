@@ -5,6 +5,14 @@ source $::env(FLOW_DIR)/load.tcl
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
+# Layers of a held clock wire, where the router's hook gives them
+proc hold_clock_wire_layers {net} {
+  if {[info exists ::env(CLOCK_WIRE_TCL)] && $::env(CLOCK_WIRE_TCL) ne ""} {
+    set ::clock_wire $net
+    source $::env(CLOCK_WIRE_TCL)
+  }
+}
+
 # Matched clock gates
 # The gates of the fast and the divided clocks are one cell, side by side in
 # a row at their placed centre, and held there and at that size through the
@@ -116,11 +124,11 @@ if {[info exists ::env(CLOCK_TRUNK_BUFFER)]} {
   set_dont_touch [list [$port_buffer getName] [$gates_buffer getName] [$trunk getName] $::env(CLOCK_PORT)]
 
   # The router writes wide wires on M5 to M7 at the least width, so the
-  # trunk keeps to the lower-resistance horizontal M6 and its vertical
-  # partner M7, with twice the spacing and the layers' own width.
+  # trunk takes twice the spacing at the layers' own width, on M6 and M7
+  # where the router's hook holds it.
   create_ndr -name clock_trunk -spacing {M6:M7 *2}
   assign_ndr -ndr clock_trunk -net [$trunk getName]
-  set_net_routing -layers M6-M7 [$trunk getName]
+  hold_clock_wire_layers [$trunk getName]
   puts [format "clock trunk %s from (2.0, %.2f) to (%.2f, %.2f)" [$trunk getName] $port_y \
     [expr {$gates_x - 3.0}] $gates_y]
   estimate_parasitics -placement
@@ -163,7 +171,7 @@ if {[info exists ::env(CLOCK_BRANCH_BUFFERS)]} {
         set wire [[$far findITerm A] getNet]
         set_dont_touch [list [$near getName] [$far getName] [$wire getName] [[[$far findITerm Y] getNet] getName]]
         assign_ndr -ndr clock_branch -net [$wire getName]
-        set_net_routing -layers M6-M7 [$wire getName]
+        hold_clock_wire_layers [$wire getName]
         incr branches
       }
     }

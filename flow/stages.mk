@@ -27,7 +27,7 @@ ABSTRACT_STAGE ?= 3_place
 VIEWS_DIR = $(RESULTS_DIR)/views_$(ABSTRACT_STAGE)
 
 CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
-  flow/load.tcl flow/cts.tcl flow/cts_repair.tcl flow/report_stage.tcl $(MACRO_LIBS)
+  flow/load.tcl flow/cts.tcl flow/cts_repair.tcl flow/report_stage.tcl $(CLOCK_WIRE_TCL) $(MACRO_LIBS)
 ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/route.tcl $(POST_ROUTE_TCL) $(MACRO_LIBS)
 # A level with ROUTE_ECO = 1 routes its markers again before the final stage
