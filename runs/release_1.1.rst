@@ -194,8 +194,11 @@ worst path out of a partition, from partition 3 into a stage-2 switch
 (``g_stage2[1].g_half[1].u_switch/input_horizon[17]``), has +54.9 ps of
 setup at SS in the top's sign-off (run L's worst, out of partition 1, had
 +24.8 ps), and it would lose whatever the capture register gained. The
-worst path into a partition has +194.9 ps of setup, and hold into the
-partitions is +17.8 ps at FF. No allowance was taken.
+worst path into a partition has +194.9 ps of setup. Flat timing of both
+levels together (``make check-flat-timing`` on run O) gives +58.0 ps of
+setup at SS and +41.6 ps of hold at FF on the paths that cross the
+boundary, and +42.8 ps and +12.2 ps over all paths. No allowance was
+taken.
 
 Matched gates
 -------------
