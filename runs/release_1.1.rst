@@ -7,6 +7,70 @@ for ``clk_fast`` at SS against 350 ps), matches the divider's three clock
 gates, adds spare cells at both levels, and removes the router's STA-3438
 warning.
 
+Release run
+-----------
+
+Release 1.1 is commit ``277ff19``. A fresh clone of it was made at
+``/work/release_1.1``, beside the shared folder as the working checkout
+is, so that the sign-off's lock check judged the release too, with
+``build`` a link to an empty folder. It was built and signed off by these
+two commands alone::
+
+   make signoff RELEASE=1
+   make handoff
+
+The run started at 21:54:08 UTC on 2026-12-21 on this machine (15 cores),
+``make signoff`` ended at 00:10:50 on 2026-12-22, 2 hours and 17 minutes
+later, and ``make handoff`` at 00:13:09. The steps, from the times of the
+files they wrote:
+
+================================================ ============ =========
+step                                             ended (UTC)  minutes
+================================================ ============ =========
+partition synthesis                              21:54:18     0.2
+partition layout to GDS, on eight threads        21:57:50     3.5
+partition views, one session per corner          21:59:15     1.4
+partition sign-off                               22:17:16     18.0
+top synthesis                                    22:17:41     0.4
+top layout to GDS, on eight threads              22:27:24     9.7
+top sign-off                                     23:49:30     82.1
+floorplan checks and ``make checks``             00:10:50     21.3
+``make handoff``                                 00:13:09     2.3
+================================================ ============ =========
+
+A CI trial of ``make test`` ran beside the top's layout and the start of
+its sign-off, so those took longer than they would alone. The layouts are
+byte-identical to run O's (the DEFs of both levels and the partition's GDS
+have the same checksums), so the figures of the run O records stand for
+the release.
+
+The verdicts as printed::
+
+   SIGNOFF PASS sfh_ingress: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sainfoin_hd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both took the release bars, the lock check passed at both levels (3 of 3
+items), and the record check compared 19 of 19 figures at each level with
+``runs/signoff.csv`` within tolerance. ``make signoff`` then ended
+non-zero (``checks failed: check-fourstate``): of the project's own checks
+only the four-state run with ``test_mode`` and ``scan_en`` unknown failed,
+as listed on the pending list. The floorplan checks of both levels, the
+latency check (copy A 17, copy B 18 cycles against 19), the SLVT share
+(0.5% partition, 2.5% top, 1.4% top with blocks), the scan shift through
+10 and 58 chains, flat timing (+42.8 ps setup at SS, +12.2 ps hold at FF)
+and the clock check passed. The clock check's output equals that of run O
+line for line. ``make handoff`` wrote 27 files and its check passed, with
+both spare tables (72 cells in 9 groups, 432 in 54) equal to the
+layouts.
+
+A first release run, of commit ``a7fbd5e``, was stopped after 14 minutes,
+in the partition's sign-off: the clock tree stage called one of the
+router's own commands (the layers of the held clock wires) outside
+``tools/``. That call now goes through a hook in ``tools/``
+(``CLOCK_WIRE_TCL``, commits ``574833b`` and ``277ff19``). A rebuild of
+run O in the working checkout with the hook gave identical databases from
+the clock tree stage on.
+
 Insertion budget
 ----------------
 
@@ -209,6 +273,68 @@ side in one row at their placed centre, and held (FIRM, dont_touch) through
 the tree, repair, routing and the ECO stage. Run L's tree builder had sized
 them apart (ICGx4 for the fast gate, ICGx3 for the divided clocks) and
 moved them out of their region.
+
+Crossing pairs
+--------------
+
+``make check-clocks`` times both routed levels together on the sign-off's
+extraction at SS and at FF, and takes every register pair on a path
+between two of ``clk_fast``, ``clk_fast_gated``, ``clk_div2`` and
+``clk_div4``. For each pair it takes the launch register's clock arrival
+less the capture register's, against 80 ps within a level and 100 ps
+between levels. No pair is over its limit at either corner. Worst is the
+pair with the largest difference, with its sign, and the registers are
+named by instance. The tables are from the release run.
+
+At SS, ``func``:
+
+============== ============== =================== ===== ========== ===== ============================================================================ ======================================================================
+launch         capture        levels              pairs worst (ps) limit launch register                                                              capture register
+============== ============== =================== ===== ========== ===== ============================================================================ ======================================================================
+clk_div2       clk_div4       top-top             9242  25.3       80    ``u_rob6/g_div2_counter[5].u_counter.count[28]$_SDFF_PP0_``                  ``u_regs/counter_stage_q[220]$_DFF_P_``
+clk_div2       clk_div4       partition-partition 1736  18.1       80    ``u_part1/u_link_regs.g_link[1].g_counter[3].u_counter.count[5]$_SDFF_PP0_`` ``u_part1/u_link_regs.cfg_rdata[5]$_DFFE_PP_``
+clk_div2       clk_fast_gated top-top             980   13.4       80    ``u_rob0/g_div2_counter[6].u_counter.count[24]$_SDFF_PP0_``                  ``u_rob0/u_slots/slot_count[12]$_SDFFE_PP0P_``
+clk_div2       clk_fast_gated partition-partition 4744  18.0       80    ``u_part3/g_lane[0].u_lane.u_pair_buffer.entries[4][84]$_SDFFE_PP0P_``       ``u_part3/g_lane[0].u_lane.u_last_stage.out_data[52]$_SDFF_PP0_``
+clk_div4       clk_div2       top-top             1586  -23.8      80    ``u_regs/counter_stage_q[220]$_DFF_P_``                                      ``u_rob6/g_div2_counter[5].u_counter.byte_full[0]$_SDFF_PP0_``
+clk_div4       clk_div2       partition-partition 3208  -17.2      80    ``u_part1/u_link_regs.bin_config[34]$_DFFE_PP_``                             ``u_part1/g_lane[1].u_lane.u_binning.lut_addr[1]$_SDFF_PP0_``
+clk_div4       clk_div2       top-partition       60    -21.0      100   ``part_start_stamp[33]$_DFF_P_``                                             ``u_part2/start_stamp_div2[9]$_SDFF_PP0_``
+clk_div4       clk_fast_gated top-top             5584  -17.4      80    ``u_regs/counter_clear_q[51]$_DFF_P_``                                       ``u_rob6/g_fast_counter[3].u_counter.byte_full[2]$_SDFF_PP0_``
+clk_div4       clk_fast_gated top-partition       80    26.2       100   ``part_start_stamp[7]$_DFF_P_``                                              ``u_part0/start_stamp_fast[7]$_SDFF_PP0_``
+clk_fast       clk_div2       top-top             1     1.5        80    ``u_clkgen.core_reset_q$_DFF_P_``                                            ``rst_div2_q$_DFF_P_``
+clk_fast       clk_div2       top-partition       4     7.2        100   ``u_clkgen.core_reset_q$_DFF_P_``                                            ``u_part0/rst_div2_n$_DFF_P_``
+clk_fast       clk_div4       top-top             1     4.9        80    ``u_clkgen.core_reset_q$_DFF_P_``                                            ``rst_div4_q$_DFF_P_``
+clk_fast       clk_div4       top-partition       4     13.5       100   ``u_clkgen.core_reset_q$_DFF_P_``                                            ``u_part0/rst_div4_n$_DFF_P_``
+clk_fast       clk_fast_gated top-top             1     2.8        80    ``u_clkgen.core_reset_q$_DFF_P_``                                            ``rst_fast_q$_DFF_P_``
+clk_fast       clk_fast_gated top-partition       4     20.5       100   ``u_clkgen.core_reset_q$_DFF_P_``                                            ``u_part0/rst_fast_n$_DFF_P_``
+clk_fast_gated clk_div2       top-top             762   -13.7      80    ``u_rob0/u_slots/slot_count[12]$_SDFFE_PP0P_``                               ``u_rob0/g_div2_counter[6].u_counter.count[25]$_SDFF_PP0_``
+clk_fast_gated clk_div2       partition-partition 448   -18.0      80    ``u_part3/g_lane[0].u_lane.u_last_stage.out_data[52]$_SDFF_PP0_``            ``u_part3/g_lane[0].u_lane.u_pair_buffer.entries[0][84]$_SDFFE_PP0P_``
+clk_fast_gated clk_div4       top-top             1655  16.2       80    ``u_rob6/g_fast_counter[1].u_counter.count[29]$_SDFF_PP0_``                  ``u_regs/counter_stage_q[221]$_DFF_P_``
+============== ============== =================== ===== ========== ===== ============================================================================ ======================================================================
+
+At FF, ``func``:
+
+============== ============== =================== ===== ========== ===== ============================================================================ =============================================================================
+launch         capture        levels              pairs worst (ps) limit launch register                                                              capture register
+============== ============== =================== ===== ========== ===== ============================================================================ =============================================================================
+clk_div2       clk_div4       top-top             9242  20.6       80    ``u_rob7/g_div2_counter[6].u_counter.count[2]$_SDFF_PP0_``                   ``u_regs/counter_stage_q[226]$_DFF_P_``
+clk_div2       clk_div4       partition-partition 1736  14.7       80    ``u_part1/u_link_regs.g_link[1].g_counter[3].u_counter.count[5]$_SDFF_PP0_`` ``u_part1/u_link_regs.cfg_rdata[5]$_DFFE_PP_``
+clk_div2       clk_fast_gated top-top             980   16.1       80    ``u_rob2/u_drain/drain_step$_SDFFE_PP0P_``                                   ``u_rob2/u_slots/horizon[6]$_SDFFE_PP0P_``
+clk_div2       clk_fast_gated partition-partition 4744  15.6       80    ``u_part3/g_lane[0].u_lane.u_pair_buffer.entries[4][84]$_SDFFE_PP0P_``       ``u_part3/g_lane[0].u_lane.u_last_stage.out_data[52]$_SDFF_PP0_``
+clk_div4       clk_div2       top-top             1586  -20.9      80    ``u_regs/counter_clear_q[62]$_DFF_P_``                                       ``u_rob7/g_div2_counter[6].u_counter.count[2]$_SDFF_PP0_``
+clk_div4       clk_div2       partition-partition 3208  -14.3      80    ``u_part1/u_link_regs.clear[10]$_DFF_P_``                                    ``u_part1/u_link_regs.g_link[1].g_counter[2].u_counter.count[27]$_SDFF_PP0_``
+clk_div4       clk_div2       top-partition       60    -22.6      100   ``part_start_stamp[33]$_DFF_P_``                                             ``u_part2/start_stamp_div2[9]$_SDFF_PP0_``
+clk_div4       clk_fast_gated top-top             5584  -18.0      80    ``u_regs/counter_clear_q[51]$_DFF_P_``                                       ``u_rob6/g_fast_counter[3].u_counter.byte_full[2]$_SDFF_PP0_``
+clk_div4       clk_fast_gated top-partition       80    -21.9      100   ``part_link_en[4]$_DFF_P_``                                                  ``u_part2/link_enable_fast[0]$_SDFF_PP0_``
+clk_fast       clk_div2       top-top             1     -5.4       80    ``u_clkgen.core_reset_q$_DFF_P_``                                            ``rst_div2_q$_DFF_P_``
+clk_fast       clk_div2       top-partition       4     -12.9      100   ``u_clkgen.core_reset_q$_DFF_P_``                                            ``u_part2/rst_div2_n$_DFF_P_``
+clk_fast       clk_div4       top-top             1     0.7        80    ``u_clkgen.core_reset_q$_DFF_P_``                                            ``rst_div4_q$_DFF_P_``
+clk_fast       clk_div4       top-partition       4     -11.8      100   ``u_clkgen.core_reset_q$_DFF_P_``                                            ``u_part2/rst_div4_n$_DFF_P_``
+clk_fast       clk_fast_gated top-top             1     1.9        80    ``u_clkgen.core_reset_q$_DFF_P_``                                            ``rst_fast_q$_DFF_P_``
+clk_fast       clk_fast_gated top-partition       4     -11.3      100   ``u_clkgen.core_reset_q$_DFF_P_``                                            ``u_part2/rst_fast_n$_DFF_P_``
+clk_fast_gated clk_div2       top-top             762   -16.2      80    ``u_rob0/u_slots/slot_count[12]$_SDFFE_PP0P_``                               ``u_rob0/g_div2_counter[6].u_counter.count[25]$_SDFF_PP0_``
+clk_fast_gated clk_div2       partition-partition 448   -15.6      80    ``u_part3/g_lane[0].u_lane.u_last_stage.out_data[52]$_SDFF_PP0_``            ``u_part3/g_lane[0].u_lane.u_pair_buffer.entries[0][84]$_SDFFE_PP0P_``
+clk_fast_gated clk_div4       top-top             1655  16.2       80    ``u_rob6/g_fast_counter[1].u_counter.count[29]$_SDFF_PP0_``                  ``u_regs/counter_stage_q[221]$_DFF_P_``
+============== ============== =================== ===== ========== ===== ============================================================================ =============================================================================
 
 Spare cells
 -----------
