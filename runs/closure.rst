@@ -74,7 +74,8 @@ loaded, wires estimated) and then on the routed layout:
    to the gates). The wire was given a rule of twice the width and spacing
    on M5 to M7, but the routed layout does not have it. Run L's route log
    says that the router wrote about 210 um of the rule's wire as taper, at
-   the least width and without the rule's spacing (DRT-9973, DRT-9922),
+   the least width and without the rule's spacing (the router's notes, quoted
+   in ``tools/README.rst``),
    because the layers' tables of widths lack the doubled width, and run L's
    ``final.def`` has the net ``clock_trunk36602`` in TAPER segments only,
    jogging between M5, M6 and M7. The placed tree was judged with a wire

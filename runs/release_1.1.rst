@@ -4,7 +4,7 @@ Release 1.1
 Release 1.1 is a layout change with no RTL change. It takes on the clock
 insertion delay at the top's registers, which release 1.0 missed (387.5 ps
 for ``clk_fast`` at SS against 350 ps), matches the divider's three clock
-gates, adds spare cells at both levels, and removes the router's STA-3438
+gates, adds spare cells at both levels, and removes the router's output-delay
 warning.
 
 Release run
@@ -131,8 +131,8 @@ than it was. The flow now builds the tree in a session with SS alone
 (``cts_repair.tcl``). Its tree equals the SS-alone tree to within 1 ps, and
 repair took about as many hold buffers (2,337 against 2,398).
 
-The router's STA-3438 warning
------------------------------
+The router's warning on output delays
+-------------------------------------
 
 The warning that an output's ``-min`` delay lay over its ``-max`` came
 from the clock tree stage, which reads the SDC a second time once the tree
@@ -392,7 +392,7 @@ after detailed routing          0 violations            0 violations
 =============================== ======================= =====================
 
 Every remaining edge is one track over the adjusted capacity with free
-tracks left (GRT-9010). They lie in the horizontal channel where the
+tracks left, as the router reports them. They lie in the horizontal channel where the
 stage-2 and stage-3 switches meet (x 137 to 143 and 191 um) and over the
 lookup SRAM at x 280 um. Halving the SRAM grid's M6 straps did not reduce
 them, nor did lower layer adjustments (14 edges left), so detailed routing
