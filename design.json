@@ -149,7 +149,7 @@
       "+test=workload",
       "+test=resets",
       "+test=runstart",
-      "+test=credits",
+      "+test=credits +credit_flood",
       "+test=overflow",
       "+test=silent",
       "+test=skew",

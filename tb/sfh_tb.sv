@@ -1096,6 +1096,20 @@ module sfh_tb;
     apb_check(REG_ID, ID_VALUE);
   endtask
 
+  // Every reset back on, so that a second test in the same run starts as from power-up
+  task automatic power_down();
+    disarm_scoreboard();
+    recording = 1'b0;
+    array_armed = 1'b0;
+    $assertoff(0, dut);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    for (int k = 0; k < LINKS; k++) begin
+      lnk_rst_n[k] = 1'b0;
+    end
+    #200;
+  endtask
+
   // The APB side sees the core leave reset through its own synchroniser, a few pclk cycles after arr_ready
   task automatic wait_register_access();
     logic [31:0] value;
@@ -2379,6 +2393,246 @@ module sfh_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Credit flood
+  //--------------------------------------------------------------------------
+
+  localparam int FLOOD_OUTPUT = 2;
+  localparam int FLOOD_LATE_LINK = 5;
+  localparam int CREDIT_MAX = 255;
+  localparam int FLOOD_QUIET = 300;
+  localparam int FLOOD_TAIL = 200;
+  localparam int FLOOD_TAIL_BEATS = 8;
+  localparam int PACED_LAG = 4;
+  localparam real BEAT_QUIET_NS = 400.0;
+
+  int     flood_given = 0;
+  bit     flood_stop = 1'b0;
+  longint flood_end_beats = 0;
+
+  // The model sets its own credit at the falling edge of arr_clk, so the flood writes 50 ps
+  // later and wins. A credit that the model raised itself is already in array_outstanding.
+  // The flood ends early when flood_stop is set, and flood_end_beats then includes the beat
+  // launched on the edge of the last credit.
+  task automatic flood_credits(int j, int credits);
+    @(negedge arr_clk);
+    #0.05;
+    while (flood_given < credits && !flood_stop) begin
+      if (arr_credit[j] !== 1'b1) begin
+        arr_credit[j] = 1'b1;
+        array_outstanding[j]++;
+      end
+      flood_given++;
+      @(negedge arr_clk);
+      #0.05;
+    end
+    flood_end_beats = beats_seen[j];
+  endtask
+
+  function automatic longint hits_sent();
+    longint total;
+    total = 0;
+    for (int k = 0; k < LINKS; k++) begin
+      total += predicted[k][LINK_HITS];
+    end
+    return total;
+  endfunction
+
+  task automatic wait_array_settled(int j);
+    realtime limit;
+    limit = $realtime + 1000.0;
+    while (array_outstanding[j] != ARRAY_BUFFER || array_fill[j] != 0) begin
+      #5;
+      if ($realtime > limit) begin
+        fail($sformatf("output %0d: the array model never settled at %0d credits out and an empty buffer", j, ARRAY_BUFFER));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_stamp_out(int j, logic [11:0] stamp, real timeout_ns = 3000.0);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (next_stamp[j] != stamp + 1) begin
+      #5;
+      if ($realtime > limit) begin
+        fail($sformatf("output %0d stopped at stamp %0d, waiting for stamp %0d to drain", j, next_stamp[j], stamp));
+        return;
+      end
+    end
+  endtask
+
+  // Standard stamps go out on every link one at a time, only while the output has fewer than
+  // PACED_LAG of them still to drain. The output then always has slots waiting, and when it
+  // stops its window holds what is left, so no copy is lost.
+  task automatic count_flood_beats(int j, string what, inout logic [11:0] stamp);
+    longint seen;
+    longint beats;
+    int credits;
+    realtime last_beat;
+    bit room;
+    credits = 0;
+    seen = beats_seen[j];
+    last_beat = $realtime;
+    while ($realtime - last_beat < BEAT_QUIET_NS && beats_seen[j] - flood_end_beats <= CREDIT_MAX + 8) begin
+      room = stamp_distance(stamp, next_stamp[j]) < 12'(PACED_LAG);
+      for (int k = 0; k < LINKS; k++) begin
+        room = room && (link_queue[k].size() < 6);
+      end
+      if (room) begin
+        for (int k = 0; k < LINKS; k++) begin
+          /* verilator unroll_disable */
+          push_standard_stamp(k, stamp);
+        end
+        stamp++;
+      end
+      @(posedge arr_clk);
+      if (arr_credit[j] === 1'b1) begin
+        credits++;
+      end
+      if (beats_seen[j] != seen) begin
+        seen = beats_seen[j];
+        last_beat = $realtime;
+      end
+    end
+
+    beats = beats_seen[j] - flood_end_beats;
+    note($sformatf("%s: output %0d sent %0d beats after the flood, then none for %0.0f ns with %0d stamps waiting",
+                   what, j, beats, BEAT_QUIET_NS, stamp_distance(stamp, next_stamp[j])));
+    if (credits != 0) begin
+      fail($sformatf("%s: the array model returned %0d credits to output %0d while its beats were counted", what, credits, j));
+    end
+    if (stamp_distance(stamp, next_stamp[j]) == 0) begin
+      fail($sformatf("%s: output %0d ran out of traffic after %0d beats, so the count proves nothing", what, j, beats));
+    end
+    if (beats != CREDIT_MAX) begin
+      fail($sformatf("%s: output %0d sent %0d beats on the flood's credits, expected %0d", what, j, beats, CREDIT_MAX));
+    end
+  endtask
+
+  // The array takes the credits that the output dropped as lost, as it does when arr_ready
+  // falls, and returns one per free entry again.
+  function automatic void write_off_credits(int j);
+    array_outstanding[j] = 0;
+  endfunction
+
+  // The array of output 2 returns far more than 255 credits without a beat between them,
+  // twice. The idle flood comes once the output has drained every stamp, so no beat can leave
+  // during it. The mid-traffic flood comes while link 5 holds back its stamps and the other
+  // links go on sending, so copies reach the output but no stamp can close. Link 5 then sends
+  // its end-of-event words at once, and the flood ends in the burst of beats that follows.
+  // After each flood the array returns no credit while paced traffic offers more slots than
+  // 255 beats carry, and exactly 255 beats must leave. The array then writes the dropped
+  // credits off, and every copy must still arrive.
+  task automatic test_credit_flood();
+    logic [11:0] start;
+    logic [11:0] stamp;
+    logic [11:0] first;
+    longint beats_before;
+    longint beats_released;
+    longint hits_before;
+    int j;
+    j = FLOOD_OUTPUT;
+    flood_given = 0;
+    flood_end_beats = 0;
+    power_up();
+    program_standard();
+    start = random_start();
+    start_run(start);
+    copies_expected_run = 0;
+    copies_delivered_run = 0;
+    hits_recorded_run = 0;
+    push_join(start);
+    push_standard_run(start, 10);
+    wait_queues_empty();
+    wait_drained(start + 9);
+    stamp = start + 10;
+
+    // idle flood
+    // The output holds ARRAY_BUFFER credits when idle, so 504 more would take a counter that
+    // wraps to exactly 0.
+    wait_array_settled(j);
+    beats_before = beats_seen[j];
+    flood_given = 0;
+    flood_stop = 1'b0;
+    flood_credits(j, 2 * 256 - ARRAY_BUFFER);
+    note($sformatf("idle flood: %0d credits to output %0d, %0d beats during them", flood_given, j, beats_seen[j] - beats_before));
+    if (beats_seen[j] != beats_before) begin
+      fail($sformatf("idle flood: output %0d sent a beat during the flood with nothing queued", j));
+    end
+    count_flood_beats(j, "idle flood", stamp);
+    write_off_credits(j);
+    wait_drained(stamp - 1);
+
+    // mid-traffic flood
+    // Link 5 stops after ten stamps, and the others send six more, 40 idle words apart, which
+    // keeps them inside the output's window of eight stamps.
+    first = stamp;
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 10; i++) begin
+        /* verilator unroll_disable */
+        push_standard_stamp(k, first + 12'(i));
+      end
+      if (k != FLOOD_LATE_LINK) begin
+        for (int i = 10; i < 16; i++) begin
+          /* verilator unroll_disable */
+          push_standard_stamp(k, first + 12'(i));
+          push_idle(k, 40);
+        end
+      end
+    end
+    wait_stamp_out(j, first + 9);
+    beats_before = beats_seen[j];
+    beats_released = beats_before;
+    hits_before = hits_sent();
+    flood_given = 0;
+    flood_stop = 1'b0;
+    fork
+      flood_credits(j, FLOOD_QUIET + FLOOD_TAIL);
+      begin
+        wait (flood_given >= FLOOD_QUIET);
+        note($sformatf("mid-traffic flood: %0d credits to output %0d, %0d beats during them, %0d hits sent meanwhile",
+                       flood_given, j, beats_seen[j] - beats_before, hits_sent() - hits_before));
+        if (beats_seen[j] != beats_before) begin
+          fail($sformatf("mid-traffic flood: output %0d sent a beat before link %0d caught up", j, FLOOD_LATE_LINK));
+        end
+        if (hits_sent() == hits_before) begin
+          fail("mid-traffic flood: no hit was sent during the flood");
+        end
+        // The flood stops on an edge that carries a beat, where a counter that drops a
+        // credit arriving with a beat at 255 ends at 254.
+        beats_released = beats_seen[j];
+        for (int i = 10; i < 16; i++) begin
+          /* verilator unroll_disable */
+          push_eoe(FLOOD_LATE_LINK, first + 12'(i));
+        end
+        wait (beats_seen[j] - beats_released >= FLOOD_TAIL_BEATS || flood_given >= FLOOD_QUIET + FLOOD_TAIL);
+        flood_stop = 1'b1;
+      end
+    join
+    note($sformatf("mid-traffic flood: %0d more credits, %0d beats during them", flood_given - FLOOD_QUIET, flood_end_beats - beats_released));
+    if (flood_end_beats - beats_released < FLOOD_TAIL_BEATS) begin
+      fail($sformatf("mid-traffic flood: output %0d sent %0d beats before the flood ended, expected %0d",
+                     j, flood_end_beats - beats_released, FLOOD_TAIL_BEATS));
+    end
+    stamp = first + 16;
+    count_flood_beats(j, "mid-traffic flood", stamp);
+    write_off_credits(j);
+    wait_drained(stamp - 1);
+
+    // ordinary traffic after the write-off
+    push_standard_run(stamp, 10);
+    wait_queues_empty();
+    wait_drained(stamp + 9);
+    check_clean_tail(stamp + 9, 10);
+    check_all_counters();
+    note($sformatf("%0d of %0d copies delivered", copies_delivered_run, copies_expected_run));
+    if (copies_delivered_run != copies_expected_run) begin
+      fail($sformatf("%0d of %0d copies were delivered", copies_delivered_run, copies_expected_run));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main
   //--------------------------------------------------------------------------
 
@@ -2425,8 +2679,16 @@ module sfh_tb;
       "tables": fork test_tables(); join
       "random": fork test_random(); join
       "wrap": fork test_wrap(); join
+      "credit_flood": fork test_credit_flood(); join
       default: fail($sformatf("no run named %s", test_name));
     endcase
+
+    // The bench is held to twelve runs, so the credit flood also follows
+    // another run's test when +credit_flood is given.
+    if ($test$plusargs("credit_flood") && test_name != "credit_flood") begin
+      power_down();
+      fork test_credit_flood(); join
+    end
 
     print_figure("cycles", $sformatf("%0d", fast_cycles));
     note($sformatf("%s ended with %0d errors", test_name, error_count));
