@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through
 it: ordinary operation, limits, errors and mode changes, and the budgets of
 area, pins, timing, clocks and power. Each row below is a fault that a case
 showed, the fix that the specification now carries, and the test or run
-that covers it. A second reading of the plan later added the rows S1 to S5.
+that covers it. A second reading of the plan later added the rows S1 to S5,
+and reading the interface description against the RTL after release 1.1
+added I1, a fault that no test had shown.
 
 Bench runs are named by their plusargs (``test=resets`` is the run
 ``+test=resets`` of ``sfh_tb``).
@@ -196,3 +198,32 @@ Second reading
        loaded with 1 on every edge.
      - ``test=phase`` after scan_en falls; the floorplan check holds both
        registers off the chains.
+
+Interface against the RTL
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The array credit counter wrapped. With more than 255 credits
+       outstanding, for example after a glitch on ``arr{j}_credit``, a
+       credit at 255 without a beat took the counter to 0. The output then
+       sent no beat, the array returned no credit without one, and the
+       output stalled until a core reset. Only an RTL assertion guarded the
+       array's rule, and it does nothing in silicon.
+     - high
+     - The counter saturates. A credit that arrives at 255 without a beat
+       is dropped, the array's rule stays, and after a breach the array
+       gets at most 255 beats before it must return credits again.
+     - The credit flood of ``test=credits,credit_flood`` (the bench is held
+       to twelve runs, so it follows the credits run): more than 256 credits
+       with no beat between them, once idle and once mid-traffic, then
+       exactly 255 beats with no further credit. The credit link model in Murphi and the Python
+       model's credit tests.

@@ -474,11 +474,14 @@ reset, rises by one on every ``clk_div4`` edge at which ``arr{j}_credit`` is
 1, and falls by one for each beat, and a beat is launched only while it is
 above 0. The array returns one credit per free entry once it sees
 ``arr_ready`` at 1, and takes its credits as lost when ``arr_ready`` falls.
-It must never hold more than 255 credits unreturned, because the counter
-wraps. ``arr_phase`` rises with ``arr_ready`` and toggles on every
-``clk_div4`` edge after it. The slot formats, beat rules and reset
-behaviour are in the Sainfoin-HD interface description, section Array
-link.
+It must never have more than 255 credits outstanding. The counter holds at
+255 and drops a credit that arrives there on an edge without a beat, so an
+array that returns too many, for example through a glitch on the credit
+line, loses the surplus and the output goes on sending. The array then gets
+at most 255 beats before it must return credits again. ``arr_phase`` rises
+with ``arr_ready`` and toggles on every ``clk_div4`` edge after it. The slot
+formats, beat rules and reset behaviour are in the Sainfoin-HD interface
+description, section Array link.
 
 APB
 ---
@@ -548,8 +551,11 @@ placement stage logged it before legal placement.
 
 The hand-off lists every spare with its group, cell, instance, master and
 place (x, y in um) in ``LEVEL.spares.csv`` (``sainfoin_hd.spares.csv`` and
-``sfh_ingress.spares.csv``). The partition's spares lie inside its macro,
-so a fix that uses them changes the partition's GDS and views as well.
+``sfh_ingress.spares.csv``). Once a metal-only change has used a spare, its
+row also names the net that the spare's output drives (``used_by``), which
+stays empty while the spare is free. The partition's spares lie inside its
+macro, so a fix that uses them changes the partition's GDS and views as
+well.
 
 Power and IR drop
 -----------------

@@ -209,10 +209,18 @@ reset, rises by one on each ``clk_div4`` edge at which ``arr{j}_credit`` is 1,
 and falls by one for each beat. A beat is launched only on an edge before
 which the counter was above 0, so no beat goes out without a credit. A
 credit and a beat on the same edge leave the counter as it was. A credit that
-arrives while the counter is 0 allows a beat from the next edge on. The array
-must never hold more than 255 credits unreturned, because the counter wraps
-(an assertion in ``sfh_rob_packer`` fires on it). Credits are not
-touched by RUN.
+arrives while the counter is 0 allows a beat from the next edge on. Credits are
+not touched by RUN.
+
+The array must never have more than 255 credits outstanding, that is
+returned to the output and not yet spent on a beat. The counter holds at 255.
+A credit that arrives at 255 on an edge without a beat is dropped, while a
+credit and a beat on the same edge leave it at 255 as at any other count. An
+array that breaks the rule, for example through a glitch on
+``arr{j}_credit``, therefore loses its surplus credits, and the output goes
+on sending. The output then holds 255 credits at most, whatever the array has
+counted, so the array gets at most 255 beats after its last credit before it
+must return credits again.
 
 ``arr_ready`` and ``arr_phase`` are 0 in reset. Both rise on the same
 ``clk_div4`` edge, the first one after the core leaves reset, and
@@ -275,6 +283,7 @@ counter, read then clear            two APB accesses                           n
 OVERFLOW of link k                  two clears while ``lnk_clk{k}`` is stopped the clears cancel and the count is kept
 RW* register or table               write while RUN = 1                        PSLVERR, no effect
 array credit counter of output j    credit and beat on the same edge           both apply, the count is unchanged
+array credit counter of output j    credit at 255 on an edge without a beat    the credit is dropped and the count stays at 255
 reorder SRAM of output j            copy write and drain read                  never on one address, since writes go to open stamps and
                                                                                reads to closed ones (checked by an assertion in ``sfh_rob``)
 APB request                         access and core reset                      PSLVERR, see Resets

@@ -396,6 +396,11 @@ Array link. The drain's slots go two per ``clk_div4`` beat
 is above 0 and at least one slot is ready; it then carries one or two slots.
 The counter resets to 0, drops by one per beat and rises by one per
 ``clk_div4`` cycle in which ``arr{j}_credit`` is 1. ``BEATS`` counts beats.
+The counter holds at 255, so a credit that comes at 255 in a cycle without a
+beat is dropped. The array must still keep at most 255 credits outstanding.
+If it returns more, for example through a glitch on the credit line, it loses
+the surplus and the output goes on sending, but from then on it gets at most
+255 beats before it must return credits again.
 
 Run start and stop. Setting RUN loads D = START_STAMP, W = START_STAMP - 1,
 N = START_STAMP - 1, clears every slot, the lap count, the horizon and the
@@ -490,11 +495,11 @@ every reset (``rst_n``, ``presetn`` and each ``lnk_rst_n``).
 Protocol models
 ---------------
 
-The watermark protocol and the reorder buffer's pipeline are checked in
-Murphi (``make model``). The message model has two links on the two inputs
-of one switch, whose two outputs each end in a reorder buffer. Stamps run
-modulo 8 with the half-range compare, and the run starts at stamp 7, so it
-wraps. Links send up to stamp 1, and the window has two slots of one copy
+The watermark protocol, the reorder buffer's pipeline and the array link's
+credits are checked in Murphi (``make model``). The message model has two
+links on the two inputs of one switch, whose two outputs each end in a
+reorder buffer. Stamps run modulo 8 with the half-range compare, and the run
+starts at stamp 7, so it wraps. Links send up to stamp 1, and the window has two slots of one copy
 each, so early and full drops both happen. Link 0 starts the run before,
 inside or one stamp after START_STAMP, and link 1 before or inside it, or is
 disabled. Link 0 can lose a word at a full FIFO, send a corrupted word or
@@ -523,11 +528,11 @@ is closed. Cover points show that it reaches a lap write behind the read
 index, one on the edge the write side moves, one into the last entry read,
 and both lap drops (ahead of the drain and with the lap full).
 
-Both models leave out copy B, link resets and rejoining, the stall guard,
-RUN falling and rising again, the counters and the array link. Faults on
-both links at once are not explored, and the switch input buffers hold one
-entry, so that the message model ends within five minutes (12.3 million
-states in 207 s on two threads).
+The message and pipeline models leave out copy B, link resets and
+rejoining, the stall guard, RUN falling and rising again, the counters and
+the array link. Faults on both links at once are not explored, and the
+switch input buffers hold one entry, so that the message model ends within
+five minutes (12.3 million states in 207 s on two threads).
 
 The message model found two gaps in the first stamp checker rules, both now
 in the rules above: a malformed word, and a stale word behind lost words,
@@ -545,6 +550,21 @@ counterexamples give four bench cases, which the bench does not carry yet:
 * copies of D + 8 on consecutive cycles around the drain's move from D to
   D + 1: COPIES plus EARLY equals the copies sent, and D + 8 drains with
   exactly the copies written.
+
+The credit link model has one output's counter and slot queue, a drain that
+queues eight slots, and an array of two entries that returns a credit for
+each entry it frees. Besides that the array may return up to five credits it
+does not owe, idle or during traffic, and it may keep to its rule from any
+point on. The counter is 2 bits wide, because only its top value and the
+rule there matter, and five surplus credits are more than it can hold. The
+model checks that the counter always equals the credits it took less the
+beats, so it never wraps, and through deadlock detection that every slot
+leaves. Cover points show a credit dropped at the top, a credit and a beat
+at the top, surplus credits while idle and during traffic, and a beat that
+finds the array's buffer full. With the counter of release 1.1 it fails on
+both checks, and ``make model`` runs the two failing copies in
+``tests/cases/model`` and expects exactly those errors. The Python model
+runs the same link edge by edge with the 8-bit counter (``make model-test``).
 
 Sizes
 -----

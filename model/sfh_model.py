@@ -5,8 +5,11 @@ replicator, merge the links' copies and watermarks in stamp order, and run the
 eight reorder buffers on the result. There are no cycles. The merge takes,
 among the links that still have flits, the one whose next flit has the oldest
 stamp, so the window decisions (LATE, EARLY, CLOSED) are the ones that follow
-from stamp order alone. FIFO overflow and its lost flag, link resets, network
-contention and the array link are not modelled.
+from stamp order alone. FIFO overflow and its lost flag, link resets and
+network contention are not modelled. The array link is modelled on its own,
+for one output and one clk_div4 edge at a time, from the drain's slots to the
+array's credits (CreditLink and ArraySide at the end), and run() does not
+feed it.
 
 A stamp drains as soon as it closes, so D is never closed when a copy
 arrives. For the next lap of the reorder buffer this means that a copy of
@@ -19,7 +22,9 @@ with the links about seven stamps apart the model can count fewer early drops
 and flag fewer stamps incomplete than the hardware.
 """
 
+from collections import deque
 from dataclasses import dataclass, field
+from typing import NamedTuple
 
 LINKS = 8
 OUTPUTS = 8
@@ -28,6 +33,8 @@ HALF = 2048
 WINDOW = 8
 SLOT_SIZE = 16
 STALL_DISTANCE = 2040
+CREDIT_WIDTH = 8
+PACKER_QUEUE = 4
 
 KIND_HIT = 0b01
 KIND_EOE = 0b10
@@ -353,3 +360,106 @@ def run(words, tables=None, link_enable=0xFF, start_stamp=0, bins=None):
         links=[checker.counters for checker in checkers],
         stalled=[rob.stalled for rob in outputs],
     )
+
+
+# array link of one output, one clk_div4 edge per step
+
+@dataclass
+class CreditLink:
+    """The packer of one output: its slot queue, the credit counter and the
+    beat decision. wrap=True gives the counter of release 1.1, which wraps
+    from 255 to 0 instead of holding."""
+    wrap: bool = False
+    credit: int = 0
+    backlog: deque = field(default_factory=deque)
+    queue: deque = field(default_factory=deque)
+    beats: list = field(default_factory=list)
+    dropped: int = 0
+
+    def edge(self, credit_in):
+        top = (1 << CREDIT_WIDTH) - 1
+
+        # beat, from the counter and the queue before the edge
+        beat = None
+        if self.credit != 0 and self.queue:
+            beat = [self.queue.popleft()]
+            if self.queue:
+                beat.append(self.queue.popleft())
+            self.beats.append(beat)
+
+        # A credit at 255 on an edge without a beat is dropped, so an array
+        # that returns more than it owes cannot take the counter back to 0.
+        taken = credit_in
+        if credit_in and self.credit == top and beat is None and not self.wrap:
+            taken = False
+            self.dropped += 1
+        self.credit = (self.credit + int(taken) - int(beat is not None)) & top
+
+        # the drain, at most one slot per clk_div2 cycle
+        for _ in range(2):
+            if self.backlog and len(self.queue) < PACKER_QUEUE:
+                self.queue.append(self.backlog.popleft())
+        return beat
+
+
+@dataclass
+class ArraySide:
+    """The array's end of one output's link. Once it sees arr_ready it returns
+    one credit per free entry, at most one per edge, and it frees an entry
+    hold edges after the beat in it arrived. With hold=None it keeps every
+    beat and returns no credit after the first ones. flood() adds credits it
+    does not owe, which go out on consecutive edges ahead of the owed ones."""
+    entries: int = 8
+    hold: int | None = 4
+    owed: int = 0
+    surplus: int = 0
+    held: int = 0
+    most_held: int = 0
+    busy: deque = field(default_factory=deque)
+
+    def ready(self):
+        self.owed = self.entries
+
+    def flood(self, count):
+        self.surplus += count
+
+    def credit(self):
+        if self.surplus:
+            self.surplus -= 1
+            return True
+        if self.owed:
+            self.owed -= 1
+            return True
+        return False
+
+    def edge(self, beat, now):
+        while self.busy and self.busy[0] <= now:
+            self.busy.popleft()
+            self.held -= 1
+            self.owed += 1
+        if beat is not None:
+            self.held += 1
+            self.most_held = max(self.most_held, self.held)
+            if self.hold is not None:
+                self.busy.append(now + self.hold)
+
+
+class LinkStep(NamedTuple):
+    credit_in: bool
+    beat: list | None
+    credit: int
+
+
+def run_link(link, array, edges, offer=None, start=0):
+    """Run clk_div4 edges start to start + edges - 1. offer(edge) gives the
+    slots that the drain has ready before that edge. Returns one LinkStep per
+    edge, with the counter after the edge."""
+    steps = []
+    for now in range(start, start + edges):
+        if offer is not None:
+            link.backlog.extend(offer(now))
+        credit_in = array.credit()
+        beat = link.edge(credit_in)
+        array.edge(beat, now)
+        steps.append(LinkStep(credit_in, beat, link.credit))
+    return steps

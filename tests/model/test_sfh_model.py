@@ -4,9 +4,13 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
-from sfh_model import bin_register, entry, eoe, hit, malformed, route, run  # noqa: E402
+from sfh_model import (  # noqa: E402
+    ArraySide, CreditLink, bin_register, entry, eoe, hit, malformed, route, run, run_link,
+)
 
 
 def copy_word(stamp, u, cells, v=0, layer=0):
@@ -275,3 +279,132 @@ def test_links_seven_stamps_apart():
     counters = result.outputs[0]["counters"]
     assert counters["EARLY"] == 2
     assert counters["COPIES"] == 16
+
+
+# array link credits
+
+def slots(first, count, period=1, per_edge=1):
+    """Slot numbers 0, 1, 2, ... offered per_edge at a time every period
+    edges from edge first on."""
+    def offer(now):
+        step, phase = divmod(now - first, period)
+        if now < first or phase or step * per_edge >= count:
+            return []
+        return list(range(step * per_edge, min((step + 1) * per_edge, count)))
+    return offer
+
+
+def delivered(link):
+    return [slot for beat in link.beats for slot in beat]
+
+
+def test_credit_link_normal_flow():
+    link = CreditLink()
+    array = ArraySide(entries=8, hold=5)
+    array.ready()
+
+    steps = run_link(link, array, 300, slots(0, 200, per_edge=2))
+
+    assert delivered(link) == list(range(200))
+    assert all(len(beat) in (1, 2) for beat in link.beats)
+    assert max(step.credit for step in steps) == 8
+    assert array.most_held <= 8
+    assert link.dropped == 0
+    assert link.credit == 8
+
+    # the first credit comes on edge 0, the first slots are queued after it
+    # and the first beat leaves on edge 1
+    assert [step.beat for step in steps[:2]] == [None, [0, 1]]
+
+
+def flood_then_traffic(link, flood):
+    array = ArraySide(entries=8, hold=5)
+    array.ready()
+    idle = run_link(link, array, 20)
+    assert idle[-1].credit == 8
+
+    array.flood(flood)
+    flooded = run_link(link, array, flood, start=20)
+    traffic = run_link(link, array, 400, slots(20 + flood, 200, per_edge=2), start=20 + flood)
+    return flooded, traffic
+
+
+@pytest.mark.parametrize("flood", [248, 257, 300])
+def test_flood_while_idle(flood):
+    link = CreditLink()
+
+    flooded, traffic = flood_then_traffic(link, flood)
+
+    # the counter climbs to 255 and holds there
+    assert [step.credit for step in flooded[:247]] == list(range(9, 256))
+    assert all(step.credit == 255 for step in flooded[247:])
+    assert link.dropped == flood - 247
+
+    # the output goes on sending, and the surplus stays in the loop
+    assert delivered(link) == list(range(200))
+    assert all(step.credit > 0 for step in traffic)
+    assert link.credit == 255
+
+
+def test_wrapping_counter_stalls_after_a_flood():
+    # release 1.1: 8 + 248 credits take the counter round to 0
+    link = CreditLink(wrap=True)
+
+    flooded, traffic = flood_then_traffic(link, 248)
+
+    assert flooded[-1].credit == 0
+    assert link.beats == []
+    assert all(step.credit == 0 for step in traffic)
+    assert len(link.queue) + len(link.backlog) == 200
+
+
+def test_flood_mid_traffic():
+    # One slot every second edge leaves edges without a beat, so the flood
+    # takes the counter to the top while beats go on.
+    link = CreditLink()
+    array = ArraySide(entries=8, hold=5)
+    array.ready()
+
+    steps = run_link(link, array, 100, slots(0, 300, period=2))
+    array.flood(300)
+    steps += run_link(link, array, 900, slots(0, 300, period=2), start=100)
+
+    assert delivered(link) == list(range(300))
+    assert max(step.credit for step in steps) == 255
+    assert link.dropped > 0
+    assert any(step.beat for step in steps[100:400])
+
+    # from 255 the counter goes to 255 or 254, never to 0
+    after_top = [step for before, step in zip(steps, steps[1:]) if before.credit == 255]
+    assert {step.credit for step in after_top} <= {254, 255}
+    assert any(step.credit_in and step.beat and step.credit == 255 for step in after_top)
+
+
+@pytest.mark.parametrize("traffic_during_flood", [False, True])
+def test_255_beats_after_a_flood(traffic_during_flood):
+    # The array keeps every beat, so after its 8 credits and the flood it
+    # returns nothing more.
+    link = CreditLink()
+    array = ArraySide(entries=8, hold=None)
+    array.ready()
+    early = slots(0, 40, period=2) if traffic_during_flood else None
+    run_link(link, array, 20, early)
+
+    array.flood(300)
+    flooded = run_link(link, array, 300, early, start=20)
+    assert any(step.beat for step in flooded) == traffic_during_flood
+    assert flooded[-1].credit == 255
+    beats_before = len(link.beats)
+    sent_before = len(delivered(link))
+
+    after = run_link(link, array, 600, slots(320, 1200, per_edge=2), start=320)
+
+    assert len(link.beats) - beats_before == 255
+    assert link.credit == 0
+    assert not any(step.credit_in for step in after)
+    assert all(step.beat is None for step in after[-100:])
+
+    # nothing is lost: what did not leave is still queued
+    sent = delivered(link)[sent_before:]
+    assert sent == list(range(len(sent)))
+    assert len(sent) + len(link.queue) + len(link.backlog) == 1200
