@@ -221,7 +221,8 @@ def check_level_layout(folder, manifest, level, facts):
 
 
 def check_spares(table, layout, label):
-    """The spares table against the spare cells of the layout: the same instances, masters and places."""
+    """The spares table against the spare cells of the layout: the same instances, masters, places
+    and nets driven."""
     try:
         placed = handoff.spare_cells(layout)
     except handoff.HandoffError as error:
@@ -234,8 +235,8 @@ def check_spares(table, layout, label):
     listed = {}
     for number, row in enumerate(rows[1:], start=2):
         try:
-            group, cell, instance, master, x, y = row
-            listed[instance] = (int(group), cell, master, float(x), float(y))
+            group, cell, instance, master, x, y, used_by = row
+            listed[instance] = (int(group), cell, master, float(x), float(y), used_by)
         except ValueError:
             failures.append(f"{label}: line {number} not understood: {','.join(row)}")
             continue
@@ -248,14 +249,25 @@ def check_spares(table, layout, label):
     for instance in sorted(set(listed) - set(placed)):
         failures.append(f"{label}: {instance} is in the table, not in the layout")
     for instance in sorted(set(listed) & set(placed)):
-        group, cell, master, x, y = listed[instance]
-        if master != placed[instance][2]:
-            failures.append(f"{label}: {instance} is {master}, the layout has {placed[instance][2]}")
-        if not near((x, y), placed[instance][3:]):
-            failures.append(f"{label}: {instance} at ({x:g}, {y:g}) um, the layout has "
-                            f"({placed[instance][3]:g}, {placed[instance][4]:g})")
+        group, cell, master, x, y, used_by = listed[instance]
+        spare = placed[instance]
+        if master != spare.master:
+            failures.append(f"{label}: {instance} is {master}, the layout has {spare.master}")
+        if not near((x, y), (spare.x, spare.y)):
+            failures.append(f"{label}: {instance} at ({x:g}, {y:g}) um, the layout has ({spare.x:g}, {spare.y:g})")
+        if used_by == spare.used_by:
+            continue
+        if not used_by:
+            failures.append(f"{label}: {instance} is free in the table, the layout has it driving {spare.used_by}")
+        elif not spare.used_by:
+            failures.append(f"{label}: {instance} is free in the layout, the table has it driving {used_by}")
+        else:
+            failures.append(f"{label}: {instance} drives {used_by} in the table, {spare.used_by} in the layout")
     groups = len({facts[0] for facts in listed.values()})
-    print(f"{label}: {len(listed)} spare cells in {groups} groups, {len(placed)} in the layout")
+    used = sum(1 for facts in listed.values() if facts[5])
+    print(f"{label}: {len(listed)} spare cells in {groups} groups, {used} used, {len(placed)} in the layout")
+    for line in handoff.spares_summary(placed)[1:]:
+        print(f"{label}: {line}")
     return failures
 
 
@@ -647,6 +659,8 @@ def check(folder, work, jobs, timeout, tallies=None):
 # Self-test
 
 CASE = "handoff_case"
+# The case's layout after a metal-only change, with two spares used
+LAYOUT = CASES / f"{CASE}.eco.def"
 GDS_KEY = f"build/{CASE}/layout/final.gds"
 STAND_IN = "stand-in for the self-test, not read by the check\n"
 
@@ -683,7 +697,7 @@ def case_folder(folder):
     if folder.exists():
         shutil.rmtree(folder)
     (folder / CASE).mkdir(parents=True)
-    layout = CASES / f"{CASE}.def"
+    layout = LAYOUT
     _, die = def_die(layout)
     for path, kind, attributes in handoff.expected_files(CASE, "partition") + handoff.common_files():
         target = folder / path
@@ -728,7 +742,7 @@ def changed_lef(folder):
 
 
 def wrong_top_cell(folder):
-    _, die = def_die(CASES / f"{CASE}.def")
+    _, die = def_die(LAYOUT)
     write_gds(folder / f"{CASE}/{CASE}.gds", "handoff_other", die[2] - die[0], die[3] - die[1])
     refresh(folder, f"{CASE}/{CASE}.gds")
 
@@ -762,12 +776,45 @@ def edit_spares(edit):
 
 
 def spare_moved(rows):
-    return [row[:4] + [f"{float(row[4]) + 0.54:.3f}", row[5]] if row[2] == "spare_0_nand2x1_0" else row
+    return [row[:4] + [f"{float(row[4]) + 0.54:.3f}"] + row[5:] if row[2] == "spare_0_nand2x1_0" else row
             for row in rows]
 
 
 def spare_dropped(rows):
     return [row for row in rows if row[2] != "spare_0_invx2_1"]
+
+
+def spare_freed(rows):
+    return [row[:6] + [""] if row[2] == "spare_0_nand2x1_0" else row for row in rows]
+
+
+def spare_taken(rows):
+    return [row[:6] + ["u_fix/eco_other"] if row[2] == "spare_0_invx2_1" else row for row in rows]
+
+
+def other_layout(make):
+    """An edit that points the manifest to another layout, which make writes from the case's."""
+    def change(folder):
+        path = folder / "layout.def"
+        path.write_text(make(LAYOUT.read_text()))
+        manifest = read_manifest(folder)
+        manifest["levels"][CASE].update(layout=str(path), layout_sha256=handoff.sha256(path))
+        (folder / handoff.MANIFEST).write_text(json.dumps(manifest, indent=1) + "\n")
+    return change
+
+
+def without_nets(text):
+    start, end = text.index("NETS "), text.index("END NETS\n") + len("END NETS\n")
+    return text[:start] + text[end:]
+
+
+def input_moved(text):
+    """spare_0_invx2_0's input taken off the tie net and put on rst_n, with its output left open."""
+    pin = "( spare_0_invx2_0 A ) "
+    if text.count(pin) != 1:
+        raise CheckError(f"{LAYOUT}: {pin} is not on one net")
+    text = text.replace(pin, "")
+    return text.replace("( r_reset D ) ", "( r_reset D ) " + pin, 1)
 
 
 def missing_spares(folder):
@@ -805,6 +852,13 @@ SELF_TEST_CASES = [
      ["spare_0_nand2x1_0 at (2.484, 4.32) um, the layout has (1.944, 4.32)"]),
     ("a spare cell of the layout left out of the table", edit_spares(spare_dropped),
      ["spare_0_invx2_1 is in the layout, not in the table"]),
+    ("a used spare listed as free", edit_spares(spare_freed),
+     ["spare_0_nand2x1_0 is free in the table, the layout has it driving u_fix/eco_hold[0]"]),
+    ("a free spare listed as used", edit_spares(spare_taken),
+     ["spare_0_invx2_1 is free in the layout, the table has it driving u_fix/eco_other"]),
+    ("a layout without its NETS section", other_layout(without_nets), ["layout.def: no NETS section"]),
+    ("a spare with an input off the tie net and its output open", other_layout(input_moved),
+     ["spare_0_invx2_0 drives no net but has A on rst_n, not on spare_0_low"]),
     ("a register whose clock the SDC leaves out", unclocked_register,
      ["1 unclocked register clock pins", "2 unconstrained endpoints"]),
     ("rst_n without its set_max_delay and hold false path", drop_func_lines(r"get_ports rst_n\]"),

@@ -13,6 +13,7 @@ import subprocess
 import sys
 import textwrap
 import time
+import typing
 from pathlib import Path
 
 import scan_shift
@@ -240,57 +241,171 @@ def write_scan_table(path, level_name, netlist, partition_netlist, report, parti
 # Spare cells
 
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
-SPARES_HEADER = ["group", "cell", "instance", "master", "x", "y"]
+SPARES_HEADER = ["group", "cell", "instance", "master", "x", "y", "used_by"]
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)")
 PLACEMENT = re.compile(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+# Output pins of the kit's cells that can be spares: Y of the gates, H and L
+# of the ties, Q and QN of the flops. A spare with any other pin connected and
+# no output among these fails below rather than being listed as free.
+OUTPUT_PINS = {"Y", "H", "L", "Q", "QN"}
+
+
+class Spare(typing.NamedTuple):
+    group: int
+    cell: str
+    master: str
+    x: float
+    y: float
+    used_by: str
+    constant: bool
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def net_connections(line, state):
+    """Add the ( component pin ) pairs of one NETS line to the open statement.
+    Returns False once the statement has reached its first + or its ;."""
+    for token in line.split():
+        if state["inside"] is not None:
+            if token == ")":
+                if len(state["inside"]) >= 2 and state["inside"][0] != "PIN":
+                    state["pairs"].append(tuple(state["inside"][:2]))
+                state["inside"] = None
+            else:
+                state["inside"].append(token)
+        elif token == "(":
+            state["inside"] = []
+        elif token in ("+", ";"):
+            return False
+    return True
+
+
+def read_spares(def_path):
+    """Place and pin nets of every spare cell in a DEF, read in one pass over
+    COMPONENTS and NETS: ({instance: (group, cell, master, x, y)}, {instance: {pin: net}})."""
+    units = None
+    cells = {}
+    pins = {}
+    section = None
+    seen = set()
+    statement = ""
+    net = None
+    state = None
+    with open(def_path, errors="replace") as stream:
+        for line in stream:
+            text = line.strip()
+            if section is None:
+                fields = text.split()
+                if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = float(fields[3].rstrip(";"))
+                elif fields[:1] in (["COMPONENTS"], ["NETS"]):
+                    section = fields[0]
+                    seen.add(section)
+                elif fields[:1] == ["SPECIALNETS"]:
+                    section = "SPECIALNETS"
+                continue
+            if text == f"END {section}":
+                if net is not None:
+                    raise HandoffError(f"{def_path}: net {net} is not closed by END NETS")
+                section = None
+                if seen == {"COMPONENTS", "NETS"}:
+                    break
+                continue
+
+            if section == "COMPONENTS":
+                statement += " " + text
+                if not statement.rstrip().endswith(";"):
+                    continue
+                component = COMPONENT.match(statement.strip())
+                name = SPARE_NAME.match(component[1]) if component else None
+                if name:
+                    place = PLACEMENT.search(statement)
+                    if units is None or place is None:
+                        raise HandoffError(f"{def_path}: spare cell {component[1]} without units or placement")
+                    cells[component[1]] = (int(name[1]), name[2], component[2],
+                                           int(place[1]) / units, int(place[2]) / units)
+                statement = ""
+
+            # Nets: only the connections before the first + are read, and the
+            # routing after it is skipped line by line.
+            elif section == "NETS":
+                if net is None:
+                    if not text.startswith("-"):
+                        continue
+                    fields = text.split(None, 2)
+                    if len(fields) < 2:
+                        raise HandoffError(f"{def_path}: net statement not understood: {text}")
+                    net = fields[1]
+                    state = {"inside": None, "pairs": [], "open": True}
+                    text = fields[2] if len(fields) > 2 else ""
+                if state["open"]:
+                    state["open"] = net_connections(text, state)
+                if text.endswith(";") and not state["open"]:
+                    if net != "MUSTJOIN":
+                        for instance, pin in state["pairs"]:
+                            if instance.startswith("spare_"):
+                                pins.setdefault(instance, {})[pin] = net
+                    net = None
+    if "COMPONENTS" not in seen:
+        raise HandoffError(f"{def_path}: no COMPONENTS section")
+    if "NETS" not in seen:
+        raise HandoffError(f"{def_path}: no NETS section, so the spares' connections are unknown")
+    if section is not None:
+        raise HandoffError(f"{def_path}: ends inside its {section} section")
+    return cells, pins
 
 
 def spare_cells(def_path):
-    """{instance: (group, cell, master, x, y)} of the spare cells in a DEF, x and y in um."""
-    units = None
-    cells = {}
-    statement = ""
-    inside = False
-    with open(def_path, errors="replace") as stream:
-        for line in stream:
-            fields = line.split()
-            if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                units = float(fields[3].rstrip(";"))
-            elif fields[:1] == ["COMPONENTS"]:
-                inside = True
-            elif fields[:2] == ["END", "COMPONENTS"]:
-                break
-            elif inside:
-                statement += " " + line.strip()
-                if not statement.rstrip().endswith(";"):
-                    continue
-                text = statement.strip()
-                statement = ""
-                component = COMPONENT.match(text)
-                name = SPARE_NAME.match(component[1]) if component else None
-                if not name:
-                    continue
-                place = PLACEMENT.search(text)
-                if units is None or place is None:
-                    raise HandoffError(f"{def_path}: spare cell {component[1]} without units or placement")
-                cells[component[1]] = (int(name[1]), name[2], component[2],
-                                       int(place[1]) / units, int(place[2]) / units)
-    if not inside:
-        raise HandoffError(f"{def_path}: no COMPONENTS section")
-    return cells
+    """{instance: Spare} of the spare cells in a DEF, x and y in um.
+
+    used_by is the net that the spare's output drives, empty while it is free.
+    A tie cell is free while it drives its group's tie net. A spare that drives
+    a net with every input still on the tie net holds a constant (a NAND2 gives
+    1). That is a legal way to get a constant in metal alone, so the spare is
+    listed as used. constant is set for it, and the hand-off and its check
+    print it, because it can also be a change that forgot to move an input."""
+    cells, pins = read_spares(def_path)
+    spares = {}
+    for instance, (group, cell, master, x, y) in cells.items():
+        tie = f"spare_{group}_low"
+        connected = pins.get(instance, {})
+        driven = sorted({net for pin, net in connected.items() if pin in OUTPUT_PINS})
+        inputs = {pin: net for pin, net in connected.items() if pin not in OUTPUT_PINS}
+        if cell == "tie" and driven in ([], [tie]):
+            driven = []
+        moved = sorted(pin for pin, net in inputs.items() if net != tie)
+        if not driven and moved:
+            raise HandoffError(f"{def_path}: {instance} drives no net but has {moved[0]} on "
+                               f"{unescape(inputs[moved[0]])}, not on {tie}")
+        used_by = " ".join(unescape(net) for net in driven)
+        spares[instance] = Spare(group, cell, master, x, y, used_by, bool(driven) and cell != "tie" and not moved)
+    return spares
 
 
 def write_spares_table(path, def_path):
-    """One row per spare cell of the layout, by group. Returns the group and cell counts."""
-    cells = spare_cells(def_path)
-    if not cells:
+    """One row per spare cell of the layout, by group. Returns the spares."""
+    spares = spare_cells(def_path)
+    if not spares:
         raise HandoffError(f"{def_path} holds no spare cells")
     with open(path, "w", newline="") as stream:
         writer = csv.writer(stream)
         writer.writerow(SPARES_HEADER)
-        for instance, (group, cell, master, x, y) in sorted(cells.items(), key=lambda item: (item[1][0], item[0])):
-            writer.writerow([group, cell, instance, master, f"{x:.3f}", f"{y:.3f}"])
-    return len({group for group, *_ in cells.values()}), len(cells)
+        for instance, spare in sorted(spares.items(), key=lambda item: (item[1].group, item[0])):
+            writer.writerow([spare.group, spare.cell, instance, spare.master, f"{spare.x:.3f}", f"{spare.y:.3f}",
+                             spare.used_by])
+    return spares
+
+
+def spares_summary(spares):
+    """Printed lines on the spares of one layout: counts, then any spare that holds a constant."""
+    used = [instance for instance, spare in spares.items() if spare.used_by]
+    lines = [f"{len({spare.group for spare in spares.values()})} spare groups, {len(spares)} cells, "
+             f"{len(used)} used, {len(spares) - len(used)} free"]
+    lines += [f"{instance} drives {spare.used_by} with every input on spare_{spare.group}_low, so it holds a constant"
+              for instance, spare in sorted(spares.items()) if spare.constant]
+    return lines
 
 
 # Scan conditions
@@ -485,9 +600,10 @@ def build(source, out, versions_command):
     print("== spare cells")
     for level in ROLES:
         path = f"{level}/{level}.spares.csv"
-        groups, cells = write_spares_table(out / path, layouts[level])
+        spares = write_spares_table(out / path, layouts[level])
         sources[path] = [signoff.entry(layouts[level])]
-        print(f"{level}: {groups} spare groups, {cells} cells")
+        for line in spares_summary(spares):
+            print(f"{level}: {line}")
     sources[CONDITIONS] = [signoff.entry(ROOT / f"constraints/{level}.{mode}.sdc")
                            for level in ROLES for mode in MODES]
 
