@@ -28,7 +28,7 @@ LAYOUT_INGRESS_TARGETS ?= layout-ingress
 LAYOUT_TOP_TARGETS ?= layout-top
 INGRESS_CI_NETLIST ?= $(BUILD)/sfh_ingress/layout/3_place.v
 
-.PHONY: FORCE help synth-ingress synth-top early early-ingress early-top equiv model test \
+.PHONY: FORCE help synth-ingress synth-top synth-top-base early early-ingress early-top equiv model test \
   test-bench test-layout signoff signoff-ingress signoff-top floorplan-checks ingress-views
 
 help:
@@ -72,6 +72,25 @@ $(TOP_SYNTH)/sainfoin_hd.v: $(TOP_SYNTH)/inputs.sha256
 	$(call synthesize,sainfoin_hd,$(TOP_SYNTH),constraints/sainfoin_hd.func.sdc,sfh_ingress,$(TOP_SOURCES))
 
 synth-top: $(TOP_SYNTH)/sainfoin_hd.v
+
+# Synthesis of release 1.1's top
+# Release 1.2 is a metal-only ECO on release 1.1's routed top, so that layout
+# is rebuilt as the ECO's base. Its RTL differs from the repository's only in
+# the files kept under rtl/release_1.1, which stand in for theirs here.
+BASE_RTL := rtl/release_1.1
+BASE_SOURCES := $(foreach file,$(TOP_SOURCES),$(or $(wildcard $(BASE_RTL)/$(notdir $(file))),$(file)))
+BASE_SYNTH := $(BUILD)/sainfoin_hd/base/synth
+BASE_SYNTH_INPUTS = $(BASE_SOURCES) design.json $(SYNTH_INPUTS) $(SYNTH_BLOCK_LIBS) \
+  constraints/sainfoin_hd.func.sdc constraints/sainfoin_hd.ports.sdc
+
+$(BASE_SYNTH)/inputs.sha256: FORCE
+	$(call content_stamp,$(BASE_SYNTH_INPUTS))
+
+$(BASE_SYNTH)/sainfoin_hd.v: SYNTH_GROUP_MIN_SIZE = 2000
+$(BASE_SYNTH)/sainfoin_hd.v: $(BASE_SYNTH)/inputs.sha256
+	$(call synthesize,sainfoin_hd,$(BASE_SYNTH),constraints/sainfoin_hd.func.sdc,sfh_ingress,$(BASE_SOURCES))
+
+synth-top-base: $(BASE_SYNTH)/sainfoin_hd.v
 
 # Early sign-off: constraints of both modes on the synthesised netlists
 early: early-ingress early-top

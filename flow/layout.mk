@@ -7,7 +7,8 @@ PNR_THREADS ?= 8
 LAYOUT = $(MAKE) --no-print-directory -f flow/stages.mk PNR="$(PNR)" $(if $(PNR_THREADS),NUM_CORES=$(PNR_THREADS)) \
   CTS_ARGS="$(PNR_CTS_ARGS)" CTS_TOP_ARGS="$(PNR_CTS_TOP_ARGS)" POST_ROUTE_TCL="$(if $(PNR_POST_ROUTE),$(abspath $(PNR_POST_ROUTE)))" \
   ECO_ROUTE_TCL="$(if $(PNR_ECO_ROUTE),$(abspath $(PNR_ECO_ROUTE)))" EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" \
-  CLOCK_WIRE_TCL="$(if $(PNR_CLOCK_WIRE),$(abspath $(PNR_CLOCK_WIRE)))"
+  CLOCK_WIRE_TCL="$(if $(PNR_CLOCK_WIRE),$(abspath $(PNR_CLOCK_WIRE)))" \
+  ECO_WIRE_TCL="$(if $(PNR_ECO_WIRE),$(abspath $(PNR_ECO_WIRE)))"
 
 # CI stops after placement and takes the partition's views from there;
 # ROUTED=1 takes both levels to GDS and the views from the routed partition.
@@ -26,7 +27,7 @@ LAYOUT_INGRESS_TARGETS = layout-ingress
 LAYOUT_TOP_TARGETS = layout-top
 INGRESS_CI_NETLIST = build/sfh_ingress/layout/3_place.v
 
-.PHONY: layout layout-ingress layout-top ingress-place floorplan-check floorplan-check-top layout-images clock-segments
+.PHONY: layout layout-ingress layout-top layout-top-base layout-top-respin ingress-place floorplan-check floorplan-check-top layout-images clock-segments
 
 layout: layout-ingress layout-top
 
@@ -38,8 +39,29 @@ build/sfh_ingress/layout/3_place.v: ingress-place
 layout-ingress: ingress-place
 	$(LAYOUT) LEVEL=sfh_ingress ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(LAYOUT_END) abstract
 
-layout-top: layout-ingress build/sainfoin_hd/synth/sainfoin_hd.v
-	$(LAYOUT) LEVEL=sainfoin_hd PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) $(LAYOUT_END)
+# Release 1.2's top is release 1.1's routed top with a metal-only ECO. The
+# base is laid out again from release 1.1's RTL and must equal that
+# release's layout; the ECO stage then writes the release's top in
+# build/sainfoin_hd/layout. It needs ROUTED=1.
+TOP_BASE_DIR = build/sainfoin_hd/base/layout
+TOP_ECO_PATCH = flow/eco_credit.tcl
+
+layout-top-base: layout-ingress build/sainfoin_hd/base/synth/sainfoin_hd.v
+	$(LAYOUT) LEVEL=sainfoin_hd LAYOUT_DIR=$(TOP_BASE_DIR) NETLIST=$(abspath build/sainfoin_hd/base/synth/sainfoin_hd.v) \
+	  PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) $(LAYOUT_END)
+
+layout-top: layout-top-base build/sainfoin_hd/synth/sainfoin_hd.v
+	$(if $(filter 1,$(ROUTED)),,@echo "layout-top: the ECO on the base needs ROUTED=1"; exit 1)
+	$(LAYOUT) LEVEL=sainfoin_hd BASE_DIR=$(abspath $(TOP_BASE_DIR)) ECO_PATCH=$(abspath $(TOP_ECO_PATCH)) \
+	  PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) gds eco-paths
+
+# The next all-layer respin: the whole flow from the repository's RTL.
+# RESPIN_END=route stops after routing, 5_1_grt.odb being the global route.
+TOP_RESPIN_DIR = build/sainfoin_hd/respin/layout
+RESPIN_END ?= $(LAYOUT_END)
+
+layout-top-respin: layout-ingress build/sainfoin_hd/synth/sainfoin_hd.v
+	$(LAYOUT) LEVEL=sainfoin_hd LAYOUT_DIR=$(TOP_RESPIN_DIR) PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) $(RESPIN_END)
 
 floorplan-check: ingress-place
 	$(LAYOUT) LEVEL=sfh_ingress CHECK_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) check

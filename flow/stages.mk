@@ -9,7 +9,10 @@ include flow/settings.mk
 include flow/$(LEVEL).mk
 
 PNR ?= openroad
-export RESULTS_DIR := $(abspath build/$(LEVEL)/layout)
+# A level's layout folder; release 1.1's top (the ECO's base) and the
+# respin of the top have their own
+LAYOUT_DIR ?= build/$(LEVEL)/layout
+export RESULTS_DIR := $(abspath $(LAYOUT_DIR))
 export NETLIST ?= $(abspath build/$(LEVEL)/synth/$(LEVEL).v)
 export SDC_FILE ?= $(abspath constraints/$(LEVEL).func.sdc)
 # The SDC sources the port budgets, which count as its content
@@ -30,20 +33,25 @@ CTS_INPUTS = $(RESULTS_DIR)/3_place.odb $(SDC_FILES) flow/settings.mk flow/$(LEV
   flow/load.tcl flow/cts.tcl flow/cts_repair.tcl flow/report_stage.tcl $(CLOCK_WIRE_TCL) $(MACRO_LIBS)
 ROUTE_INPUTS = $(RESULTS_DIR)/4_cts.odb $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/route.tcl $(POST_ROUTE_TCL) $(MACRO_LIBS)
-# A level with ROUTE_ECO = 1 routes its markers again before the final stage
-ROUTED_DB = $(RESULTS_DIR)/$(if $(filter 1,$(ROUTE_ECO)),5_2_eco,5_route).odb
+# A level with ROUTE_ECO = 1 routes its markers again before the final stage.
+# With BASE_DIR set the level is a functional ECO on that folder's routed
+# layout, and the patch stage's database goes to the final stage.
+ROUTED_DB = $(RESULTS_DIR)/$(if $(BASE_DIR),6_1_patch,$(if $(filter 1,$(ROUTE_ECO)),5_2_eco,5_route)).odb
 ECO_INPUTS = $(RESULTS_DIR)/5_route.odb $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/route_eco.tcl $(ECO_ROUTE_TCL) $(MACRO_LIBS)
+PATCH_INPUTS = $(BASE_DIR)/final.odb $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
+  flow/load.tcl flow/eco_patch.tcl $(ECO_PATCH) $(ECO_WIRE_TCL) $(MACRO_LIBS)
 FINAL_INPUTS = $(ROUTED_DB) $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/final.tcl flow/report_stage.tcl $(MACRO_LIBS)
 
-.PHONY: floorplan place cts route eco final gds abstract image check segments FORCE
+.PHONY: floorplan place cts route eco patch final gds abstract image check segments eco-paths FORCE
 .DELETE_ON_ERROR:
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
 cts: $(RESULTS_DIR)/4_cts.odb
 route: $(RESULTS_DIR)/5_route.odb
 eco: $(RESULTS_DIR)/5_2_eco.odb
+patch: $(RESULTS_DIR)/6_1_patch.odb
 final: $(RESULTS_DIR)/final.odb
 gds: $(RESULTS_DIR)/final.gds
 abstract: $(VIEWS_DIR)/$(LEVEL).lef
@@ -70,6 +78,9 @@ $(RESULTS_DIR)/route.inputs: FORCE $(RESULTS_DIR)/4_cts.odb
 $(RESULTS_DIR)/eco.inputs: FORCE $(RESULTS_DIR)/5_route.odb
 	$(call stamp,$(ECO_INPUTS))
 
+$(RESULTS_DIR)/patch.inputs: FORCE $(BASE_DIR)/final.odb
+	$(call stamp,$(PATCH_INPUTS))
+
 $(RESULTS_DIR)/final.inputs: FORCE $(ROUTED_DB)
 	$(call stamp,$(FINAL_INPUTS))
 
@@ -93,6 +104,11 @@ $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/route.inputs
 $(RESULTS_DIR)/5_2_eco.odb: $(RESULTS_DIR)/eco.inputs
 	CLOCK_TREE_BUILT=1 HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(RESULTS_DIR)/5_route.odb $(PNR) -exit $(FLOW_DIR)/route_eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log; test $${PIPESTATUS[0]} -eq 0
 
+# Functional ECO: the patch connects spare cells of the routed base, and
+# its nets are routed again
+$(RESULTS_DIR)/6_1_patch.odb: $(RESULTS_DIR)/patch.inputs
+	CLOCK_TREE_BUILT=1 HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(BASE_DIR)/final.odb $(PNR) -exit $(FLOW_DIR)/eco_patch.tcl 2>&1 | tee $(LOGS)/6_1_patch.log; test $${PIPESTATUS[0]} -eq 0
+
 $(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/final.inputs
 	STAGE=6_final CLOCK_TREE_BUILT=1 HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(ROUTED_DB) $(PNR) -exit $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/6_final.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -115,6 +131,14 @@ $(VIEWS_DIR)/$(LEVEL).lef: $(RESULTS_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tc
 	  $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
 	$(if $(filter final,$(ABSTRACT_STAGE)),CLOCK_TREE_BUILT=1) ABSTRACT_STAGE=$(ABSTRACT_STAGE) SFH_TIMING_VIEW=1 VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) LIB_FILES="$(LIB_FILES_FAST)" LOAD_DB=$< \
 	  $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_fast.log; test $${PIPESTATUS[0]} -eq 0
+
+# The ECO's paths at SS and FF, one session a corner, on the final
+# extraction
+eco-paths: $(RESULTS_DIR)/final.odb flow/eco_paths.tcl
+	CLOCK_TREE_BUILT=1 VIEW_CORNER=slow SPEF_FILE=$(RESULTS_DIR)/final.spef LOAD_DB=$< $(PNR) -exit $(FLOW_DIR)/eco_paths.tcl \
+	  > $(LOGS)/eco_paths_slow.log 2>&1 || { tail -20 $(LOGS)/eco_paths_slow.log; exit 1; }
+	CLOCK_TREE_BUILT=1 VIEW_CORNER=fast LIB_FILES="$(LIB_FILES_FAST)" MACRO_LIBS="$(MACRO_FAST_LIBS)" SPEF_FILE=$(RESULTS_DIR)/final.spef LOAD_DB=$< \
+	  $(PNR) -exit $(FLOW_DIR)/eco_paths.tcl > $(LOGS)/eco_paths_fast.log 2>&1 || { tail -20 $(LOGS)/eco_paths_fast.log; exit 1; }
 
 # Clock arrival at SS along the trunk, the gates and the partition branches,
 # on the routed level's own extraction

@@ -12,6 +12,14 @@ synth = "build/sainfoin_hd/synth/sainfoin_hd.v"
 def = "build/sainfoin_hd/layout/$stage.def"
 gds = "build/sainfoin_hd/layout/$stage.gds"
 
+# Release 1.2 is a metal-only ECO on release 1.1's routed top, rebuilt from
+# release 1.1's RTL in its own folder: the base layers, ports, pins, outline
+# and clock tree stay as they were, and only spare cells take new wiring.
+[frozen]
+start = "build/sainfoin_hd/base/layout/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the credit counter's saturation is a metal-only change on spare cells of the routed top"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sainfoin_hd.func.sdc"]
