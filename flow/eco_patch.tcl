@@ -94,12 +94,6 @@ dict for {name net} $::eco_nets {
     incr stripped
   }
 }
-# The patch's nets keep to the lower layers that the router's hook
-# (ECO_WIRE_TCL) names, so that fewer masks change
-set ::eco_wire [dict values $::eco_nets]
-if {[info exists ::env(ECO_WIRE_TCL)] && $::env(ECO_WIRE_TCL) ne ""} {
-  source $::env(ECO_WIRE_TCL)
-}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_1_patch_congestion.rpt
 puts "ECO: [llength $::eco_spares] spare cells taken, [dict size $::eco_nets] nets routed again, $stripped of them had wires"
 

@@ -7,8 +7,7 @@ PNR_THREADS ?= 8
 LAYOUT = $(MAKE) --no-print-directory -f flow/stages.mk PNR="$(PNR)" $(if $(PNR_THREADS),NUM_CORES=$(PNR_THREADS)) \
   CTS_ARGS="$(PNR_CTS_ARGS)" CTS_TOP_ARGS="$(PNR_CTS_TOP_ARGS)" POST_ROUTE_TCL="$(if $(PNR_POST_ROUTE),$(abspath $(PNR_POST_ROUTE)))" \
   ECO_ROUTE_TCL="$(if $(PNR_ECO_ROUTE),$(abspath $(PNR_ECO_ROUTE)))" EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" \
-  CLOCK_WIRE_TCL="$(if $(PNR_CLOCK_WIRE),$(abspath $(PNR_CLOCK_WIRE)))" \
-  ECO_WIRE_TCL="$(if $(PNR_ECO_WIRE),$(abspath $(PNR_ECO_WIRE)))"
+  CLOCK_WIRE_TCL="$(if $(PNR_CLOCK_WIRE),$(abspath $(PNR_CLOCK_WIRE)))"
 
 # CI stops after placement and takes the partition's views from there;
 # ROUTED=1 takes both levels to GDS and the views from the routed partition.

@@ -40,7 +40,7 @@ ROUTED_DB = $(RESULTS_DIR)/$(if $(BASE_DIR),6_1_patch,$(if $(filter 1,$(ROUTE_EC
 ECO_INPUTS = $(RESULTS_DIR)/5_route.odb $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/route_eco.tcl $(ECO_ROUTE_TCL) $(MACRO_LIBS)
 PATCH_INPUTS = $(BASE_DIR)/final.odb $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
-  flow/load.tcl flow/eco_patch.tcl $(ECO_PATCH) $(ECO_WIRE_TCL) $(MACRO_LIBS)
+  flow/load.tcl flow/eco_patch.tcl $(ECO_PATCH) $(MACRO_LIBS)
 FINAL_INPUTS = $(ROUTED_DB) $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/final.tcl flow/report_stage.tcl $(MACRO_LIBS)
 

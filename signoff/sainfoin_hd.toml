@@ -1,16 +1,18 @@
 include = "signoff/sainfoin_hd.limits.toml"
 design = "design.json"
 
-# The layout stage to judge, and the partition's views; -D stage=3_place
-# checks a placed database
+# The layout stage to judge, its folder and the partition's views;
+# -D stage=3_place checks a placed database, and
+# -D layout=build/sainfoin_hd/respin/layout the respin from the new RTL
 [vars]
 stage = "final"
+layout = "build/sainfoin_hd/layout"
 views = "build/sfh_ingress/views"
 
 [files]
 synth = "build/sainfoin_hd/synth/sainfoin_hd.v"
-def = "build/sainfoin_hd/layout/$stage.def"
-gds = "build/sainfoin_hd/layout/$stage.gds"
+def = "$layout/$stage.def"
+gds = "$layout/$stage.gds"
 
 # Release 1.2 is a metal-only ECO on release 1.1's routed top, rebuilt from
 # release 1.1's RTL in its own folder: the base layers, ports, pins, outline
