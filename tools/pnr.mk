@@ -19,6 +19,3 @@ PNR_CLOCK_WIRE := tools/clock_wire.tcl
 # Final extraction keeps its parasitics where routing left shorts, so that a
 # dirty layout still reaches its reports and sign-off
 PNR_EXTRACT_ARGS := -allow_connection_faults
-
-# Layers of a functional ECO's nets
-PNR_ECO_WIRE := tools/eco_wire.tcl
