@@ -44,7 +44,7 @@ PATCH_INPUTS = $(BASE_DIR)/final.odb $(SDC_FILES) flow/settings.mk flow/$(LEVEL)
 FINAL_INPUTS = $(ROUTED_DB) $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/final.tcl flow/report_stage.tcl $(MACRO_LIBS)
 
-.PHONY: floorplan place cts route eco patch final gds abstract image check segments eco-paths FORCE
+.PHONY: floorplan place cts route eco patch final gds abstract image eco-image check segments eco-paths FORCE
 .DELETE_ON_ERROR:
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
@@ -105,9 +105,11 @@ $(RESULTS_DIR)/5_2_eco.odb: $(RESULTS_DIR)/eco.inputs
 	CLOCK_TREE_BUILT=1 HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(RESULTS_DIR)/5_route.odb $(PNR) -exit $(FLOW_DIR)/route_eco.tcl 2>&1 | tee $(LOGS)/5_2_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 # Functional ECO: the patch connects spare cells of the routed base, and
-# its nets are routed again
+# its nets are routed again. It adds no flop, so the base's scan chains
+# stand and their list is taken over for the scan check and the hand-off.
 $(RESULTS_DIR)/6_1_patch.odb: $(RESULTS_DIR)/patch.inputs
 	CLOCK_TREE_BUILT=1 HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(BASE_DIR)/final.odb $(PNR) -exit $(FLOW_DIR)/eco_patch.tcl 2>&1 | tee $(LOGS)/6_1_patch.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(BASE_DIR)/reports/scan_chains.txt $(REPORTS)/scan_chains.txt
 
 $(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/final.inputs
 	STAGE=6_final CLOCK_TREE_BUILT=1 HOLD_CORNER_LIBS="$(LIB_FILES_FAST)" LOAD_DB=$(ROUTED_DB) $(PNR) -exit $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/6_final.log; test $${PIPESTATUS[0]} -eq 0
@@ -156,6 +158,14 @@ image: $(RESULTS_DIR)/$(IMAGE_STAGE).odb flow/image.tcl
 	IMAGE_DEF=$(RESULTS_DIR)/$(IMAGE_STAGE).def IMAGE_FILE=$(RESULTS_DIR)/$(IMAGE_STAGE).png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit $(FLOW_DIR)/image.tcl > $(LOGS)/image.log 2>&1
 	convert $(RESULTS_DIR)/$(IMAGE_STAGE).png -resize 700x -colors 32 -strip PNG8:runs/$(LEVEL)_$(IMAGE_NAME).png
+
+# Picture of an ECO's new nets and the spare cells on the routed level. The
+# router's viewer selects nothing without its window, so the DEF is drawn
+# by a script.
+eco-image: $(RESULTS_DIR)/final.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $(RESULTS_DIR)/final.def --lef $(MACRO_LEFS) \
+	  --spares $(REPORTS)/6_1_patch_spares.txt --out $(RESULTS_DIR)/eco.png
+	convert $(RESULTS_DIR)/eco.png -colors 32 -strip PNG8:runs/$(LEVEL)_eco.png
 
 # CHECK_STAGE=final holds the routed level to the same targets
 CHECK_STAGE ?= 3_place
