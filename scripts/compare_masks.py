@@ -54,8 +54,24 @@ def wiring(layout, top, index, via_prefix):
     return db.Region(shapes)
 
 
+def cell_shapes(layout, top, index, via_prefix, region):
+    """The placed cells' own shapes on a layer near a region: what a mask holds besides the wiring."""
+    cells = [cell.cell_index() for cell in layout.each_cell()
+             if cell.cell_index() != top.cell_index() and not cell.name.startswith(via_prefix)]
+    shapes = db.Region()
+    for polygon in region.each():
+        found = top.begin_shapes_rec_touching(index, polygon.bbox())
+        found.unselect_all_cells()
+        found.select_cells(cells)
+        shapes.insert(found)
+    return shapes
+
+
 def compare(base_path, new_path, lyp=None, via_prefix="VIA_"):
-    """Rows (layer, name, base shapes, new shapes, xor area um2) and the failures."""
+    """Rows (layer, name, base shapes, new shapes, wiring xor um2, mask xor um2) and the failures.
+
+    The placed cells are the same in both, so the masks differ by the
+    wiring's difference less what the cells draw there themselves."""
     failures = []
     for path in (base_path, new_path):
         if not Path(path).is_file():
@@ -88,17 +104,21 @@ def compare(base_path, new_path, lyp=None, via_prefix="VIA_"):
         base_region = wiring(base, base_top, base_index, via_prefix) if base_index is not None else db.Region()
         new_region = wiring(new, new_top, new_index, via_prefix) if new_index is not None else db.Region()
         difference = base_region ^ new_region
+        mask = difference
+        if not difference.is_empty() and base_index is not None:
+            mask = difference - cell_shapes(base, base_top, base_index, via_prefix, difference)
         rows.append((f"{key[0]}/{key[1]}", names.get(key, ""), base_region.count(), new_region.count(),
-                     difference.area() * base.dbu * base.dbu))
+                     difference.area() * base.dbu * base.dbu, mask.area() * base.dbu * base.dbu))
     return rows, failures
 
 
 def report(rows, failures, out):
-    lines = [f"{'layer':<8} {'name':<16} {'base_shapes':>12} {'new_shapes':>12} {'xor_um2':>10} changed"]
-    for layer, name, base_count, new_count, area in rows:
-        lines.append(f"{layer:<8} {name:<16} {base_count:>12} {new_count:>12} {area:>10.3f} "
-                     f"{'yes' if area > 0 or base_count != new_count else 'no'}")
-    changed = [f"{row[1] or row[0]}" for row in rows if row[4] > 0 or row[2] != row[3]]
+    lines = [f"{'layer':<8} {'name':<16} {'base_shapes':>12} {'new_shapes':>12} {'wiring_xor_um2':>15} "
+             f"{'mask_xor_um2':>13} mask_changed"]
+    for layer, name, base_count, new_count, wiring_area, mask_area in rows:
+        lines.append(f"{layer:<8} {name:<16} {base_count:>12} {new_count:>12} {wiring_area:>15.3f} "
+                     f"{mask_area:>13.3f} {'yes' if mask_area > 0 else 'no'}")
+    changed = [f"{row[1] or row[0]}" for row in rows if row[5] > 0]
     lines.append(f"changed layers: {len(changed)} ({', '.join(changed)})")
     lines += [f"compare-masks: {failure}" for failure in failures]
     lines.append("compare-masks " + ("failed" if failures else "passed"))
@@ -108,7 +128,7 @@ def report(rows, failures, out):
         Path(out).write_text(text)
 
 
-def small_layout(path, wire_end, moved=False):
+def small_layout(path, wire_end, moved=False, patch=False):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("TOP")
@@ -120,6 +140,9 @@ def small_layout(path, wire_end, moved=False):
     top.insert(db.CellInstArray(via.cell_index(), db.Trans(db.Vector(500, 500))))
     top.shapes(layout.layer(20, 0)).insert(db.Box(0, 500, wire_end, 518))
     top.shapes(layout.layer(30, 0)).insert(db.Box(500, 0, 518, 900))
+    cell.shapes(layout.layer(19, 0)).insert(db.Box(20, 20, 80, 40))
+    if patch:
+        top.shapes(layout.layer(19, 0)).insert(db.Box(30, 25, 70, 35))
     layout.write(str(path))
 
 
@@ -131,11 +154,17 @@ def self_test():
         small_layout(folder / "same.gds", 1000)
         small_layout(folder / "wire.gds", 1200)
         small_layout(folder / "moved.gds", 1000, moved=True)
+        small_layout(folder / "patch.gds", 1000, patch=True)
         rows, failures = compare(folder / "base.gds", folder / "same.gds")
-        cases.append(("the same layout", not failures and not any(row[4] for row in rows)))
+        cases.append(("the same layout", not failures and not any(row[4] or row[5] for row in rows)))
         rows, failures = compare(folder / "base.gds", folder / "wire.gds")
-        changed = [row[0] for row in rows if row[4] > 0]
+        changed = [row[0] for row in rows if row[5] > 0]
         cases.append(("a longer M2 wire: only 20/0 changes", not failures and changed == ["20/0"]))
+        rows, failures = compare(folder / "base.gds", folder / "patch.gds")
+        wiring = [row[0] for row in rows if row[4] > 0]
+        changed = [row[0] for row in rows if row[5] > 0]
+        cases.append(("M1 wiring inside a cell's own M1: wiring differs, no mask changes",
+                      not failures and wiring == ["19/0"] and not changed))
         rows, failures = compare(folder / "base.gds", folder / "moved.gds")
         cases.append(("a moved cell fails", bool(failures)))
         rows, failures = compare(folder / "base.gds", folder / "absent.gds")
