@@ -8,14 +8,14 @@ sainfoin_hd,core_area_um2,56081.7
 sainfoin_hd,die_area_um2,56645
 sainfoin_hd,excepted_endpoints,624
 sainfoin_hd,exceptions,16
-sainfoin_hd,hold_slack_ns,0.012162
+sainfoin_hd,hold_slack_ns,0.012163
 sainfoin_hd,max_delays_ns,1.777
 sainfoin_hd,period_ns,0.8889
-sainfoin_hd,power_mw,128.086
-sainfoin_hd,setup_slack_ns,0.042828
-sainfoin_hd,synth_cells,64118
+sainfoin_hd,power_mw,128.087
+sainfoin_hd,setup_slack_ns,0.042901
+sainfoin_hd,synth_cells,65153
 sainfoin_hd,timed_endpoints,68532
-sainfoin_hd,wire_length_um,880389
+sainfoin_hd,wire_length_um,884221
 sfh_ingress,bench_cycles,23459
 sfh_ingress,bench_delivered_pct,100
 sfh_ingress,bench_link_load_pct,100
