@@ -20,6 +20,16 @@ apart lose the copies that would overtake the drain, and at eight stamps
 apart every copy of a leading link beyond the window is dropped as early
 (specification, sections Reorder buffer and Traffic and throughput).
 
+Release 1.2 is run O's top with a metal-only change (run P): 64 spare cells
+make each output's credit counter saturate (``runs/eco_1.2.rst``). Its
+cells, places, ports, pin shapes, outline and clock tree are run O's, as
+the sign-off's frozen check found, and only the masks of M2 to M7 and V1 to
+V6 change. The figures of run O below stand for release 1.2 too, but for
+the top's cell count after synthesis (65,125 from the new RTL), the spare
+cells, of which the ECO used 64 at the top, and the paths from the
+``arr{j}_credit`` inputs, which now pass the patch (the flow's slack of
+``arr_clk`` at SS went from +1,302.5 to +1,301.8 ps).
+
 Measured figures below are those of run O, the layout of release 1.1, in
 which both levels were built again from synthesis with the same RTL as
 release 1.0, a new clock tree at the top and spare cells. Where a figure

@@ -42,6 +42,8 @@ release 1.1 M, top              final        +6.5    0          +10.8  4.6% [1] 
 release 1.1 N, top              final        +37.8   0          +12.3  2.7% [1]   0      369.36 x 153.36
 release 1.1 O, top              final        +36.7   0          +12.3  2.7% [1]   0      369.36 x 153.36
 release 1.1 O, top              sign-off     +42.8   0          +12.2  2.7% [1]   0      369.36 x 153.36
+release 1.2 P, top (ECO)        sign-off     +42.9   0          +12.2  -- [5]     0      369.36 x 153.36
+respin Q, top                   final        +29.8   0          +12.0  22 edges   0      369.36 x 153.36
 =============================== ============ ======= ========== ====== ========== ====== ==================
 
 [1] share of the die above capacity in the trial route (placement) or the
@@ -56,6 +58,10 @@ wrote but did not read back.
 
 [4] after routing; the ECO stage left none.
 
+[5] a metal-only ECO on release 1.1's routed top (run O's layout): its 168
+patched nets were routed again by an incremental global route on the
+routed database, which reports no overflow of its own.
+
 From the full pass on, slack is at every corner (the worst of SS and FF for
 hold) with propagated clocks, from sign-off where the stage says so, and
 DRC counts the router's markers. The top's trial at 17.7 um was stopped
@@ -64,8 +70,8 @@ after five detailed-route iterations.
 Records: ``first_placement.rst``, ``top_floorplan.rst``, ``top_repeater.rst``,
 ``first_full_pass.rst``, ``coverage.rst``, ``top_closure.rst``,
 ``second_full_pass.rst``, ``closure.rst``, ``release_1.0.rst``,
-``release_1.1.rst``. The partition of release 1.1 is the same in runs M to
-O. The closure
+``release_1.1.rst``, ``eco_1.2.rst``. The partition of release 1.1 is the
+same in runs M to Q. The closure
 runs A to G use the full pass's netlists and routed partition. Run A was
 stopped after detailed routing, so its slack is the global route's. Run F
 was stopped in the repair on global routes, so its slack is the
