@@ -331,9 +331,15 @@ Coverage and mutants keep release 1.1's figures (run O: 99.2%, 98.1%, 29
 of 30, 18 of 20). The record wrote the top's figures into
 ``runs/signoff.csv``. The partition's sign-off was then run again on the
 new files with ``--record`` (run P, partition), so that the release run
-judges both levels on the same RTL; the top's whole sign-off with
-``--record`` was not repeated, for want of time, and the release run's top
-sign-off (``runs/release_1.2.rst``) is the ECO's SIGNOFF PASS.
+judges both levels on the same RTL. The top's whole sign-off with
+``--record`` was then run again in the working checkout at ``354d1fa`` on
+the same layout, 05:17 to 06:31 UTC::
+
+   SIGNOFF PASS sainfoin_hd: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with the frozen and levels checks passing and the figures of the first
+run. The release run's top sign-off (``runs/release_1.2.rst``) passed
+with the release bars too.
 
 The patched paths
 -----------------
