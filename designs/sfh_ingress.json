@@ -4,6 +4,7 @@
     "rtl/sfh_pkg.sv",
     "rtl/sfh_sync.sv",
     "rtl/sfh_reset_sync.sv",
+    "rtl/sfh_clock_gate.sv",
     "rtl/sfh_counter.sv",
     "rtl/sfh_switch_buffer.sv",
     "rtl/sfh_switch.sv",
@@ -34,7 +35,6 @@
   "bench": {
     "top": "sfh_tb",
     "files": [
-      "rtl/sfh_clock_gate.sv",
       "rtl/sfh_clkgen.sv",
       "rtl/sfh_apb.sv",
       "rtl/sfh_regs.sv",

@@ -89,6 +89,32 @@ link, so that the array samples its beats on the same edge that launches
 them. ``arr_phase`` toggles each ``clk_div4`` cycle and ``arr_ready`` is 1
 once the core is out of reset.
 
+Register banks that load seldom and the SRAMs' clock pins sit behind
+clock gates of their own, so that they are clocked only when they load or
+are accessed. Each gate is an ``sfh_clock_gate``, and its enable is
+sampled while its clock is low:
+
+=========================== ============ ========== ======== =============================================== ============
+bank                        unit         clock      gates    enable                                          test enable
+=========================== ============ ========== ======== =============================================== ============
+link FIFO word (51 bits)    partition    lnk_clk    48       write into that word, or write side in reset    shift
+pair buffer entry (98 bits) partition    clk_div2   10       write into that entry, or write side in reset   shift
+lookup SRAM clock           top          clk_div2   8        the SRAM's enable (lookup or table access)      none
+reorder SRAM write clock    top          clk_fast   8        a flit in the slot controller's input register  none
+reorder SRAM read clock     top          clk_div2   8        the drain's read                                none
+=========================== ============ ========== ======== =============================================== ============
+
+A gated bank loads its new value, or 0 in reset, on every edge that its
+gate passes, and has no hold multiplexer. "Shift" is ``test_mode`` and
+``scan_en`` together, as at the matched gates, so every chain shifts
+through the gated banks, and in capture the banks load as in functional
+operation. The SRAMs are not scanned, so their gates take no test enable.
+A write into the reorder SRAM is decided too late in the cycle for its
+gate's setup, so that gate opens for every flit in the register before
+the decision, a superset of the writes (the assertion ``write_in_window``
+in ``sfh_rob`` holds every write inside it). The SRAM pins keep their own
+enables, so the gates change no access.
+
 Clock tree targets, from the root at the west edge:
 
 =============================== ============= ============= =============

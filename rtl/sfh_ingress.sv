@@ -40,9 +40,9 @@ module sfh_ingress #(
   input  logic        cfg_run,
   input  logic [11:0] cfg_start_stamp,
   input  logic [1:0]  cfg_link_en,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0] scan_out
@@ -50,6 +50,12 @@ module sfh_ingress #(
 
   // link FIFO words, 12 to 24
   localparam int FIFO_DEPTH = 24;
+
+  // The storage gates open while shifting, so that every chain shifts
+  // through the gated registers.
+  logic shift_enable;
+
+  assign shift_enable = test_mode & scan_en;
 
   // core reset, once per domain
   // The clk_fast copy also resets the link-clock synchronisers asynchronously.
@@ -150,6 +156,7 @@ module sfh_ingress #(
       .clk_div2          (clk_div2),
       .rst_fast_n        (rst_fast_n),
       .rst_div2_n        (rst_div2_n),
+      .test_enable       (shift_enable),
       .lnk_clk           (lnk_clk[link]),
       .lnk_rst_n         (lnk_rst_n[link]),
       .rx_valid          (rx_valid[link]),

@@ -10,6 +10,7 @@ module sfh_lane #(
   input  logic        clk_div2,
   input  logic        rst_fast_n,
   input  logic        rst_div2_n,
+  input  logic        test_enable,
 
   input  logic        lnk_clk,
   input  logic        lnk_rst_n,
@@ -101,6 +102,7 @@ module sfh_lane #(
   sfh_link_fifo #(.DEPTH(FIFO_DEPTH)) u_fifo (
     .wr_clk      (lnk_clk),
     .wr_rst_n    (write_rst_n),
+    .test_enable (test_enable),
     .wr_valid    (rx_valid),
     .wr_data     (rx_data[63:14]),
     .overflow    (overflow),
@@ -231,6 +233,7 @@ module sfh_lane #(
   sfh_pair_buffer u_pair_buffer (
     .clk_write   (clk_div2),
     .rst_write_n (rst_div2_n),
+    .test_enable (test_enable),
     .write       (buffer_write),
     .write_entry (buffer_entry),
     .occupancy   (occupancy),

@@ -2,11 +2,14 @@
 // register on clk_div2. The pointers run over 2 * DEPTH positions and cross
 // as Gray codes. For a depth that is not a power of two the Gray code is
 // taken from the middle of a power-of-two sequence, where it stays cyclic.
+// Each word of storage has its own clock gate, open in reset and for the
+// write into that word, so a word is clocked only when it loads.
 module sfh_link_fifo #(
   parameter int DEPTH = 16
 ) (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
+  input  logic        test_enable,
   input  logic        wr_valid,
   input  logic [49:0] wr_data,
   output logic        overflow,
@@ -96,13 +99,25 @@ module sfh_link_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        memory[i] <= '0;
-      end
-    end else if (write) begin
-      memory[write_slot] <= {lost, wr_data};
+  // storage, one gated clock a word
+  logic [DEPTH-1:0] word_enable;
+  logic [DEPTH-1:0] word_clk;
+  logic [50:0]      word_data;
+
+  assign word_data = wr_rst_n ? {lost, wr_data} : '0;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    assign word_enable[i] = !wr_rst_n || (write && (write_slot == INDEX_W'(i)));
+
+    sfh_clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (word_enable[i]),
+      .test_enable (test_enable),
+      .gclk        (word_clk[i])
+    );
+
+    always_ff @(posedge word_clk[i]) begin
+      memory[i] <= word_data;
     end
   end
 

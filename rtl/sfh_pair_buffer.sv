@@ -1,10 +1,12 @@
 // Copy-pair buffer: five entries written on clk_div2 and read on clk_fast.
 // Each pointer has one writer, and the other clock reads it as a timed
 // synchronous path. The write side sees the read pointer through a clk_div2
-// copy, so its occupancy is one cycle pessimistic but never short.
+// copy, so its occupancy is one cycle pessimistic but never short. Each
+// entry has its own clock gate, open in reset and for the write into it.
 module sfh_pair_buffer (
   input  logic        clk_write,
   input  logic        rst_write_n,
+  input  logic        test_enable,
   input  logic        write,
   input  logic [97:0] write_entry,
   output logic [2:0]  occupancy,
@@ -48,13 +50,25 @@ module sfh_pair_buffer (
     end
   end
 
-  always_ff @(posedge clk_write) begin
-    if (!rst_write_n) begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        entries[i] <= '0;
-      end
-    end else if (write) begin
-      entries[write_pointer.index] <= write_entry;
+  // entries, one gated clock each
+  logic [ENTRIES-1:0] entry_enable;
+  logic [ENTRIES-1:0] entry_clk;
+  logic [97:0]        entry_data;
+
+  assign entry_data = rst_write_n ? write_entry : '0;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    assign entry_enable[i] = !rst_write_n || (write && (write_pointer.index == 3'(i)));
+
+    sfh_clock_gate u_gate (
+      .clk         (clk_write),
+      .enable      (entry_enable[i]),
+      .test_enable (test_enable),
+      .gclk        (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entries[i] <= entry_data;
     end
   end
 

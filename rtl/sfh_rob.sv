@@ -21,6 +21,7 @@ module sfh_rob (
 );
 
   logic             ram_write;
+  logic             ram_write_window;
   logic [6:0]       ram_waddr;
   logic [63:0]      ram_wdata;
   logic             ram_read;
@@ -50,6 +51,7 @@ module sfh_rob (
     .drain_step(drain_step),
     .drain_entry(drain_entry),
     .ram_write(ram_write),
+    .ram_write_window(ram_write_window),
     .ram_waddr(ram_waddr),
     .ram_wdata(ram_wdata),
     .slot_count(slot_count),
@@ -66,6 +68,7 @@ module sfh_rob (
 
   sfh_rob_ram u_ram (
     .wclk(clk_fast),
+    .write_window(ram_write_window),
     .write(ram_write),
     .waddr(ram_waddr),
     .wdata(ram_wdata),
@@ -79,6 +82,10 @@ module sfh_rob (
   // a common edge. The slot controller writes D's slot only behind the drain's
   // read index, which this checks on every clk_fast edge.
   assert property (@(posedge clk_fast) disable iff (rst_fast_n !== 1'b1) !(ram_write && ram_read && (ram_waddr == ram_raddr)));
+
+  // The SRAM's write clock is gated by the window, so every write must fall
+  // inside it.
+  write_in_window : assert property (@(posedge clk_fast) disable iff (rst_fast_n !== 1'b1) ram_write |-> ram_write_window);
 
   // drain
   sfh_rob_drain u_drain (

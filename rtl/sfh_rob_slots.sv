@@ -17,6 +17,7 @@ module sfh_rob_slots (
   input  logic             drain_step,
   input  logic [4:0]       drain_entry,
   output logic             ram_write,
+  output logic             ram_write_window,
   output logic [6:0]       ram_waddr,
   output logic [63:0]      ram_wdata,
   output logic [7:0][4:0]  slot_count,
@@ -180,6 +181,7 @@ module sfh_rob_slots (
 
   // SRAM write
   assign ram_write = accept;
+  assign ram_write_window = flit_valid;
   assign ram_waddr = {slot, in_lap ? lap_count[3:0] : slot_count[slot][3:0]};
   assign ram_wdata = flit_data;
 
