@@ -28,7 +28,7 @@ LAYOUT_INGRESS_TARGETS ?= layout-ingress
 LAYOUT_TOP_TARGETS ?= layout-top
 INGRESS_CI_NETLIST ?= $(BUILD)/sfh_ingress/layout/3_place.v
 
-.PHONY: FORCE help synth-ingress synth-top synth-top-base early early-ingress early-top equiv model test \
+.PHONY: FORCE help synth-ingress synth-top early early-ingress early-top equiv model test \
   test-bench test-layout signoff signoff-ingress signoff-top floorplan-checks ingress-views
 
 help:
@@ -73,25 +73,6 @@ $(TOP_SYNTH)/sainfoin_hd.v: $(TOP_SYNTH)/inputs.sha256
 
 synth-top: $(TOP_SYNTH)/sainfoin_hd.v
 
-# Synthesis of release 1.1's top
-# Release 1.2 is a metal-only ECO on release 1.1's routed top, so that layout
-# is rebuilt as the ECO's base. Its RTL differs from the repository's only in
-# the files kept under rtl/release_1.1, which stand in for theirs here.
-BASE_RTL := rtl/release_1.1
-BASE_SOURCES := $(foreach file,$(TOP_SOURCES),$(or $(wildcard $(BASE_RTL)/$(notdir $(file))),$(file)))
-BASE_SYNTH := $(BUILD)/sainfoin_hd/base/synth
-BASE_SYNTH_INPUTS = $(BASE_SOURCES) design.json $(SYNTH_INPUTS) $(SYNTH_BLOCK_LIBS) \
-  constraints/sainfoin_hd.func.sdc constraints/sainfoin_hd.ports.sdc
-
-$(BASE_SYNTH)/inputs.sha256: FORCE
-	$(call content_stamp,$(BASE_SYNTH_INPUTS))
-
-$(BASE_SYNTH)/sainfoin_hd.v: SYNTH_GROUP_MIN_SIZE = 2000
-$(BASE_SYNTH)/sainfoin_hd.v: $(BASE_SYNTH)/inputs.sha256
-	$(call synthesize,sainfoin_hd,$(BASE_SYNTH),constraints/sainfoin_hd.func.sdc,sfh_ingress,$(BASE_SOURCES))
-
-synth-top-base: $(BASE_SYNTH)/sainfoin_hd.v
-
 # Early sign-off: constraints of both modes on the synthesised netlists
 early: early-ingress early-top
 
@@ -119,6 +100,26 @@ $(BUILD)/sfh_ingress/equiv.pass: $(BUILD)/sfh_ingress/equiv.sha256
 	cp $< $@
 
 equiv: $(BUILD)/sfh_ingress/equiv.pass
+
+# Release 1.2, rebuilt from its own commit in a folder of its own: the
+# partition and its views, release 1.1's top as the ECO's base and the
+# ECO, in the order of that release's sign-off run. Its top must equal
+# the release's layout.
+RELEASE_1_2 := 539aef66acc91fb40bb7ce1b27cbcc1863a40697
+RELEASE_1_2_DIR = $(BUILD_REAL)/release_1.2
+
+.PHONY: rebuild-release-1.2
+rebuild-release-1.2:
+	rm -rf $(RELEASE_1_2_DIR)/source
+	mkdir -p $(RELEASE_1_2_DIR)/source $(RELEASE_1_2_DIR)/build
+	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_DIR)/source
+	ln -s $(RELEASE_1_2_DIR)/build $(RELEASE_1_2_DIR)/source/build
+	$(MAKE) -C $(RELEASE_1_2_DIR)/source --no-print-directory synth-ingress
+	$(MAKE) -C $(RELEASE_1_2_DIR)/source --no-print-directory ROUTED=1 ingress-views
+	$(MAKE) -C $(RELEASE_1_2_DIR)/source --no-print-directory synth-top synth-top-base
+	$(MAKE) -C $(RELEASE_1_2_DIR)/source --no-print-directory ROUTED=1 layout-top
+	python3 scripts/check_base.py --def $(RELEASE_1_2_DIR)/build/sainfoin_hd/layout/final.def \
+	  --gds $(RELEASE_1_2_DIR)/build/sainfoin_hd/layout/final.gds --sums flow/release_1.2.sums
 
 # Protocol models, outside CI
 ifneq ($(wildcard model/model.mk),)

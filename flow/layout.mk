@@ -26,7 +26,7 @@ LAYOUT_INGRESS_TARGETS = layout-ingress
 LAYOUT_TOP_TARGETS = layout-top
 INGRESS_CI_NETLIST = build/sfh_ingress/layout/3_place.v
 
-.PHONY: layout layout-ingress layout-top layout-top-base layout-top-respin eco-image ingress-place floorplan-check floorplan-check-top layout-images clock-segments
+.PHONY: layout layout-ingress layout-top layout-top-to ingress-place floorplan-check floorplan-check-top layout-images clock-segments
 
 layout: layout-ingress layout-top
 
@@ -38,49 +38,24 @@ build/sfh_ingress/layout/3_place.v: ingress-place
 layout-ingress: ingress-place
 	$(LAYOUT) LEVEL=sfh_ingress ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(LAYOUT_END) abstract
 
-# Release 1.2's top is release 1.1's routed top with a metal-only ECO. The
-# base is laid out again from release 1.1's RTL and must equal that
-# release's layout; the ECO stage then writes the release's top in
-# build/sainfoin_hd/layout. It needs ROUTED=1.
-TOP_BASE_DIR = build/sainfoin_hd/base/layout
-TOP_ECO_PATCH = flow/eco_credit.tcl
+layout-top: layout-ingress build/sainfoin_hd/synth/sainfoin_hd.v
+	$(LAYOUT) LEVEL=sainfoin_hd PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) $(LAYOUT_END)
 
-layout-top-base: layout-ingress build/sainfoin_hd/base/synth/sainfoin_hd.v
-	$(LAYOUT) LEVEL=sainfoin_hd LAYOUT_DIR=$(TOP_BASE_DIR) NETLIST=$(abspath build/sainfoin_hd/base/synth/sainfoin_hd.v) \
-	  PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) $(LAYOUT_END)
-
-# Every stage run on the release's top names the base and the patch, so that
-# its final files come from the ECO and never from a flow of its own. The
-# placed database of the top is the base's.
-TOP_RELEASE = LEVEL=sainfoin_hd BASE_DIR=$(abspath $(TOP_BASE_DIR)) ECO_PATCH=$(abspath $(TOP_ECO_PATCH))
-TOP_STAGE = $(if $(filter 1,$(ROUTED)),$(TOP_RELEASE),LEVEL=sainfoin_hd LAYOUT_DIR=$(TOP_BASE_DIR))
-
-layout-top: layout-top-base build/sainfoin_hd/synth/sainfoin_hd.v
-	$(if $(filter 1,$(ROUTED)),,@echo "layout-top: the ECO on the base needs ROUTED=1"; exit 1)
-	$(LAYOUT) $(TOP_RELEASE) PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) gds eco-paths
-
-# The next all-layer respin: the whole flow from the repository's RTL.
-# RESPIN_END=route stops after routing, 5_1_grt.odb being the global route.
-TOP_RESPIN_DIR = build/sainfoin_hd/respin/layout
-RESPIN_END ?= $(LAYOUT_END)
-
-layout-top-respin: layout-ingress build/sainfoin_hd/synth/sainfoin_hd.v
-	$(LAYOUT) LEVEL=sainfoin_hd LAYOUT_DIR=$(TOP_RESPIN_DIR) PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) $(RESPIN_END)
+# TOP_END=route stops after routing, 5_1_grt.odb being the global route.
+TOP_END ?= $(LAYOUT_END)
+layout-top-to: layout-ingress build/sainfoin_hd/synth/sainfoin_hd.v
+	$(LAYOUT) LEVEL=sainfoin_hd PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) $(TOP_END)
 
 floorplan-check: ingress-place
 	$(LAYOUT) LEVEL=sfh_ingress CHECK_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) check
 
 floorplan-check-top: layout-top
-	$(LAYOUT) $(TOP_STAGE) PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) CHECK_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) check
+	$(LAYOUT) LEVEL=sainfoin_hd PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) CHECK_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) check
 
 layout-images: layout
 	$(LAYOUT) LEVEL=sfh_ingress IMAGE_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) image
-	$(LAYOUT) $(TOP_STAGE) PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) IMAGE_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) image
-
-# Picture of release 1.2's ECO on the routed top for runs/
-eco-image:
-	$(LAYOUT) $(TOP_RELEASE) PARTITION_VIEWS=$(abspath build/sfh_ingress/layout/views_final) eco-image
+	$(LAYOUT) LEVEL=sainfoin_hd PARTITION_VIEWS=$(abspath $(INGRESS_VIEWS_SOURCE)) IMAGE_STAGE=$(if $(filter 1,$(ROUTED)),final,3_place) image
 
 # Clock arrival along the top's trunk, gates and branches, on the routed top
 clock-segments:
-	$(LAYOUT) $(TOP_RELEASE) PARTITION_VIEWS=$(abspath build/sfh_ingress/layout/views_final) segments
+	$(LAYOUT) LEVEL=sainfoin_hd PARTITION_VIEWS=$(abspath build/sfh_ingress/layout/views_final) segments

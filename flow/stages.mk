@@ -44,7 +44,7 @@ PATCH_INPUTS = $(BASE_DIR)/final.odb $(SDC_FILES) flow/settings.mk flow/$(LEVEL)
 FINAL_INPUTS = $(ROUTED_DB) $(SDC_FILES) flow/settings.mk flow/$(LEVEL).mk \
   flow/load.tcl flow/final.tcl flow/report_stage.tcl $(MACRO_LIBS)
 
-.PHONY: floorplan place cts route eco patch final gds abstract image eco-image check segments eco-paths FORCE
+.PHONY: floorplan place cts route eco patch final gds abstract image eco-image check segments FORCE
 .DELETE_ON_ERROR:
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 place: $(RESULTS_DIR)/3_place.odb
@@ -133,14 +133,6 @@ $(VIEWS_DIR)/$(LEVEL).lef: $(RESULTS_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tc
 	  $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
 	$(if $(filter final,$(ABSTRACT_STAGE)),CLOCK_TREE_BUILT=1) ABSTRACT_STAGE=$(ABSTRACT_STAGE) SFH_TIMING_VIEW=1 VIEW_CORNER=fast VIEWS_DIR=$(VIEWS_DIR) LIB_FILES="$(LIB_FILES_FAST)" LOAD_DB=$< \
 	  $(PNR) -exit $(FLOW_DIR)/abstract.tcl 2>&1 | tee $(LOGS)/abstract_fast.log; test $${PIPESTATUS[0]} -eq 0
-
-# The ECO's paths at SS and FF, one session a corner, on the final
-# extraction
-eco-paths: $(RESULTS_DIR)/final.odb flow/eco_paths.tcl
-	CLOCK_TREE_BUILT=1 VIEW_CORNER=slow SPEF_FILE=$(RESULTS_DIR)/final.spef LOAD_DB=$< $(PNR) -exit $(FLOW_DIR)/eco_paths.tcl \
-	  > $(LOGS)/eco_paths_slow.log 2>&1 || { tail -20 $(LOGS)/eco_paths_slow.log; exit 1; }
-	CLOCK_TREE_BUILT=1 VIEW_CORNER=fast LIB_FILES="$(LIB_FILES_FAST)" MACRO_LIBS="$(MACRO_FAST_LIBS)" SPEF_FILE=$(RESULTS_DIR)/final.spef LOAD_DB=$< \
-	  $(PNR) -exit $(FLOW_DIR)/eco_paths.tcl > $(LOGS)/eco_paths_fast.log 2>&1 || { tail -20 $(LOGS)/eco_paths_fast.log; exit 1; }
 
 # Clock arrival at SS along the trunk, the gates and the partition branches,
 # on the routed level's own extraction

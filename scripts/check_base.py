@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks that a rebuilt ECO base equals the released layout it stands for.
+"""Checks that a layout rebuilt from a release's commit equals the release's own.
 
 The DEF must match byte for byte. A GDS stream carries the time of writing
 in its BGNLIB and BGNSTR records, so its digest is taken over every record

@@ -10,7 +10,7 @@ SCAN_STAGE ?= final
 FLAT_BUILD ?= build/flat
 FLAT_ARGS ?=
 
-.PHONY: checks check-latency check-fourstate check-slvt check-scan check-base checks-self-test
+.PHONY: checks check-latency check-fourstate check-slvt check-scan checks-self-test
 
 check-latency:
 	python3 scripts/check_latency.py --build $(CHECKS_BUILD)/latency
@@ -20,12 +20,6 @@ check-fourstate:
 
 check-slvt:
 	python3 scripts/check_slvt.py $(SLVT_NETLISTS)
-
-# The ECO's base, rebuilt from release 1.1's RTL, against that release's
-# layout
-BASE_LAYOUT ?= build/sainfoin_hd/base/layout
-check-base:
-	python3 scripts/check_base.py --def $(BASE_LAYOUT)/final.def --gds $(BASE_LAYOUT)/final.gds --sums flow/release_1.1.sums
 
 # Both levels run, and the target fails if either failed
 check-scan:
@@ -46,7 +40,7 @@ check-clocks:
 # Every check runs, and the target fails if any of them failed
 checks:
 	@failed=""; \
-	for check in check-base check-latency check-fourstate check-slvt check-scan check-flat-timing check-clocks; do \
+	for check in check-latency check-fourstate check-slvt check-scan check-flat-timing check-clocks; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
@@ -58,6 +52,15 @@ checks-self-test:
 	python3 scripts/check_fourstate.py --self-test --simulator '$(FOURSTATE_SIM)' --build $(CHECKS_BUILD)/fourstate
 	python3 scripts/check_slvt.py --self-test
 	python3 scripts/check_base.py --self-test
+	python3 scripts/power_table.py --self-test
 	python3 scripts/scan_shift.py --self-test --stage $(SCAN_STAGE) --simulator '$(SCAN_SIM)' --build $(SCAN_BUILD)
 	python3 scripts/flat_timing.py --self-test --build $(FLAT_BUILD)
 	python3 scripts/clock_check.py --self-test --build $(FLAT_BUILD)
+
+# Power of each level by report group, unit and cell class, from the
+# sign-off's power check
+.PHONY: power-tables
+power-tables:
+	python3 scripts/power_table.py build/signoff/sfh_ingress --def build/sfh_ingress/layout/final.def
+	python3 scripts/power_table.py build/signoff/sainfoin_hd --def build/sainfoin_hd/layout/final.def \
+	  --partition build/signoff/sfh_ingress/report.json --limits signoff/sainfoin_hd.limits.toml
