@@ -2,8 +2,7 @@ include = "signoff/sainfoin_hd.limits.toml"
 design = "design.json"
 
 # The layout stage to judge, its folder and the partition's views;
-# -D stage=3_place checks a placed database, and
-# -D layout=build/sainfoin_hd/respin/layout the respin from the new RTL
+# -D stage=3_place checks a placed database
 [vars]
 stage = "final"
 layout = "build/sainfoin_hd/layout"
@@ -14,13 +13,11 @@ synth = "build/sainfoin_hd/synth/sainfoin_hd.v"
 def = "$layout/$stage.def"
 gds = "$layout/$stage.gds"
 
-# Release 1.2 is a metal-only ECO on release 1.1's routed top, rebuilt from
-# release 1.1's RTL in its own folder: the base layers, ports, pins, outline
-# and clock tree stay as they were, and only spare cells take new wiring.
-[frozen]
-start = "build/sainfoin_hd/base/layout/final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the credit counter's saturation is a metal-only change on spare cells of the routed top"
+# Release 1.3's power goal: 12% below release 1.2's 128.1 mW on the
+# workload at TT
+[[goal]]
+figure = "power_mw"
+max = 112.5
 
 [[mode]]
 name = "func"

@@ -14,6 +14,12 @@ synth = "build/sfh_ingress/synth/sfh_ingress.v"
 def = "build/sfh_ingress/layout/$stage.def"
 gds = "build/sfh_ingress/layout/$stage.gds"
 
+# Release 1.3's power goal: 12% below release 1.2's 5.20 mW on the
+# workload at TT
+[[goal]]
+figure = "power_mw"
+max = 4.55
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sfh_ingress.func.sdc"]
