@@ -514,8 +514,9 @@ link's ``lnk_clk`` flops (a FIFO of 24 words alone holds 1,224) and six for
 its core group. The top has 58: the
 partitions' forty, passed through at ``scan_in[10p +: 10]``, seventeen for
 its own core group of about 15,200 flops and one for ``pclk``. In shift mode ``test_mode`` and
-``scan_en`` are 1, every clock port runs at 100 MHz and the clock gates are
-open. A shift leaves every register but these three undefined, so functional operation after a shift starts with
+``scan_en`` are 1, every clock port runs at 100 MHz and every gate ahead of
+a scanned register is open (the matched gates and the partitions' bank
+gates). The SRAM gates follow their enables, since no SRAM is scanned. A shift leaves every register but these three undefined, so functional operation after a shift starts with
 every reset (``rst_n``, ``presetn`` and each ``lnk_rst_n``).
 
 Protocol models

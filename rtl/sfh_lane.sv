@@ -8,7 +8,9 @@ module sfh_lane #(
 ) (
   input  logic        clk_fast,
   input  logic        clk_div2,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_fast_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        rst_div2_n,
   input  logic        test_enable,
 

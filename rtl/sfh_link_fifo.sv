@@ -116,9 +116,13 @@ module sfh_link_fifo #(
       .gclk        (word_clk[i])
     );
 
+    logic [50:0] word;
+
     always_ff @(posedge word_clk[i]) begin
-      memory[i] <= word_data;
+      word <= word_data;
     end
+
+    assign memory[i] = word;
   end
 
   // read side

@@ -67,9 +67,13 @@ module sfh_pair_buffer (
       .gclk        (entry_clk[i])
     );
 
+    logic [97:0] entry;
+
     always_ff @(posedge entry_clk[i]) begin
-      entries[i] <= entry_data;
+      entry <= entry_data;
     end
+
+    assign entries[i] = entry;
   end
 
   assign occupancy = (write_pointer.wrap == read_pointer_copy.wrap)

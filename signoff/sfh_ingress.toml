@@ -91,7 +91,7 @@ reason = "link FIFO pointers, Gray coded, each into a two-flop synchroniser on t
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_lane*.u_lane.u_fifo.memory*"]
+from = ["g_lane*.u_lane.u_fifo.g_word*"]
 reason = "FIFO words, read on clk_div2 only from slots that the synchronised write pointer has passed"
 
 [[crossing]]
