@@ -7,7 +7,9 @@ area, pins, timing, clocks and power. Each row below is a fault that a case
 showed, the fix that the specification now carries, and the test or run
 that covers it. A second reading of the plan later added the rows S1 to S5,
 and reading the interface description against the RTL after release 1.1
-added I1, a fault that no test had shown.
+added I1, a fault that no test had shown. The clock gating of release 1.3
+was reviewed on its own, against the specification's gated-bank table,
+which added G1 and G2.
 
 Bench runs are named by their plusargs (``test=resets`` is the run
 ``+test=resets`` of ``sfh_tb``).
@@ -227,3 +229,80 @@ Interface against the RTL
        with no beat between them, once idle and once mid-traffic, then
        exactly 255 beats with no further credit. The credit link model in Murphi and the Python
        model's credit tests.
+
+Clock gating of release 1.3
+---------------------------
+
+The gating was reviewed by someone who had no part in it, from the
+specification and the RTL of commit ``790fc36``, with short runs on that
+commit's routed layouts. These cases were worked through:
+
+=================================== ================================================= ==========
+case                                run or reading                                    result
+=================================== ================================================= ==========
+scan shift through gated banks      shift simulation of the routed netlists, all 10   pass
+                                    partition and 58 top chains; with 45 bank gates'
+                                    test enables tied low, 8 chains fail
+capture                             read from the RTL (scan_en low, banks load on     pass
+                                    their functional enables); not simulated
+one domain reset alone              old and new FIFO, pair buffer and both SRAM       pass
+                                    wrappers in lock step, 5 seeds, random link,
+                                    read-side and joint resets, 672,359 compares a
+                                    seed; with the reset term taken off the
+                                    enables, 141,089 mismatches (stale words)
+first access after each release     same bench, 191 FIFO and 209 pair buffer writes   pass
+                                    on the first edge after a release
+enable setup at SS                  timing of each gate's enable on the final         pass
+                                    layouts: FIFO +1,199.9 ps, pair buffer +1,075.2,
+                                    reorder write +432.3, reorder read +632.1,
+                                    lookup +622.2
+crossing registers, SS and FF       the project's flat clock check on both routed     pass
+                                    levels: worst crossing pair 25.7 / 17.3 ps
+insertion with the gates            same run: top registers at most 320.5 ps          pass
+                                    (clk_fast_gated), partition 312.5 ps
+write window superset               with the window cut below the writes,             pass
+                                    ``write_in_window`` fires 79 times in
+                                    ``test=workload``
+=================================== ================================================= ==========
+
+The reorder write gate's clock pin arrives about 80 ps ahead of the
+registers and the gate needs up to 89 ps of setup, which the +139 ps that
+the write decision had in release 1.2 would not have covered, so the gate
+takes the registered flit valid. A FIFO word's enable also rises with the
+link reset's asynchronous assertion, which can give a short pulse on that
+edge, but only to words that the reset clears on the following edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - In shift mode ``test_mode`` and ``scan_en`` are held at 1, so every
+       bank gate's test enable is a constant 1, and OpenSTA passes no clock
+       edge through such a gate. A timing session in that mode leaves the
+       3,428 gated registers of each partition unconstrained, which the
+       project's flat timing check reads without noticing. With
+       ``test_mode`` left free in a trial copy of the constraints, the
+       worst shift hold on them was +37.6 ps at SS and +12.5 ps at FF.
+     - medium
+     - Open. The sign-off's own timer times registers behind a gate with a
+       constant test enable, so the shift mode's sign-off figures include
+       them. The constraints stay as they are, since they are the
+       sign-off's, and the flat timing check's shift sessions are listed as
+       blind to these registers.
+     - The sign-off's shift mode at both levels. No own check yet.
+   * - G2
+     - Lint with ``-Wall`` gave three new warnings on the partition: the
+       FIFO and pair buffer arrays were driven from one process a word on
+       different clocks (MULTIDRIVEN), and the reset waiver no longer
+       covered the lane's core reset port (SYNCASYNCNET).
+     - low
+     - Each word and entry is a register of its own generate block, and the
+       waiver moved to the lane's port (commit ``88cd460``).
+     - ``-Wall`` lint of both levels: the partition is clean and the top
+       keeps its three earlier warnings.
