@@ -4,7 +4,12 @@ export DESIGN_NAME = sfh_ingress
 
 # floorplan
 export CORE_UTILIZATION = 62
-export CELL_AREA_GROWTH = 3
+# Room for what placement repair, the clock tree and hold repair add to the
+# scan netlist. Release 1.3's gated banks add 58 gates with tree branches
+# of their own, and a first layout at 3% grew 11.7% up to routing (66.6% of the
+# core). At 7% the core keeps the placed and the routed cells within 3
+# points of the target.
+export CELL_AREA_GROWTH = 7
 # 4 x 79.92 um of die and five gaps of 9.94 um fill the top's 369.36 um
 export CORE_WIDTH = 78.84
 export CORE_MARGIN = 0.54
@@ -46,3 +51,9 @@ export IMAGE_RESOLUTION = 0.1
 # leaves six for the core
 export SCAN_PORT_EDGE = north
 export SCAN_GROUPS = lnk_clk0:0-1 lnk_clk1:2-3 clk_fast,clk_div2,clk_div4:4-9
+
+# repair margins
+# Sign-off read the partition's worst hold at FF (an input path from the
+# lookup SRAM) 2 ps below the flow's final figure, so the partition repairs
+# hold to 15 ps to end at the flow's 12 ps in sign-off.
+export HOLD_MARGIN = 15
