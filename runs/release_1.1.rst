@@ -10,11 +10,9 @@ warning.
 Release run
 -----------
 
-Release 1.1 is commit ``277ff19``. A fresh clone of it was made at
-``/work/release_1.1``, beside the shared folder as the working checkout
-is, so that the sign-off's lock check judged the release too, with
-``build`` a link to an empty folder. It was built and signed off by these
-two commands alone::
+Release 1.1 is commit ``277ff19``. A fresh clone of it, with ``build`` a
+link to an empty folder, was built and signed off by these two commands
+alone, with the sign-off's lock check run (its result below)::
 
    make signoff RELEASE=1
    make handoff

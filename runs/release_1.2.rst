@@ -9,11 +9,9 @@ made on 64 spare cells (``runs/eco_1.2.rst``). The partition is release
 Release run
 -----------
 
-Release 1.2 is commit ``539aef6``. A fresh clone of it was made at
-``/work/release_1.2``, beside the shared folder as the working checkout
-is, so that the sign-off's lock check judged the release too, with
-``build`` a link to an empty folder. It was built and signed off by these
-two commands alone::
+Release 1.2 is commit ``539aef6``. A fresh clone of it, with ``build`` a
+link to an empty folder, was built and signed off by these two commands
+alone, with the sign-off's lock check run (its result below)::
 
    make signoff RELEASE=1
    make handoff

@@ -44,6 +44,13 @@ release 1.1 O, top              final        +36.7   0          +12.3  2.7% [1] 
 release 1.1 O, top              sign-off     +42.8   0          +12.2  2.7% [1]   0      369.36 x 153.36
 release 1.2 P, top (ECO)        sign-off     +42.9   0          +12.2  -- [5]     0      369.36 x 153.36
 respin Q, top                   final        +29.8   0          +12.0  22 edges   0      369.36 x 153.36
+respin R1, partition [6]        final        +104.7  0          +12.1  0          0      79.92 x 65.34
+respin R1, top                  final        +6.2    0          +13.0  83 edges   0      369.36 x 143.64
+respin R2, partition            sign-off     +42.3   0          +10.4  0          0      79.92 x 68.04
+respin R2, top                  final        +31.9   0          +14.7  92 edges   0      369.36 x 145.80
+release 1.3 R, partition        sign-off     +28.1   0          +14.7  0          0      79.92 x 68.04
+release 1.3 R, top              final        +34.5   0          +13.8  62 edges   0      369.36 x 145.80
+release 1.3 R, top              sign-off     +43.5   0          +13.3  -- [7]     0      369.36 x 145.80
 =============================== ============ ======= ========== ====== ========== ====== ==================
 
 [1] share of the die above capacity in the trial route (placement) or the
@@ -62,6 +69,12 @@ wrote but did not read back.
 patched nets were routed again by an incremental global route on the
 routed database, which reports no overflow of its own.
 
+[6] release 1.3's gated RTL at the partition's old area allowance of 3%;
+its routed cells filled 66.6% of the core. R2 has the 7% allowance, R the
+15 ps hold margin as well (``release_1.3.rst``).
+
+[7] the final row's first global route.
+
 From the full pass on, slack is at every corner (the worst of SS and FF for
 hold) with propagated clocks, from sign-off where the stage says so, and
 DRC counts the router's markers. The top's trial at 17.7 um was stopped
@@ -70,7 +83,7 @@ after five detailed-route iterations.
 Records: ``first_placement.rst``, ``top_floorplan.rst``, ``top_repeater.rst``,
 ``first_full_pass.rst``, ``coverage.rst``, ``top_closure.rst``,
 ``second_full_pass.rst``, ``closure.rst``, ``release_1.0.rst``,
-``release_1.1.rst``, ``eco_1.2.rst``. The partition of release 1.1 is the
+``release_1.1.rst``, ``eco_1.2.rst``, ``power_1.3.rst``, ``release_1.3.rst``. The partition of release 1.1 is the
 same in runs M to Q. The closure
 runs A to G use the full pass's netlists and routed partition. Run A was
 stopped after detailed routing, so its slack is the global route's. Run F
