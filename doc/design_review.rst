@@ -290,12 +290,17 @@ edge, but only to words that the reset clears on the following edges.
        ``test_mode`` left free in a trial copy of the constraints, the
        worst shift hold on them was +37.6 ps at SS and +12.5 ps at FF.
      - medium
-     - Open. The sign-off's own timer times registers behind a gate with a
-       constant test enable, so the shift mode's sign-off figures include
-       them. The constraints stay as they are, since they are the
-       sign-off's, and the flat timing check's shift sessions are listed as
-       blind to these registers.
-     - The sign-off's shift mode at both levels. No own check yet.
+     - Open for the project's flat timing and hand-off checks, which read
+       the shift constraints in OpenSTA and so leave these registers
+       untimed. The sign-off times them: in release 1.3's
+       sign-off of both levels, the constrained check found no register
+       clock pin without a clock and no unconstrained endpoint in shift
+       mode, and its shift slack passed at SS, TT and FF (the partition's
+       worst shift setup path starts at a gated FIFO word). The
+       constraints stay as they are, since they are the sign-off's.
+     - The sign-off's constrained and slack checks in shift mode, release
+       1.3 run (``runs/release_1.3.rst``). The hand-off check fails on
+       these 3,428 endpoints in that run, and stays on the pending list.
    * - G2
      - Lint with ``-Wall`` gave three new warnings on the partition: the
        FIFO and pair buffer arrays were driven from one process a word on

@@ -30,6 +30,18 @@ cells, of which the ECO used 64 at the top, and the paths from the
 ``arr{j}_credit`` inputs, which now pass the patch (the flow's slack of
 ``arr_clk`` at SS went from +1,302.5 to +1,301.8 ps).
 
+Release 1.3 is a respin from new RTL (run R, ``runs/release_1.3.rst``):
+the link FIFO words, the pair buffer entries and the lookup and reorder
+SRAM clocks are gated, for power. The ports, their order, edges and layers
+are release 1.2's, and so is the function at the ports, cycle for cycle.
+The die is 9.72 um lower, 369.36 x 145.80 um (53,852.7 um2), because the
+gated partitions need less area (79.92 x 68.04 um). The SRAM row and the
+north strip move down with it (lookup SRAMs at y = 79.824 um, reorder
+SRAMs at y = 88.224 um), the north pins stand on the lower north edge, and
+the west pins, spread over the height, move. On the workload at TT the
+block takes 75.9 mW in place of 128.1. The hand-off views of release
+1.3 hold its own positions, and the tables below stay run O's.
+
 Measured figures below are those of run O, the layout of release 1.1, in
 which both levels were built again from synthesis with the same RTL as
 release 1.0, a new clock tree at the top and spare cells. Where a figure

@@ -623,6 +623,13 @@ registers. The second full pass, with the same RTL, new partition
 constraints and the partition's timing views on extracted wires, gives
 21,401 and 65,018 cells.
 
+Release 1.3 clocks each link FIFO word and pair buffer entry through a
+gate of its own, in place of the hold multiplexers that kept their value
+(section Clocking). Synthesis then gives 14,486 cells for the partition,
+with 5,838 registers, and 65,774 for the top, with 15,437. The FIFO depth
+is already the largest accepted, so the partition's planned size is
+corrected to 14,500 cells, and the whole block's to about 123,700.
+
 Floorplan
 ---------
 
@@ -658,6 +665,13 @@ synthesis gave 10,292 um2 of cells with scan flops (13,482 um2 with the
 growth), so the strip came to 22.03 um and the die to 369.36 x 153.36 um
 (56,644.9 um2), and the routed levels fill 64.5% and 53.4%
 (``runs/second_full_pass.rst``).
+
+Release 1.3's gated partition needs less area, 3,043 um2 of cells with
+scan flops against 3,606. Its allowance for the tree and repair goes from
+3% to 7%, since the gates bring branches of their own, and the partition
+comes to 79.92 x 68.04 um. The die is then 369.36 x 145.80 um (53,852.7
+um2), and the routed levels fill 63.6% of the partition's core and
+54.5% of the top's free area (``runs/release_1.3.rst``).
 
 ======================= ============== ================
 item                    partition      top
