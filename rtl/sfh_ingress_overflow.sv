@@ -53,12 +53,30 @@ module sfh_ingress_overflow (
     .value    (count)
   );
 
-  always_ff @(posedge lnk_clk) begin
-    if (!lnk_rst_n) begin
-      count_gray <= '0;
-    end else begin
-      count_gray <= count ^ (count >> 1);
+  // The copy steps towards the count's Gray code one bit an edge, the highest
+  // differing bit first, so it never changes in more than one bit, also when
+  // a clear or a reset drops the count. Counting up it follows at once; after
+  // a clear it walks down to the new count within 32 edges, and a read in
+  // that time gets a value between the new count and the old. It has no
+  // reset for the same reason.
+  logic [31:0] count_target;
+  logic [31:0] count_differ;
+  logic [31:0] count_step;
+
+  assign count_target = count ^ (count >> 1);
+  assign count_differ = count_target ^ count_gray;
+
+  always_comb begin
+    count_step = '0;
+    for (int i = 31; i >= 0; i--) begin
+      if (count_differ[i] && count_step == '0) begin
+        count_step[i] = 1'b1;
+      end
     end
+  end
+
+  always_ff @(posedge lnk_clk) begin
+    count_gray <= count_gray ^ count_step;
   end
 
   sfh_sync #(.WIDTH(32)) u_count_sync (

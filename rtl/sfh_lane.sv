@@ -72,24 +72,59 @@ module sfh_lane #(
     .rst_out_n (div2_link_rst_n)
   );
 
-  assign read_rst_n = div2_link_rst_n && rst_div2_n;
+  // The read side leaves reset only once it has seen the write pointer at its
+  // start, because that pointer has a synchronous reset and is cleared only by
+  // a lnk_clk edge. The sample it judges is taken two clk_div2 edges after the
+  // reset inputs are released, so it cannot predate the reset.
+  logic reset_released;
+  logic reset_seen;
+  logic write_cleared;
+  logic write_at_start;
 
-  // The write side waits for the read side too, so that the link takes no
-  // word while either side of its FIFO is in reset.
+  assign reset_released = div2_link_rst_n && rst_div2_n;
+
+  always_ff @(posedge clk_div2) begin
+    if (!reset_released) begin
+      reset_seen <= 1'b0;
+      write_cleared <= 1'b0;
+    end else begin
+      reset_seen <= 1'b1;
+      if (reset_seen && write_at_start) begin
+        write_cleared <= 1'b1;
+      end
+    end
+  end
+
+  assign read_rst_n = reset_released && write_cleared;
+
+  // The write side waits for the read side, so that the link takes no word
+  // while either side of its FIFO is in reset. Its synchroniser is cleared by
+  // the write side's own resets, so a read_ready from before the reset cannot
+  // release it.
   logic read_ready;
+  /* verilator lint_off SYNCASYNCNET */
+  logic write_hold_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic read_ready_stage;
   logic read_ready_lnk;
 
   always_ff @(posedge clk_div2) begin
     read_ready <= read_rst_n;
   end
 
-  sfh_sync u_read_ready_lnk (
-    .clk (lnk_clk),
-    .d   (read_ready),
-    .q   (read_ready_lnk)
-  );
+  assign write_hold_n = lnk_link_rst_n && lnk_core_rst_n;
 
-  assign write_rst_n = lnk_link_rst_n && lnk_core_rst_n && read_ready_lnk;
+  always_ff @(posedge lnk_clk or negedge write_hold_n) begin
+    if (!write_hold_n) begin
+      read_ready_stage <= 1'b0;
+      read_ready_lnk <= 1'b0;
+    end else begin
+      read_ready_stage <= read_ready;
+      read_ready_lnk <= read_ready_stage;
+    end
+  end
+
+  assign write_rst_n = write_hold_n && read_ready_lnk;
 
   // link FIFO
   logic        active;
@@ -115,7 +150,8 @@ module sfh_lane #(
     .out_valid   (fifo_valid),
     .out_discard (fifo_discard),
     .out_word    (fifo_word),
-    .next_stamp  (fifo_next_stamp)
+    .next_stamp  (fifo_next_stamp),
+    .write_at_start (write_at_start)
   );
 
   // stamp check

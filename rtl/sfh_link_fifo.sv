@@ -21,7 +21,8 @@ module sfh_link_fifo #(
   output logic        out_valid,
   output logic        out_discard,
   output logic [50:0] out_word,
-  output logic [11:0] next_stamp
+  output logic [11:0] next_stamp,
+  output logic        write_at_start
 );
 
   localparam int INDEX_W = $clog2(DEPTH);
@@ -139,6 +140,7 @@ module sfh_link_fifo #(
   );
 
   assign available = write_gray_sync != read_gray;
+  assign write_at_start = write_gray_sync == to_gray('0);
   assign next_stamp = memory[read_slot][47:36];
   assign take = available && (room || !active);
 

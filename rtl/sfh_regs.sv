@@ -119,7 +119,6 @@ module sfh_regs (
     if (!rst_n) begin
       state_q <= WAIT_IDLE;
       acknowledge_q <= 1'b0;
-      error_q <= 1'b0;
     end else begin
       case (state_q)
         WAIT_IDLE: begin
@@ -135,7 +134,6 @@ module sfh_regs (
         end
 
         DECODE: begin
-          error_q <= refused;
           state_q <= request_sync ? FETCH : IDLE;
         end
 
@@ -259,10 +257,14 @@ module sfh_regs (
     end
   end
 
+  // The response has no core reset. A core reset can clear the acknowledge
+  // after the APB side has seen it, and the APB side then still takes the
+  // response it was raised for.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rdata_q <= '0;
-    end else if (state_q == ANSWER) begin
+    if (rst_n && state_q == DECODE) begin
+      error_q <= refused;
+    end
+    if (rst_n && state_q == ANSWER) begin
       rdata_q <= read_value;
     end
   end

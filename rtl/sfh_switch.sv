@@ -143,6 +143,7 @@ module sfh_switch
   logic [1:0][11:0] input_mark_next;
 
   logic [1:0] absorb;
+  logic [1:0] advance;
   logic [1:0] horizon_in;
   logic [1:0] horizon_covered;
 
@@ -151,7 +152,10 @@ module sfh_switch
     logic       take_horizon;
 
     assign absorb[i] = run_q && head_valid[i] && head_kind[i] == KIND_WATERMARK;
-    assign input_mark_next[i] = run_start ? start_prev : absorb[i] ? head_data[i][11:0] : input_mark[i];
+    // A watermark older than the stored one, as a rejoin after a link reset
+    // can send, leaves the stored one as it is.
+    assign advance[i] = absorb[i] && stamp_newer(head_data[i][11:0], input_mark[i]);
+    assign input_mark_next[i] = run_start ? start_prev : advance[i] ? head_data[i][11:0] : input_mark[i];
     assign horizon_in[i] = absorb[i] && head_data[i][24];
     assign horizon_covered[i] = input_horizon_valid[i] && !stamp_newer(input_horizon[i], switch_mark);
     assign take_horizon = !input_horizon_valid[i] || stamp_newer(head_data[i][23:12], input_horizon[i]);
@@ -187,25 +191,38 @@ module sfh_switch
     end
   end
 
-  // Upstream watermarks never move back, which lets the due test below
+  // Stored input watermarks never move back, which lets the due test below
   // compare for inequality only.
   for (genvar i = 0; i < 2; i++) begin : g_mark_check
     a_input_forward: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      absorb[i] && !run_start |-> !stamp_newer(input_mark[i], head_data[i][11:0]));
+      !run_start |-> !stamp_newer(input_mark[i], input_mark_next[i]));
   end
 
   // switch watermark
   // Which input holds the older mark is registered from the next marks, so
-  // that the oldest-mark select is settled early in the cycle.
+  // that the oldest-mark select is settled early in the cycle. Each pair of
+  // candidates is compared beside the advance test, not after it.
   logic        one_older;
   logic        oldest_one;
   logic [11:0] oldest_mark;
+  logic        one_older_next;
+
+  always_comb begin
+    case (advance)
+      2'b01: one_older_next = stamp_newer(head_data[0][11:0], input_mark[1]);
+      2'b10: one_older_next = stamp_newer(input_mark[0], head_data[1][11:0]);
+      2'b11: one_older_next = stamp_newer(head_data[0][11:0], head_data[1][11:0]);
+      default: one_older_next = one_older;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       one_older <= 1'b0;
+    end else if (run_start) begin
+      one_older <= 1'b0;
     end else begin
-      one_older <= stamp_newer(input_mark_next[0], input_mark_next[1]);
+      one_older <= one_older_next;
     end
   end
 

@@ -100,7 +100,7 @@ reason = "APB four-phase handshake: request and acknowledge levels, each into a 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.addr_q", "u_apb.write_q", "u_apb.wdata_q", "u_regs.rdata_q", "u_regs.error_q"]
-reason = "APB address, direction, write data and response, held stable while the synchronised request or acknowledge is up"
+reason = "APB address, direction, write data and response, held stable while the synchronised request or acknowledge is up; the response registers have no core reset, so they hold through one"
 
 [[crossing]]
 scheme = "reset"

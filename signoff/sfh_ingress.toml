@@ -92,12 +92,12 @@ reason = "link FIFO pointers, Gray coded, each into a two-flop synchroniser on t
 [[crossing]]
 scheme = "qualified"
 from = ["g_lane*.u_lane.u_fifo.g_word*"]
-reason = "FIFO words, read on clk_div2 only from slots that the synchronised write pointer has passed"
+reason = "FIFO words, read on clk_div2 only from slots that the synchronised write pointer has passed; after a reset the read side waits until it has seen that pointer cleared"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_regs.g_link*.u_overflow.count_gray"]
-reason = "OVERFLOW count, Gray coded on lnk_clk, into a two-flop synchroniser on clk_div4"
+reason = "OVERFLOW count, Gray coded on lnk_clk, into a two-flop synchroniser on clk_div4; the copy steps one bit an edge towards the count, also on a clear or a reset, so it never changes in more than one bit"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -107,7 +107,7 @@ reason = "OVERFLOW clear, a toggle on clk_div4, into a two-flop synchroniser on 
 [[crossing]]
 scheme = "reset"
 from = ["g_lane[*].u_lane.read_ready"]
-reason = "the FIFO's read side out of reset, a clk_div2 register, into a two-flop lnk_clk synchroniser that holds the write side in reset until the read side is ready"
+reason = "the FIFO's read side out of reset, a clk_div2 register, into a two-flop lnk_clk synchroniser that the write side's own resets clear and that holds the write side in reset until the read side is ready; the read side leaves reset only once it has seen the write pointer at its start"
 
 [[crossing]]
 scheme = "reset"
