@@ -2,6 +2,7 @@
 """Clock insertion delay, skew and crossing-pair arrival of the routed clock trees, flat across the levels."""
 
 import argparse
+import re
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -22,16 +23,63 @@ INSERTION_TARGETS = {
 INSERTION_CORNER = "SS"
 LIMITS = {"skew": 80.0, "boundary skew": 100.0, "crossing": 80.0, "crossing between levels": 100.0}
 LEVEL_PAIRS = ["top-top", "partition-partition", "top-partition"]
+SOURCE_COMMAND = re.compile(r"^source\s+(\S+)\s*$")
+DEFINITION = re.compile(r"^(create_clock|create_generated_clock)\s.*-name\s+(\w+)\s")
 
 
-def arrivals(session):
+def defined_clocks(design, mode):
+    """Every clock with a source object that the session's constraints create,
+    in the order of definition, with the file and line of each."""
+    clocks = {}
+    files = [Path(design.sdc[mode])] + [Path(overlay) for overlay in design.overlays]
+    while files:
+        path = files.pop(0)
+        if not path.is_absolute():
+            path = ROOT / path
+        if not path.is_file():
+            raise SessionError(f"constraints {path} not found")
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            code = line.rstrip()
+            if code.lstrip().startswith("#"):
+                continue
+            where = f"{path.relative_to(ROOT) if path.is_relative_to(ROOT) else path}:{number}"
+
+            # Sourced constraints of the project; the sign-off helper defines no clock
+            sourced = SOURCE_COMMAND.match(code)
+            if sourced:
+                target = Path(sourced.group(1))
+                if not target.is_absolute() or target.is_relative_to(ROOT):
+                    files.append(target)
+                continue
+
+            # A definition inside a loop or proc, or built from variables, is
+            # refused rather than guessed at.
+            if "create_clock" not in code and "create_generated_clock" not in code:
+                continue
+            definition = DEFINITION.match(code + " ")
+            if not definition or "$" in code or ";" in code or code.endswith("\\"):
+                raise SessionError(f"{where}: clock definition that the check cannot read: {code.strip()}")
+            command, name = definition.groups()
+            if command == "create_clock" and "[" not in code:
+                continue
+            clocks.setdefault(name, where)
+    return clocks
+
+
+def arrivals(lines):
     """Mean of early and late arrival per register clock pin and clock, with
     the pin's level; macro pins apart."""
     registers = {}
     macros = {}
-    for pin, level, clock, edge, kind, early, late in session.table("clocks.tsv"):
-        entry = (level, (float(early) + float(late)) / 2)
-        (registers if kind == "register" else macros)[(pin, clock)] = entry
+    for number, fields in enumerate(lines, 1):
+        try:
+            pin, level, clock, edge, kind, early, late = fields
+            time = (float(early) + float(late)) / 2
+        except ValueError:
+            raise SessionError(f"clocks.tsv row {number} cannot be read: " + " ".join(fields))
+        if kind not in ("register", "macro") or edge not in ("rise", "fall"):
+            raise SessionError(f"clocks.tsv row {number} cannot be read: " + " ".join(fields))
+        (registers if kind == "register" else macros)[(pin, clock)] = (level, time)
     return registers, macros
 
 
@@ -48,51 +96,93 @@ def level_pair(launch_level, capture_level):
     return "top-partition"
 
 
-def measure(session, limits):
-    """Rows of the skew table, insertion rows, crossing rows, figures and misses."""
-    registers, macros = arrivals(session)
+def skew_row(clock, scope, count, times, limit):
+    low, mean, high = spread(times)
+    verdict = "missed" if high - low > limit else "met"
+    return (clock, scope, count, low, mean, high, high - low, limit, verdict)
+
+
+def measure(session, limits, expected=None):
+    """Rows of the skew table, insertion rows, crossing rows, figures and
+    misses. expected gives, per level, the clocks that must reach registers
+    there."""
+    registers, macros = arrivals(session.table("clocks.tsv"))
+    defined = defined_clocks(session.design, session.mode)
+    expected = expected or {}
     level_name = {"top": session.design.top}
     groups = defaultdict(list)
     for (pin, clock), (level, time) in registers.items():
         groups[(clock, level)].append(time)
-    clocks = sorted({clock for clock, _ in groups})
-    instances = sorted({level for _, level in groups if level != "top"})
+    found = {clock for clock, _ in groups}
+    clocks = list(defined) + sorted(found - set(defined))
+    instances = sorted(({level for _, level in groups} | set(expected)) - {"top"})
     flat = bool(instances)
 
     rows = []
     figures = {}
     misses = []
     prefix = f"clock_{session.design.top}_{session.corner}"
+    if not registers:
+        misses.append("no register clock pin found")
+    for clock in sorted({clock for names in expected.values() for clock in names} - set(defined)):
+        rows.append((clock, "-", "0", None, None, None, None, limits["skew"], "not defined"))
+        misses.append(f"{clock} is not defined by the constraints")
+
     for clock in clocks:
-        core = clock in flat_session.CORE_CLOCKS
+        if clock not in defined:
+            misses.append(f"{clock} reaches registers but has no clock definition that the check read")
+        levels = [level for level in ["top"] + instances if groups.get((clock, level))]
+        if not levels:
+            if clock in flat_session.FORWARDED_CLOCKS:
+                rows.append((clock, "-", "0", None, None, None, None, None, "forwarded, no register"))
+            else:
+                rows.append((clock, "-", "0", None, None, None, None, limits["skew"], "no register"))
+                misses.append(f"{clock} reaches no register clock pin")
+            continue
+
+        # Within each level
         worst_instance = None
-        worst_boundary = None
         for level in ["top"] + instances:
+            times = groups.get((clock, level))
+            name = level_name.get(level, level)
+            if not times:
+                if clock in expected.get(level, []) and clock in defined:
+                    rows.append((clock, name, "0", None, None, None, None, limits["skew"], "no register"))
+                    misses.append(f"{clock} reaches no register in {name}")
+                continue
+            row = skew_row(clock, name, str(len(times)), times, limits["skew"])
+            rows.append(row)
+            if row[-1] == "missed":
+                misses.append(f"{clock} skew in {name} {row[6]:.1f} ps over {limits['skew']:.0f} ps")
+            if level == "top":
+                figures[f"{prefix}_{clock}_top_skew_ps"] = row[6]
+            elif worst_instance is None or row[6] > worst_instance:
+                worst_instance = row[6]
+        if worst_instance is not None:
+            figures[f"{prefix}_{clock}_partition_skew_ps"] = worst_instance
+
+        # Across the boundary, the top's registers with each instance's
+        # A link clock has no register at the top, so its figure there is the
+        # spread of its one instance, still counted from the top's port.
+        if not flat:
+            continue
+        top_times = groups.get((clock, "top"), [])
+        worst_boundary = None
+        for level in instances:
             times = groups.get((clock, level))
             if not times:
                 continue
-            low, mean, high = spread(times)
-            limit = limits["skew"] if core else None
-            rows.append((clock, level_name.get(level, level), len(times), low, mean, high, high - low, limit))
-            if limit is not None and high - low > limit:
-                misses.append(f"{clock} skew in {level_name.get(level, level)} {high - low:.1f} ps over {limit:.0f} ps")
-            if level == "top":
-                figures[f"{prefix}_{clock}_top_skew_ps"] = high - low
-            elif worst_instance is None or high - low > worst_instance:
-                worst_instance = high - low
-
-            if level != "top" and groups.get((clock, "top")):
-                union = times + groups[(clock, "top")]
-                low, mean, high = spread(union)
-                limit = limits["boundary skew"] if core else None
-                rows.append((clock, f"top + {level}", len(union), low, mean, high, high - low, limit))
-                if limit is not None and high - low > limit:
-                    misses.append(f"{clock} skew across the boundary of {level} {high - low:.1f} ps over {limit:.0f} ps")
-                if worst_boundary is None or high - low > worst_boundary:
-                    worst_boundary = high - low
-        if worst_instance is not None:
-            figures[f"{prefix}_{clock}_partition_skew_ps"] = worst_instance
-        if worst_boundary is not None:
+            row = skew_row(clock, f"top + {level}", f"{len(top_times)}+{len(times)}", top_times + times,
+                           limits["boundary skew"])
+            rows.append(row)
+            if row[-1] == "missed":
+                misses.append(f"{clock} skew across the boundary of {level} {row[6]:.1f} ps over "
+                              f"{limits['boundary skew']:.0f} ps")
+            if worst_boundary is None or row[6] > worst_boundary:
+                worst_boundary = row[6]
+        if worst_boundary is None:
+            rows.append((clock, "top + partitions", f"{len(top_times)}+0", None, None, None, None, None, "top only"))
+        else:
             figures[f"{prefix}_{clock}_boundary_skew_ps"] = worst_boundary
 
     # Insertion per clock and level, all partition instances together
@@ -125,7 +215,7 @@ def measure(session, limits):
         macro_groups[clock].append(time)
     for clock, times in sorted(macro_groups.items()):
         low, mean, high = spread(times)
-        macro_rows.append((clock, "SRAM clock pins", len(times), low, mean, high, high - low, None))
+        macro_rows.append((clock, "SRAM clock pins", str(len(times)), low, mean, high, high - low, None, "not judged"))
 
     # Register pairs on crossings, per clock pair and level pair
     crossings = {}
@@ -170,6 +260,46 @@ def crossing_order(key):
     return launch_clock, capture_clock, LEVEL_PAIRS.index(levels)
 
 
+def judge(session, limits, expected):
+    """measure() with the misses that make the session's arrivals untrustworthy."""
+    rows, insertion, crossings, figures, misses = measure(session, limits, expected)
+    misses = flat_session.soundness(session) + misses
+    missing = session.rows("arrivals_missing")
+    if not missing or int(missing[0][0]):
+        misses.append("register clock pins without a propagated arrival: " + (missing[0][0] if missing else "no count"))
+    return rows, insertion, crossings, figures, misses
+
+
+def number(value, digits=1):
+    return "-" if value is None else f"{value:.{digits}f}"
+
+
+def table(rows, insertion, crossings):
+    lines = [f"  {'clock':15} {'registers':22} {'count':>9} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7} "
+             f"{'limit':>6}  verdict"]
+    for clock, scope, count, low, mean, high, skew, limit, verdict in rows:
+        lines.append(f"  {clock:15} {scope:22} {count:>9} {number(low):>7} {number(mean):>7} {number(high):>7} "
+                     f"{number(skew):>7} {number(limit, 0):>6}  {verdict}")
+
+    lines.append(f"  {'insertion':15} {'level':22} {'count':>9} {'mean':>7} {'max':>7} {'target':>7}  verdict")
+    for clock, scope, count, mean, high, target, verdict in insertion:
+        target_text = f"{target}" if target is not None else "-"
+        lines.append(f"  {clock:15} {scope:22} {count:9d} {mean:7.1f} {high:7.1f} {target_text:>7}  {verdict}")
+
+    if not crossings:
+        lines.append("  no register pair on a crossing among the core clocks")
+        return lines
+    lines.append(f"  {'launch':15} {'capture':15} {'levels':19} {'pairs':>6} {'over':>5} {'worst':>7} "
+                 f"{'limit':>6}  registers")
+    for key in sorted(crossings, key=crossing_order):
+        launch_clock, capture_clock, levels = key
+        entry = crossings[key]
+        difference, limit, start, capture = entry["worst"]
+        lines.append(f"  {launch_clock:15} {capture_clock:15} {levels:19} {entry['pairs']:6d} {entry['over']:5d} "
+                     f"{difference:7.1f} {limit:6.0f}  {start} -> {capture}")
+    return lines
+
+
 def report(level, results, build, limits):
     lines = []
     passed = True
@@ -182,41 +312,14 @@ def report(level, results, build, limits):
         kept = ", kept from an earlier run of the same inputs" if session.reused else ""
         lines.append(f"  session {session.seconds:.0f} s{kept}, {session.folder}")
         try:
-            rows, insertion, crossings, figures, misses = measure(session, limits)
+            rows, insertion, crossings, figures, misses = judge(session, limits, flat_session.REGISTER_CLOCKS[level])
         except (SessionError, ValueError) as error:
             lines.append(f"FAIL {error}")
             passed = False
             continue
-        misses = flat_session.soundness(session) + misses
-        missing = session.rows("arrivals_missing")
-        if not missing or int(missing[0][0]):
-            misses.append("register clock pins without a propagated arrival: " + (missing[0][0] if missing else "no count"))
-        if not rows:
-            misses.append("no register clock pin found")
-
-        lines.append(f"  {'clock':15} {'registers':22} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7} "
-                     f"{'limit':>6}")
-        for clock, scope, count, low, mean, high, skew, limit in rows:
-            limit_text = f"{limit:.0f}" if limit is not None else "-"
-            lines.append(f"  {clock:15} {scope:22} {count:6d} {low:7.1f} {mean:7.1f} {high:7.1f} {skew:7.1f} "
-                         f"{limit_text:>6}")
-
-        lines.append(f"  {'insertion':15} {'level':22} {'count':>6} {'mean':>7} {'max':>7} {'target':>7}  verdict")
-        for clock, scope, count, mean, high, target, verdict in insertion:
-            target_text = f"{target}" if target is not None else "-"
-            lines.append(f"  {clock:15} {scope:22} {count:6d} {mean:7.1f} {high:7.1f} {target_text:>7}  {verdict}")
-
-        if crossings:
-            lines.append(f"  {'launch':15} {'capture':15} {'levels':19} {'pairs':>6} {'over':>5} {'worst':>7} "
-                         f"{'limit':>6}  registers")
-            for key in sorted(crossings, key=crossing_order):
-                launch_clock, capture_clock, levels = key
-                entry = crossings[key]
-                difference, limit, start, capture = entry["worst"]
-                lines.append(f"  {launch_clock:15} {capture_clock:15} {levels:19} {entry['pairs']:6d} {entry['over']:5d} "
-                             f"{difference:7.1f} {limit:6.0f}  {start} -> {capture}")
-        else:
-            lines.append("  no register pair on a crossing among the core clocks")
+        lines += table(rows, insertion, crossings)
+        if level == flat_session.BLOCK:
+            lines.append("  boundary skew not judged: the partition alone")
         for name, value in figures.items():
             lines.append(f"FIGURE {name} {value:.1f}")
         for miss in misses:
@@ -251,35 +354,65 @@ def case_design(sdc):
         block_spef={corner: timing_cases / "pair_block.spef" for corner in flat_session.CORNERS})
 
 
+def case_clocks(top, blocks):
+    return {"top": top, "u_block0": blocks, "u_block1": blocks}
+
+
+PAIR_CLOCKS = case_clocks(["clk_fast", "clk_div2"], ["clk_fast"])
+
 SELF_TEST_CASES = [
-    ("clean", case_design(CASES / "flat_timing/pair_top.sdc"), None),
-    ("capture clock late", case_design(CASES / "clocks/pair_top.late_capture.sdc"), "apart by more than their limit"),
-    ("one clock on both trees", case_design(CASES / "clocks/pair_top.one_clock.sdc"), "skew"),
-    ("constraints missing", case_design(CASES / "clocks/pair_top.never_written.sdc"), "missing input"),
-    ("clk_fast insertion over its target", case_design(CASES / "clocks/pair_top.late_trees.sdc"),
+    ("clean", case_design(CASES / "flat_timing/pair_top.sdc"), PAIR_CLOCKS, None),
+    ("capture clock late", case_design(CASES / "clocks/pair_top.late_capture.sdc"), PAIR_CLOCKS,
+     "apart by more than their limit"),
+    ("one clock on both trees", case_design(CASES / "clocks/pair_top.one_clock.sdc"), None, "skew"),
+    ("constraints missing", case_design(CASES / "clocks/pair_top.never_written.sdc"), None, "missing input"),
+    ("clk_fast insertion over its target", case_design(CASES / "clocks/pair_top.late_trees.sdc"), PAIR_CLOCKS,
      "clk_fast insertion at the top's registers"),
+    ("lnk_clk0 tree late at the capture register", case_design(CASES / "clocks/pair_top.late_link.sdc"),
+     case_clocks(["lnk_clk0"], ["lnk_clk0"]), "lnk_clk0 skew in pair_top"),
+    ("pclk 83 ps late at the capture register", case_design(CASES / "clocks/pair_top.late_pclk.sdc"),
+     case_clocks(["pclk"], ["pclk"]), "pclk skew in pair_top"),
+    ("link clock without registers", case_design(CASES / "clocks/pair_top.no_registers.sdc"), PAIR_CLOCKS,
+     "lnk_clk1 reaches no register clock pin"),
+    ("link clock expected but not defined", case_design(CASES / "flat_timing/pair_top.sdc"),
+     case_clocks(["clk_fast", "clk_div2"], ["clk_fast", "lnk_clk1"]), "lnk_clk1 is not defined by the constraints"),
+    ("clocks defined in a loop", case_design(CASES / "clocks/pair_top.loop_clocks.sdc"), PAIR_CLOCKS,
+     "clock definition that the check cannot read"),
+]
+
+# Arrival tables, read without a session
+TABLE_CASES = [
+    ("arrival row cut short", CASES / "clocks/clocks.short_row.tsv", "row 3 cannot be read"),
 ]
 
 
 def self_test(build, threads):
-    passed = True
-    for name, design, expected in SELF_TEST_CASES:
+    outcomes = []
+    for name, design, expected_clocks, expected in SELF_TEST_CASES:
         print(f"== self-test: {name}")
         try:
             session = flat_session.run(name.replace(" ", "_"), design, "SS", "func", build, threads, 300, fresh=True)
-            rows, insertion, crossings, figures, misses = measure(session, LIMITS)
-            misses = flat_session.soundness(session) + misses
-            for clock, scope, count, low, mean, high, skew, limit in rows:
-                print(f"  {clock} {scope}: {count} registers, {low:.1f} to {high:.1f} ps")
-            for clock, scope, count, mean, high, target, verdict in insertion:
-                print(f"  {clock} insertion, {scope}: greatest {high:.1f} ps, target {target} ps, {verdict}")
-            for key in sorted(crossings, key=crossing_order):
-                entry = crossings[key]
-                print(f"  {key[0]} -> {key[1]} ({key[2]}): {entry['pairs']} pairs, worst {entry['worst'][0]:.1f} ps")
+            rows, insertion, crossings, figures, misses = judge(session, LIMITS, expected_clocks)
+            print("\n".join(table(rows, insertion, crossings)))
         except SessionError as error:
             misses = [str(error)]
         for miss in misses:
-            print(f"  {miss}")
+            print(f"  miss: {miss}")
+        outcomes.append((name, misses, expected))
+
+    for name, path, expected in TABLE_CASES:
+        print(f"== self-test: {name}")
+        try:
+            arrivals([line.split("\t") for line in path.read_text().splitlines() if line])
+            misses = []
+        except SessionError as error:
+            misses = [str(error)]
+        for miss in misses:
+            print(f"  miss: {miss}")
+        outcomes.append((name, misses, expected))
+
+    passed = True
+    for name, misses, expected in outcomes:
         good = not misses if expected is None else any(expected in miss for miss in misses)
         if not good:
             print(f"self-test: {name} gave {misses or 'a pass'}, expected " + (f"a miss on {expected}" if expected else "a pass"))

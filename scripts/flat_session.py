@@ -18,6 +18,19 @@ BLOCK = "sfh_ingress"
 CORNERS = ["SS", "FF"]
 MODES = ["func", "shift"]
 CORE_CLOCKS = ["clk_fast", "clk_fast_gated", "clk_div2", "clk_div4"]
+
+# Clocks with registers in each level of a session, by the top's names
+# Partition p takes clk_fast_gated on its clk_fast port and links 2p and 2p+1
+# on its lnk_clk0 and lnk_clk1. The top itself holds no link clock register.
+REGISTER_CLOCKS = {
+    TOP: {"top": CORE_CLOCKS + ["pclk"],
+          **{f"u_part{part}": ["clk_fast_gated", "clk_div2", "clk_div4", f"lnk_clk{2 * part}", f"lnk_clk{2 * part + 1}"]
+             for part in range(4)}},
+    BLOCK: {"top": ["clk_fast", "clk_div2", "clk_div4", "lnk_clk0", "lnk_clk1"]},
+}
+
+# Clocks that leave through a port and reach no register in the chip
+FORWARDED_CLOCKS = ["arr_clk"]
 SRAM_LIBERTY = ["fakeram_256x64.lib", "fakeregfile_128x64.lib"]
 
 
