@@ -370,6 +370,11 @@ def annotate(data_files, source_root, out):
         raise CoverageError("verilator_coverage could not annotate the sources")
 
 
+def failed_runs(runs):
+    """A run that fails fails the check, whether or not its coverage is counted."""
+    return [f"run failed: {run.bench} {' '.join(run.plusargs[:1])}" for run in runs if run.verdict == "fail"]
+
+
 def judge(line_pct, branch_pct, minimum):
     misses = []
     if line_pct < minimum:
@@ -424,7 +429,7 @@ def check(source_root, build, jobs, minimum):
     for run in failed:
         counted = "counted in the figures" if run.data.is_file() else "no coverage file, left out of the figures"
         print(f"failing run: {run.bench} {' '.join(run.plusargs[:1])} ({counted})")
-    return judge(line_pct, branch_pct, minimum)
+    return failed_runs(runs) + judge(line_pct, branch_pct, minimum)
 
 
 # self-test
@@ -469,6 +474,13 @@ def self_test(source_root, build, jobs, minimum):
         misses.append("a coverage file cut short was accepted")
     except CoverageError as error:
         print(f"coverage file cut short: {error}")
+
+    # a failed run fails the check
+    failing = Run(short[0].bench, short[0].plusargs, short[0].log, short[0].data, "fail")
+    if not failed_runs([failing]):
+        misses.append("a failed run was accepted")
+    else:
+        print(f"failed run: {failed_runs([failing])[0]}")
 
     # a run that ends without a verdict
     if verdict(CHIP_BENCH, "0.0 ns: run workload\n", 0) != "no verdict":
