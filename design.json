@@ -147,14 +147,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=resets +link_faults",
       "+test=runstart",
       "+test=credits +credit_flood",
       "+test=overflow",
-      "+test=silent",
+      "+test=silent +rejoin_faults",
       "+test=skew",
       "+test=bursts",
-      "+test=phase",
+      "+test=phase +apb_reset_faults",
       "+test=tables",
       "+test=random",
       "+test=wrap"

@@ -248,11 +248,17 @@ module sfh_tb;
   // Clocks
   //--------------------------------------------------------------------------
 
+  // A stopped link clock is held low and starts again within 1 ns of its release
+  bit link_clock_stopped [LINKS];
+
   task automatic run_link_clock(int k);
     int high_ps;
     int low_ps;
     #(real'(link_phase_ps[k]) / 1000.0);
     forever begin
+      while (link_clock_stopped[k]) begin
+        #1;
+      end
       high_ps = link_period_ps[k] / 2;
       low_ps = link_period_ps[k] - high_ps;
       lnk_clk[k] = 1'b1;
@@ -2633,6 +2639,407 @@ module sfh_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Reset faults: link FIFO reset handshake, rejoin, APB answer across a core reset
+  //--------------------------------------------------------------------------
+
+  // Entry 0 of link k sends copy A to output k alone
+  task automatic program_single_route();
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      write_entry(k, 0, {make_route(8'h00), make_route(8'(1 << k))});
+    end
+    apb_write(REG_LINK_EN, 32'hFF);
+  endtask
+
+  function automatic void push_single_stamp(int k, logic [11:0] stamp);
+    push_hit(k, stamp, 0);
+    push_eoe(k, stamp);
+  endfunction
+
+  task automatic expect_link_counter(int k, int index, longint expected_value, string what);
+    logic [31:0] value;
+    apb_read(link_register(k, index), value);
+    if (longint'(value) != expected_value) begin
+      fail($sformatf("link %0d %s reads %0d %s, expected %0d", k, link_counter_name(index), value, what, expected_value));
+    end
+  endtask
+
+  task automatic expect_output_counter(int j, int index, longint expected_value, string what);
+    logic [31:0] value;
+    apb_read(output_register(j, index), value);
+    if (longint'(value) != expected_value) begin
+      fail($sformatf("output %0d %s reads %0d %s, expected %0d", j, output_counter_name(index), value, what, expected_value));
+    end
+  endtask
+
+  // The stamp checker's counters against what the link sent
+  task automatic check_stamp_counters(int k, string what);
+    for (int index = LINK_HITS; index <= LINK_DISCARDED; index++) begin
+      if (index != LINK_NO_ROUTE) begin
+        expect_link_counter(k, index, predicted[k][index], what);
+      end
+    end
+  endtask
+
+  // Stops after the driver has put its last word down, so rx_valid is 0
+  task automatic stop_link_clock(int k);
+    repeat (2) @(posedge lnk_clk[k]);
+    link_clock_stopped[k] = 1'b1;
+    @(negedge lnk_clk[k]);
+  endtask
+
+  task automatic pulse_link_reset(int k, real offset_ns, real width_ns);
+    @(posedge lnk_clk[k]);
+    #(offset_ns);
+    lnk_rst_n[k] = 1'b0;
+    #(width_ns);
+    lnk_rst_n[k] = 1'b1;
+  endtask
+
+  // Short link resets, one offset after a lnk_clk edge and one width per link and round
+  localparam real SHORT_OFFSETS [7] = '{0.1, 0.6, 1.1, 1.6, 2.1, 2.6, 3.0};
+  localparam real SHORT_WIDTHS [4] = '{0.2, 0.5, 1.0, 1.5};
+
+  function automatic real short_offset(int round, int k);
+    return SHORT_OFFSETS[(8 * round + k) % 7];
+  endfunction
+
+  function automatic real short_width(int round, int k);
+    return SHORT_WIDTHS[((8 * round + k) / 7) % 4];
+  endfunction
+
+  // Every link's pulse starts at its own next lnk_clk edge. A task forked in a loop here got the
+  // last link in every copy in Verilator, so each link has a process of its own.
+  event link_resets_start;
+  real  link_reset_offset [LINKS];
+  real  link_reset_width [LINKS];
+
+  for (genvar g = 0; g < LINKS; g++) begin : gen_link_reset
+    always @(link_resets_start) begin
+      pulse_link_reset(g, link_reset_offset[g], link_reset_width[g]);
+    end
+  end
+
+  task automatic pulse_short_link_resets(int round);
+    for (int k = 0; k < LINKS; k++) begin
+      link_reset_offset[k] = short_offset(round, k);
+      link_reset_width[k] = short_width(round, k);
+    end
+    -> link_resets_start;
+    #10;
+  endtask
+
+  function automatic void push_discarded_words(int k, int words);
+    for (int i = 0; i < words; i++) begin
+      push_word(k, eoe_word(12'(i)), 1'b0, CLASS_DISCARDED);
+    end
+  endfunction
+
+  // A failed count is taken as the new base, so that each reset is judged on its own
+  task automatic check_discarded(int k, string what);
+    logic [31:0] value;
+    apb_read(link_register(k, LINK_DISCARDED), value);
+    if (longint'(value) != predicted[k][LINK_DISCARDED]) begin
+      fail($sformatf("link %0d DISCARDED reads %0d %s, expected %0d", k, value, what, predicted[k][LINK_DISCARDED]));
+      predicted[k][LINK_DISCARDED] = longint'(value);
+    end
+  endtask
+
+  localparam int DEAD_LINK = 5;
+  localparam int STOPPED_LINK = 2;
+  localparam int RUN_STOPPED_LINK = 6;
+  localparam real CORE_PULSE_WIDTHS [3] = '{0.2, 1.0, 2.0};
+
+  // Short link and core resets at many phases, and resets while a link clock is stopped
+  task automatic test_link_faults();
+    logic [11:0] start;
+    power_up();
+    program_single_route();
+
+    // short link resets while stopped, after a few words on every link
+    for (int round = 0; round < 2; round++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
+        push_discarded_words(k, 3 + k);
+      end
+      wait_queues_empty();
+      #50;
+      pulse_short_link_resets(round);
+      #150;
+      for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
+        check_discarded(k, $sformatf("after a %0.1f ns link reset %0.1f ns after a lnk_clk edge, with no word sent",
+                                     short_width(round, k), short_offset(round, k)));
+      end
+    end
+
+    // short link resets in a run, after two words discarded before the join
+    // Every link then rejoins at the end-of-event word of 3, which closes stamp 3 with the
+    // join's horizon. The words follow 30 ns after the pulses, which is past the sixth lnk_clk
+    // edge, where the write side takes words again.
+    start_run(12'd3);
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      push_word(k, eoe_word(12'd1), 1'b0, CLASS_DISCARDED);
+      push_word(k, eoe_word(12'd2), 1'b0, CLASS_DISCARDED);
+    end
+    wait_queues_empty();
+    #50;
+    pulse_short_link_resets(2);
+    #30;
+    require_flag_all(12'd3);
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      push_eoe(k, 12'd3);
+      for (int s = 4; s <= 6; s++) begin
+        /* verilator unroll_disable */
+        for (int h = 0; h < 3; h++) begin
+          /* verilator unroll_disable */
+          push_hit(k, 12'(s), 0);
+        end
+        if (s < 6) begin
+          push_eoe(k, 12'(s));
+        end
+      end
+    end
+    wait_queues_empty();
+    wait_drained(12'd5);
+    #100;
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      check_stamp_counters(k, $sformatf("after a %0.1f ns link reset %0.1f ns after a lnk_clk edge in a run",
+                                          short_width(2, k), short_offset(2, k)));
+    end
+    stop_run();
+
+    // short core resets, after a few words on every link
+    for (int round = 0; round < 3; round++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
+        push_discarded_words(k, 2 + round);
+      end
+      wait_queues_empty();
+      #50;
+      @(posedge lnk_clk[round]);
+      #(0.3 * round);
+      pulse_core_reset(CORE_PULSE_WIDTHS[round]);
+      wait_register_access();
+      for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
+        check_discarded(k, $sformatf("after a %0.1f ns core reset", CORE_PULSE_WIDTHS[round]));
+      end
+    end
+
+    // dead lane: lnk_clk5 stays stopped through every reset, so link 5 stays in reset
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      push_discarded_words(k, 5);
+    end
+    wait_queues_empty();
+    stop_link_clock(DEAD_LINK);
+    power_down();
+    power_up();
+    #200;
+    check_discarded(DEAD_LINK, "with its clock stopped through every reset");
+    apb_write(REG_LINK_EN, 32'hFF);
+    apb_write(REG_START_STAMP, 32'h010);
+    apb_write(REG_CTRL, 32'h1);
+    #200;
+    check_stamp_counters(DEAD_LINK, "in a run with its clock stopped through every reset");
+    apb_write(REG_CTRL, 32'h0);
+
+    // lnk_clk2 stops after 31 words, then a core reset, then the clock comes back
+    push_discarded_words(STOPPED_LINK, 31);
+    wait_queues_empty();
+    stop_link_clock(STOPPED_LINK);
+    pulse_core_reset(20.0);
+    wait_register_access();
+    #100;
+    check_discarded(STOPPED_LINK, "after a core reset with its clock stopped");
+    link_clock_stopped[STOPPED_LINK] = 1'b0;
+    link_clock_stopped[DEAD_LINK] = 1'b0;
+    #200;
+    check_discarded(STOPPED_LINK, "once its clock came back after a core reset");
+    check_discarded(DEAD_LINK, "once its clock came back after every reset");
+    push_discarded_words(STOPPED_LINK, 3);
+    push_discarded_words(DEAD_LINK, 3);
+    wait_queues_empty();
+    #50;
+    check_discarded(STOPPED_LINK, "for three words after its clock came back");
+    check_discarded(DEAD_LINK, "for three words after its clock came back");
+
+    // in a run, lnk_clk6 stops with its FIFO empty, then a 50 ns link reset, then the clock
+    // comes back and the link rejoins at its first new end-of-event word
+    program_single_route();
+    start = random_start();
+    start_run(start);
+    push_join(start);
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 10; i++) begin
+        /* verilator unroll_disable */
+        push_single_stamp(k, start + 12'(i));
+      end
+    end
+    wait_queues_empty();
+    wait_drained(start + 9);
+    stop_link_clock(RUN_STOPPED_LINK);
+    lnk_rst_n[RUN_STOPPED_LINK] = 1'b0;
+    #50;
+    lnk_rst_n[RUN_STOPPED_LINK] = 1'b1;
+    #300;
+    check_stamp_counters(RUN_STOPPED_LINK, "after a link reset in a run with its clock stopped, with no word sent");
+    link_clock_stopped[RUN_STOPPED_LINK] = 1'b0;
+    #100;
+    require_flag_all(start + 10);
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      if (k == RUN_STOPPED_LINK) begin
+        push_hit(k, start + 10, 0, 1'b0);
+        push_eoe(k, start + 10);
+      end else begin
+        push_single_stamp(k, start + 10);
+      end
+      for (int i = 11; i < 16; i++) begin
+        /* verilator unroll_disable */
+        push_single_stamp(k, start + 12'(i));
+      end
+    end
+    wait_queues_empty();
+    wait_drained(start + 15);
+    check_stamp_counters(RUN_STOPPED_LINK, "after its rejoin");
+    stop_run();
+  endtask
+
+  localparam int REJOIN_LINK = 3;
+  localparam int LEADING_LINK = 4;
+
+  // A link rejoins after its reset at an end-of-event word older than its last one
+  task automatic test_rejoin_faults();
+    logic [11:0] start;
+    power_up();
+    program_single_route();
+
+    // link 3 rejoins at a repeat of the end-of-event word of S + 4, after S + 5
+    // Its hit of S + 5 that follows is newer than the join and is accepted, and output 3 drops
+    // the copy as late.
+    start = random_start();
+    start_run(start);
+    push_join(start);
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 6; i++) begin
+        /* verilator unroll_disable */
+        push_single_stamp(k, start + 12'(i));
+      end
+    end
+    wait_queues_empty();
+    wait_drained(start + 5);
+    lnk_rst_n[REJOIN_LINK] = 1'b0;
+    #20;
+    lnk_rst_n[REJOIN_LINK] = 1'b1;
+    #100;
+    push_word(REJOIN_LINK, eoe_word(start + 4), 1'b0, CLASS_EOE);
+    push_word(REJOIN_LINK, hit_word(REJOIN_LINK, start + 5, 0), 1'b0, CLASS_HIT);
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 6; i < 12; i++) begin
+        /* verilator unroll_disable */
+        push_single_stamp(k, start + 12'(i));
+      end
+    end
+    wait_queues_empty();
+    wait_drained(start + 11);
+    apb_check(REG_STATUS, 32'h100, 32'h1FF);
+    check_stamp_counters(REJOIN_LINK, "after a rejoin at an older end-of-event word");
+    expect_output_counter(REJOIN_LINK, OUT_COPIES, delivered_copies[REJOIN_LINK], "after the rejoin of its link");
+    expect_output_counter(REJOIN_LINK, OUT_LATE, 1, "after its link's hit of a closed stamp");
+    expect_output_counter(REJOIN_LINK, OUT_CLOSED, 0, "after the rejoin of its link");
+    stop_run();
+
+    // link 4 runs two stamps ahead, to S + 7, and rejoins at a repeat of S + 6
+    // The join's horizon flags S + 6, and the copies that link 4 sent before its reset arrive.
+    start = start + 20;
+    start_run(start);
+    push_join(start);
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < ((k == LEADING_LINK) ? 8 : 6); i++) begin
+        /* verilator unroll_disable */
+        push_single_stamp(k, start + 12'(i));
+      end
+    end
+    wait_queues_empty();
+    wait_drained(start + 5);
+    #100;
+    lnk_rst_n[LEADING_LINK] = 1'b0;
+    #20;
+    lnk_rst_n[LEADING_LINK] = 1'b1;
+    #100;
+    require_flag_all(start + 6);
+    push_word(LEADING_LINK, eoe_word(start + 6), 1'b0, CLASS_EOE);
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      for (int i = (k == LEADING_LINK) ? 8 : 6; i < 12; i++) begin
+        /* verilator unroll_disable */
+        push_single_stamp(k, start + 12'(i));
+      end
+    end
+    wait_queues_empty();
+    wait_drained(start + 11);
+    apb_check(REG_STATUS, 32'h100, 32'h1FF);
+    check_stamp_counters(LEADING_LINK, "after a rejoin two stamps behind its last");
+    check_output_counters(LEADING_LINK);
+  endtask
+
+  // A read of ID whose setup phase is on a pclk edge, cut by a core reset a set time later
+  localparam real CUT_FIRST_NS = 20.0;
+  localparam real CUT_STEP_NS = 1.5;
+  localparam int CUT_STEPS = 47;
+  localparam real CUT_HOLD_NS = 20.0;
+
+  task automatic test_apb_reset_faults();
+    logic [31:0] value;
+    bit error;
+    real delay;
+    int errors;
+    int answers;
+    power_up();
+    errors = 0;
+    answers = 0;
+    for (int step = 0; step < CUT_STEPS; step++) begin
+      /* verilator unroll_disable */
+      delay = CUT_FIRST_NS + CUT_STEP_NS * real'(step);
+      @(posedge pclk);
+      fork
+        apb_access(1'b0, REG_ID, 32'h0, value, error);
+        begin
+          #(10.0 + delay);
+          rst_n = 1'b0;
+          #(CUT_HOLD_NS);
+          rst_n = 1'b1;
+        end
+      join
+      if (error) begin
+        errors++;
+      end else begin
+        answers++;
+      end
+      if (error && value != 32'h0) begin
+        fail($sformatf("read of ID cut by a core reset %0.1f ns after its setup phase: PSLVERR with PRDATA 0x%08h", delay, value));
+      end
+      if (!error && value != ID_VALUE) begin
+        fail($sformatf("read of ID cut by a core reset %0.1f ns after its setup phase: PRDATA 0x%08h without PSLVERR", delay, value));
+      end
+      wait_register_access();
+    end
+    note($sformatf("%0d reads of ID with a core reset %0.1f to %0.1f ns after the setup phase: %0d ended with PSLVERR, %0d with the answer",
+                   CUT_STEPS, CUT_FIRST_NS, CUT_FIRST_NS + CUT_STEP_NS * real'(CUT_STEPS - 1), errors, answers));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main
   //--------------------------------------------------------------------------
 
@@ -2643,6 +3050,7 @@ module sfh_tb;
       rx_valid[k] = 1'b0;
       rx_data[k] = 64'h0;
       early_watch[k] = 1'b0;
+      link_clock_stopped[k] = 1'b0;
     end
     for (int j = 0; j < OUTPUTS; j++) begin
       arr_credit[j] = 1'b0;
@@ -2680,6 +3088,9 @@ module sfh_tb;
       "random": fork test_random(); join
       "wrap": fork test_wrap(); join
       "credit_flood": fork test_credit_flood(); join
+      "link_faults": fork test_link_faults(); join
+      "rejoin_faults": fork test_rejoin_faults(); join
+      "apb_reset_faults": fork test_apb_reset_faults(); join
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
@@ -2688,6 +3099,20 @@ module sfh_tb;
     if ($test$plusargs("credit_flood") && test_name != "credit_flood") begin
       power_down();
       fork test_credit_flood(); join
+    end
+
+    // The reset-fault tests ride on other runs the same way
+    if ($test$plusargs("link_faults") && test_name != "link_faults") begin
+      power_down();
+      fork test_link_faults(); join
+    end
+    if ($test$plusargs("rejoin_faults") && test_name != "rejoin_faults") begin
+      power_down();
+      fork test_rejoin_faults(); join
+    end
+    if ($test$plusargs("apb_reset_faults") && test_name != "apb_reset_faults") begin
+      power_down();
+      fork test_apb_reset_faults(); join
     end
 
     print_figure("cycles", $sformatf("%0d", fast_cycles));
