@@ -45,11 +45,14 @@ module sfh_ingress_tb;
     end
   end
 
-  // The link clocks start at odd offsets so that their edges sweep the core phases.
+  // The link clocks start at odd offsets so that their edges sweep the core
+  // phases. A link clock whose bit of link_clock_on is 0 stays low.
+  logic [1:0] link_clock_on = 2'b11;
+
   initial begin
     #(137);
     forever begin
-      lnk_clk0 = ~lnk_clk0;
+      lnk_clk0 = ~lnk_clk0 & link_clock_on[0];
       #(LINK_HALF);
     end
   end
@@ -57,7 +60,7 @@ module sfh_ingress_tb;
   initial begin
     #(911);
     forever begin
-      lnk_clk1 = ~lnk_clk1;
+      lnk_clk1 = ~lnk_clk1 & link_clock_on[1];
       #(LINK_HALF + 3);
     end
   end
@@ -823,6 +826,98 @@ module sfh_ingress_tb;
     check_counters();
   endtask
 
+  task automatic expect_link_counters(input int link, input string label);
+    logic [31:0] value;
+    for (int index = 0; index < 7; index++) begin
+      cfg_read({2'b00, 1'(link), 3'(index)}, value);
+      if (value != 0) begin
+        fail($sformatf("%s: link %0d counter %0d reads %0d, expected 0", label, link, index, value));
+      end
+    end
+  endtask
+
+  // Link resets of 0.2 to 1.5 ns at random phases of the link clock, with
+  // RUN at 0 and nothing sent after them. Words sent before each reset move
+  // the FIFO pointers away from their start, and their counts are cleared.
+  task automatic test_short_reset();
+    setup(2'b11);
+    for (int trial = 0; trial < 40; trial++) begin
+      int link;
+      int phase;
+      int width;
+
+      link = trial % 2;
+      for (int word = 0; word < 3 + trial % 20; word++) begin
+        send_queue[link].push_back(random_hit(link, 12'(trial)));
+      end
+      drain(2000);
+      for (int index = 0; index < 7; index++) begin
+        cfg_write({2'b00, 1'(link), 3'(index)}, '0);
+      end
+      wait_cycles(40);
+      expect_link_counters(link, $sformatf("trial %0d before the reset", trial));
+
+      phase = $urandom_range(0, 2 * LINK_HALF - 1);
+      width = $urandom_range(200, 1500);
+      if (link == 0) begin
+        @(posedge lnk_clk0);
+      end else begin
+        @(posedge lnk_clk1);
+      end
+      #(phase);
+      lnk_rst_n[link] = 1'b0;
+      #(width);
+      lnk_rst_n[link] = 1'b1;
+      wait_cycles(400);
+      expect_link_counters(link, $sformatf("trial %0d, %0d ps reset %0d ps after a lnk_clk%0d edge", trial, width,
+                                           phase, link));
+    end
+    if (lane_flits[0] != 0 || lane_flits[1] != 0) begin
+      fail("flits left the lanes with RUN at 0");
+    end
+  endtask
+
+  // lnk_clk1 never starts. Its FIFO's write side keeps whatever pointer it
+  // powered up with, here set by force, while every reset is asserted and
+  // released. Link 1 must take no word, stopped or in a run.
+  task automatic test_dead_clock();
+    logic [5:0] power_up [5] = '{6'd63, 6'd12, 6'd34, 6'd5, 6'd0};
+
+    link_clock_on[1] = 1'b0;
+    setup(2'b11);
+    foreach (power_up[state]) begin
+      @(posedge clk_div4);
+      rst_n <= 1'b0;
+      lnk_rst_n <= 2'b00;
+      force dut.g_lane[1].u_lane.u_fifo.write_gray = power_up[state];
+      repeat (2) @(posedge clk_div4);
+      release dut.g_lane[1].u_lane.u_fifo.write_gray;
+      repeat (4) @(posedge clk_div4);
+      rst_n <= 1'b1;
+      lnk_rst_n <= 2'b11;
+      wait_cycles(2000);
+      expect_link_counters(1, $sformatf("write pointer at %0d from power-up, RUN at 0", power_up[state]));
+    end
+
+    cfg_write(6'h07, {12'hABC, bin_model[0]});
+    cfg_write(6'h0F, {12'hABC, bin_model[1]});
+    for (int index = 0; index < 7; index++) begin
+      cfg_write({3'b001, 3'(index)}, '0);
+    end
+    start_run(12'h200);
+    send_stamp(0, 12'h200, 2, 1'b0);
+    send_stamp(0, 12'h201, 2, 1'b0);
+    drain(4000);
+    wait_cycles(2000);
+    expect_link_counters(1, "in a run");
+    if (lane_flits[1] != 0) begin
+      fail($sformatf("lane 1 sent %0d flits with its clock stopped", lane_flits[1]));
+    end
+    if (lane_flits[0] != expected[0].size()) begin
+      fail($sformatf("lane 0 sent %0d flits, expected %0d", lane_flits[0], expected[0].size()));
+    end
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -840,6 +935,8 @@ module sfh_ingress_tb;
       "counters": test_counters();
       "latency":  test_latency();
       "linkreset": test_linkreset();
+      "short_reset": test_short_reset();
+      "dead_clock": test_dead_clock();
       default:    fail($sformatf("unknown test %s", test));
     endcase
     $display("test=%s lane flits %0d/%0d errors %0d", test, lane_flits[0], lane_flits[1], errors);

@@ -699,6 +699,59 @@ module sfh_regs_tb;
     $display("cut writes seen to fall at C1, C2, C3: %0d, %0d, %0d", cut_seen[0], cut_seen[1], cut_seen[2]);
   endtask
 
+  // A read whose answer races a core reset. rst_n falls for 2 ns, 20 to
+  // 90 ns after the pclk edge that starts the setup phase, in 0.5 ns steps.
+  // The read must end either with PSLVERR and PRDATA 0 or with the
+  // register's value and no PSLVERR. With RUN set the access is a refused
+  // table read, which must end with PSLVERR wherever the reset lands.
+  task automatic reset_sweep(input logic [15:0] addr, input logic [31:0] expected, input bit running);
+    int served;
+    int refused;
+
+    start_all();
+    served = 0;
+    refused = 0;
+    for (int step = 0; step <= 140; step++) begin
+      int delay;
+
+      delay = 20000 + 500 * step;
+      if (running) begin
+        expect_write(ADDR_CTRL, 32'h1, 1'b0);
+      end
+      fork
+        apb_access(1'b0, addr, '0);
+        begin
+          @(posedge pclk);
+          #(delay);
+          rst_n = 1'b0;
+          #2000;
+          rst_n = 1'b1;
+        end
+      join
+      if (slave_error === 1'b1 && read_data === 32'h0) begin
+        refused++;
+      end else if (slave_error === 1'b0 && read_data === expected && !running) begin
+        served++;
+      end else begin
+        fail($sformatf("read of %h with rst_n %0d ps after the setup phase: PSLVERR %b, PRDATA %h", addr, delay,
+                       slave_error, read_data));
+      end
+      repeat (12) @(posedge pclk);
+    end
+    $display("reads cut by a core reset: %0d served, %0d with PSLVERR", served, refused);
+    if (refused == 0 || (served == 0 && !running)) begin
+      fail("the sweep did not cross the acknowledge");
+    end
+  endtask
+
+  task automatic test_reset_read();
+    reset_sweep(ADDR_ID, 32'h5346_4844, 1'b0);
+  endtask
+
+  task automatic test_reset_refused();
+    reset_sweep(table_addr(2, 5, 0), 32'h0, 1'b1);
+  endtask
+
   initial begin
     string test;
     if (!$value$plusargs("test=%s", test)) begin
@@ -709,6 +762,8 @@ module sfh_regs_tb;
       "apb": test_apb();
       "resets": test_resets();
       "cut": test_cut();
+      "reset_read": test_reset_read();
+      "reset_refused": test_reset_refused();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (errors == 0) begin

@@ -374,7 +374,7 @@ module sfh_switch_tb;
           if (flit[68] == KIND_COPY) begin
             if (flit[65:64] != 2'b00) one_expected[0][i].push_back({flit[65:64], flit[63:0]});
             if (flit[67:66] != 2'b00) one_expected[1][i].push_back({flit[67:66], flit[63:0]});
-          end else begin
+          end else if (stamp_newer(flit[11:0], one_source_mark[i])) begin
             one_source_mark[i] = flit[11:0];
           end
         end else begin
@@ -853,6 +853,95 @@ module sfh_switch_tb;
     expect_equal("output 1 copies of the new run", one_copies[1], 1);
   endtask
 
+  // An input gets watermarks older than the one it holds, as a link sends
+  // after a rejoin. The input keeps its stored mark, first with the older
+  // mark still ahead of the switch watermark and then behind it.
+  task automatic test_old_mark();
+    start_run(100);
+    one_mark(0, 110);
+    one_mark(1, 105);
+    one_wait_idle(100);
+    expect_equal("output 0 watermark before the old marks", int'(one_sink_mark[0]), 105);
+
+    one_mark(0, 107);
+    one_wait_idle(100);
+    expect_equal("input 0 stored mark after an older one", int'(u_single.input_mark[0]), 110);
+    expect_equal("switch watermark after an older mark ahead of it", int'(u_single.switch_mark), 105);
+    one_mark(1, 120);
+    one_wait_idle(100);
+    expect_equal("switch watermark once input 1 passes", int'(u_single.switch_mark), 110);
+    expect_equal("output 0 watermark once input 1 passes", int'(one_sink_mark[0]), 110);
+    expect_equal("output 1 watermark once input 1 passes", int'(one_sink_mark[1]), 110);
+
+    // behind the switch watermark
+    one_mark(1, 108);
+    one_wait_idle(100);
+    expect_equal("input 1 stored mark after one behind the switch", int'(u_single.input_mark[1]), 120);
+    expect_equal("switch watermark after a mark behind it", int'(u_single.switch_mark), 110);
+    for (int n = 0; n < 4; n++) one_copy(n % 2, 4'b0101, 121 + n, n);
+    one_mark(0, 130);
+    one_wait_idle(100);
+    expect_equal("output 0 watermark after the mark behind", int'(one_sink_mark[0]), 120);
+    expect_equal("output 1 watermark after the mark behind", int'(one_sink_mark[1]), 120);
+    one_mark(1, 125);
+    one_mark(1, 140);
+    one_mark(0, 128);
+    one_wait_idle(100);
+    expect_equal("output 0 last watermark", int'(one_sink_mark[0]), 130);
+    expect_equal("output 1 last watermark", int'(one_sink_mark[1]), 130);
+    expect_equal("copies at output 0", one_copies[0], 4);
+    expect_equal("copies at output 1", one_copies[1], 4);
+  endtask
+
+  // Link 2 rejoins at the end-of-event word of stamp S+4 after every output
+  // has closed S+5, then every link sends S+6 to S+11. Stage-1 switch 1
+  // keeps S+5 for that input and the outputs close every stamp.
+  task automatic test_rejoin();
+    int serial [8];
+    int waited;
+
+    start_run(700);
+    for (int k = 0; k < 8; k++) serial[k] = 0;
+    for (int stamp = 700; stamp < 706; stamp++) begin
+      for (int k = 0; k < 8; k++) begin
+        net_queue[k].push_back({KIND_COPY, 8'(1 << ((k + stamp) % 8)), copy_data(k, stamp, serial[k]++)});
+        net_queue[k].push_back({KIND_WATERMARK, 8'd0, mark_data(stamp, 1'b0, 0)});
+      end
+    end
+    repeat (200) @(posedge clk);
+    for (int j = 0; j < 8; j++) begin
+      expect_equal($sformatf("output %0d watermark before the rejoin", j), int'(net_sink_mark[j]), 705);
+    end
+
+    net_queue[2].push_back({KIND_WATERMARK, 8'd0, mark_data(704, 1'b1, 704)});
+    repeat (20) @(posedge clk);
+    expect_equal("stage-1 switch 1 stored mark of link 2 after the rejoin",
+                 int'(g_stage1[1].u_switch.input_mark[0]), 705);
+    expect_equal("stage-1 switch 1 watermark after the rejoin", int'(g_stage1[1].u_switch.switch_mark), 705);
+
+    for (int stamp = 706; stamp < 712; stamp++) begin
+      for (int k = 0; k < 8; k++) begin
+        net_queue[k].push_back({KIND_COPY, 8'(1 << ((k + 3 * stamp) % 8)), copy_data(k, stamp, serial[k]++)});
+        net_queue[k].push_back({KIND_WATERMARK, 8'd0, mark_data(stamp, 1'b0, 0)});
+      end
+    end
+    waited = 0;
+    while (waited < 2000) begin
+      bit closed;
+
+      closed = 1'b1;
+      for (int j = 0; j < 8; j++) closed &= net_sink_mark[j] == 12'd711;
+      if (closed) break;
+      @(posedge clk);
+      waited++;
+    end
+    repeat (20) @(posedge clk);
+    for (int j = 0; j < 8; j++) begin
+      expect_equal($sformatf("output %0d last watermark", j), int'(net_sink_mark[j]), 711);
+    end
+    net_check_complete();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "throughput";
     net_pause = '0;
@@ -875,6 +964,8 @@ module sfh_switch_tb;
       "watermark":  test_watermark();
       "horizon":    test_horizon();
       "restart":    test_restart();
+      "old_mark":   test_old_mark();
+      "rejoin":     test_rejoin();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
