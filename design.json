@@ -147,7 +147,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets +link_faults",
+      "+test=resets +link_faults +reset_traffic",
       "+test=runstart",
       "+test=credits +credit_flood",
       "+test=overflow",
@@ -155,7 +155,7 @@
       "+test=skew",
       "+test=bursts",
       "+test=phase +apb_reset_faults",
-      "+test=tables",
+      "+test=tables +counter_carry",
       "+test=random",
       "+test=wrap"
     ]

@@ -56,15 +56,15 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=resets",
+      "+test=resets +link_faults +reset_traffic",
       "+test=runstart",
-      "+test=credits",
+      "+test=credits +credit_flood",
       "+test=overflow",
-      "+test=silent",
+      "+test=silent +rejoin_faults",
       "+test=skew",
       "+test=bursts",
-      "+test=phase",
-      "+test=tables",
+      "+test=phase +apb_reset_faults",
+      "+test=tables +counter_carry",
       "+test=random",
       "+test=wrap"
     ]

@@ -3040,6 +3040,124 @@ module sfh_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Link resets under traffic, and counter carries into the third byte
+  //--------------------------------------------------------------------------
+
+  // Words that each link had sent when its reset last rose
+  longint sent_at_release [LINKS];
+
+  for (genvar g = 0; g < LINKS; g++) begin : gen_release_count
+    always @(posedge lnk_rst_n[g]) begin
+      sent_at_release[g] = words_sent[g];
+    end
+  end
+
+  localparam int TRAFFIC_ROUNDS = 7;
+  localparam int TRAFFIC_WORDS = 48;
+  localparam int TRAFFIC_LOST_MAX = 10;
+
+  // Short link resets with RUN at 0 while every link sends a word on each lnk_clk edge, so
+  // that words arrive on the edges where the write side leaves reset. DISCARDED counts each
+  // word taken. Up to three words in flight at the pulse and seven more until the write side
+  // is released may be lost, and a read side that runs a lap of the FIFO counts dozens more
+  // words than were sent.
+  task automatic test_reset_traffic();
+    longint counted [LINKS];
+    longint sent_before [LINKS];
+    longint value;
+    longint taken;
+    longint sent;
+    string what;
+    power_up();
+    for (int k = 0; k < LINKS; k++) begin
+      counted[k] = 0;
+    end
+
+    for (int round = 0; round < TRAFFIC_ROUNDS; round++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
+        sent_before[k] = words_sent[k];
+        push_discarded_words(k, TRAFFIC_WORDS);
+      end
+      #40;
+      pulse_short_link_resets(round);
+      wait_queues_empty();
+      #100;
+
+      for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
+        read_counter(link_register(k, LINK_DISCARDED), value);
+        taken = value - counted[k];
+        counted[k] = value;
+        sent = words_sent[k] - sent_before[k];
+        what = $sformatf("a %0.1f ns link reset %0.1f ns after a lnk_clk edge, with %0d words sent and %0d of them after the release",
+                         short_width(round, k), short_offset(round, k), sent, words_sent[k] - sent_at_release[k]);
+        if (verbose) begin
+          note($sformatf("link %0d: %0d words taken over %s", k, taken, what));
+        end
+        if (taken > sent) begin
+          fail($sformatf("link %0d DISCARDED rose by %0d over %s", k, taken, what));
+        end else if (taken < sent - TRAFFIC_LOST_MAX) begin
+          fail($sformatf("link %0d DISCARDED rose by only %0d over %s", k, taken, what));
+        end
+      end
+    end
+  endtask
+
+  localparam int CARRY_WORDS = 65536;
+  localparam int CARRY_REFILL = 64;
+  localparam logic [7:0] CARRY_ENABLED = 8'hA5;
+
+  // Links 0, 2, 5 and 7 send a little over 65,536 malformed words in one stamp, and links
+  // 1, 3, 4 and 6, disabled, as many discarded words, a different number on each link. This
+  // carries MALFORMED and DISCARDED of both lanes of a partition into their third byte. At
+  // one word per lnk_clk cycle it takes 210 us, and the watchdog is extended for it.
+  task automatic test_counter_carry();
+    logic [11:0] start;
+    int remaining [LINKS];
+    bit more;
+    bit enabled;
+    power_up();
+    program_standard();
+    apb_write(REG_LINK_EN, 32'(CARRY_ENABLED));
+    start = random_start();
+    start_run(start);
+    push_join(start);
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      push_eoe(k, start, CARRY_ENABLED[k]);
+      remaining[k] = CARRY_WORDS + 1 + 3 * k;
+    end
+
+    do begin
+      more = 1'b0;
+      for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
+        enabled = CARRY_ENABLED[k];
+        while (remaining[k] > 0 && link_queue[k].size() < CARRY_REFILL) begin
+          /* verilator unroll_disable */
+          push_word(k, {remaining[k][0] ? 2'b11 : 2'b00, start + 12'd1, 50'($urandom)}, 1'b0,
+                    enabled ? CLASS_MALFORMED : CLASS_DISCARDED);
+          remaining[k]--;
+        end
+        more = more || (remaining[k] > 0);
+      end
+      #100;
+    end while (more);
+
+    // the malformed words raise each enabled link's horizon to the next stamp
+    require_flag_all(start + 1);
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      push_eoe(k, start + 1, CARRY_ENABLED[k]);
+    end
+    wait_queues_empty();
+    wait_drained(start + 1);
+    check_all_counters();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Main
   //--------------------------------------------------------------------------
 
@@ -3062,6 +3180,10 @@ module sfh_tb;
     verbose = $test$plusargs("verbose");
     start_clocks();
 
+    // counter carry test, 210 us on its own
+    if (test_name == "counter_carry" || $test$plusargs("counter_carry")) begin
+      watchdog_ns += 250000.0;
+    end
     fork
       begin
         #(watchdog_ns);
@@ -3091,6 +3213,8 @@ module sfh_tb;
       "link_faults": fork test_link_faults(); join
       "rejoin_faults": fork test_rejoin_faults(); join
       "apb_reset_faults": fork test_apb_reset_faults(); join
+      "reset_traffic": fork test_reset_traffic(); join
+      "counter_carry": fork test_counter_carry(); join
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
@@ -3113,6 +3237,14 @@ module sfh_tb;
     if ($test$plusargs("apb_reset_faults") && test_name != "apb_reset_faults") begin
       power_down();
       fork test_apb_reset_faults(); join
+    end
+    if ($test$plusargs("reset_traffic") && test_name != "reset_traffic") begin
+      power_down();
+      fork test_reset_traffic(); join
+    end
+    if ($test$plusargs("counter_carry") && test_name != "counter_carry") begin
+      power_down();
+      fork test_counter_carry(); join
     end
 
     print_figure("cycles", $sformatf("%0d", fast_cycles));
