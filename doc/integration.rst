@@ -42,6 +42,17 @@ the west pins, spread over the height, move. On the workload at TT the
 block takes 75.9 mW in place of 128.1. The hand-off views of release
 1.3 hold its own positions, and the tables below stay run O's.
 
+Release 1.4 mends four faults at resets and crossings in the RTL and is
+laid out again from it (run S, ``runs/release_1.4.rst``). The ports, their
+order, edges and layers stay as before. The partition is 79.92 x 68.58 um
+and the die 369.36 x 146.88 um (54,251.6 um2), 1.08 um higher than
+release 1.3's, so the lookup SRAMs stand at y = 80.688 um and the reorder
+SRAMs at y = 89.088 um, the north pins on the higher north edge, and the
+west pins move with the height. Function at the ports changes only in the
+cases the faults give (interface description, Resets and APB access). The
+hand-off views of release 1.4 hold its own positions, and the tables below
+stay run O's.
+
 Measured figures below are those of run O, the layout of release 1.1, in
 which both levels were built again from synthesis with the same RTL as
 release 1.0, a new clock tree at the top and spare cells. Where a figure
@@ -320,28 +331,32 @@ those of ``make check-clocks`` on the sign-off's extraction of both levels,
 at SS and at FF.
 
 ================================================= ============== ============== ==============
-measure                                           target         run O, SS      run O, FF
+measure                                           target         run S, SS      run S, FF
 ================================================= ============== ============== ==============
-insertion at the top's registers, clk_fast        350 ps         324.1 ps       219.0 ps
-insertion at the top's registers, clk_fast_gated  350 ps         332.9 ps       230.8 ps
-insertion at the top's registers, clk_div2        420 ps         337.3 ps       239.8 ps
-insertion at the top's registers, clk_div4        420 ps         331.2 ps       231.8 ps
-insertion at the partitions' registers,           595 ps         329.7 ps       232.9 ps
+insertion at the top's registers, clk_fast        350 ps         323.1 ps       216.6 ps
+insertion at the top's registers, clk_fast_gated  350 ps         335.8 ps       225.1 ps
+insertion at the top's registers, clk_div2        420 ps         337.4 ps       230.0 ps
+insertion at the top's registers, clk_div4        420 ps         328.3 ps       224.5 ps
+insertion at the partitions' registers,           595 ps         321.5 ps       221.4 ps
 clk_fast_gated
-insertion at the partitions' registers, clk_div2  714 ps         333.2 ps       233.8 ps
-insertion at the partitions' registers, clk_div4  714 ps         326.5 ps       231.1 ps
-skew within a domain, top                         80 ps          20.6 ps        23.0 ps
-skew within a domain, partition                   80 ps          6.0 ps         6.6 ps
-skew across the partition boundary                100 ps         31.1 ps        23.0 ps
-worst crossing pair between core clocks, within   80 ps          25.3 ps        20.9 ps
+insertion at the partitions' registers, clk_div2  714 ps         322.6 ps       225.8 ps
+insertion at the partitions' registers, clk_div4  714 ps         317.1 ps       221.6 ps
+skew within a domain, core clocks, top            80 ps          23.4 ps        21.8 ps
+skew within a domain, core clocks, partition      80 ps          5.5 ps         9.2 ps
+skew within a domain, ``lnk_clk0`` to 7           80 ps          11.1 ps        11.5 ps
+skew within a domain, ``pclk``                    80 ps          1.6 ps         2.5 ps
+skew across the partition boundary                100 ps         29.7 ps        21.8 ps
+worst crossing pair between core clocks, within   80 ps          21.4 ps        22.9 ps
 a level
-worst crossing pair between core clocks, across   100 ps         26.2 ps        22.6 ps
+worst crossing pair between core clocks, across   100 ps         23.4 ps        15.1 ps
 the boundary
-clock slew at TT (top sign-off)                   60 ps          41.3 ps
+clock slew at TT (top sign-off)                   60 ps          39.6 ps
 ================================================= ============== ============== ==============
 
-The targets are judged at SS, and the check fails on every missed
-insertion target. On run O it passes. The partitions' targets count from
+The figures are the clock check's and the top sign-off's on run S, the
+layout of release 1.4 (``runs/release_1.4.rst``). The targets are judged at
+SS, and the check fails on every missed insertion target and on every skew
+over its limit, for every clock. On run S it passes. The partitions' targets count from
 the top's pin. Run L missed the top's 350 ps target with 387.5 ps for
 ``clk_fast`` and 387.4 ps for ``clk_fast_gated``, and the release 1.1
 record (``runs/release_1.1.rst``) gives the changes segment by segment.
@@ -361,9 +376,12 @@ reset              synchronised into              released                      
                                                   rises, and every domain leaves       link FIFO, the configuration
                                                   reset on the next edge, a            and the counters
                                                   ``clk_div4`` edge
-``lnk_rst_n{k}``   ``lnk_clk{k}`` (FIFO write     two ``lnk_clk{k}`` edges (write      link k's FIFO and stamp
-                   side), ``clk_div2`` (read      side) and two ``clk_div2`` edges     checker, other links go on
-                   side and stamp checker)        (read side) after it rises
+``lnk_rst_n{k}``   ``lnk_clk{k}`` (FIFO write     read side once two ``clk_div2``      link k's FIFO and stamp
+                   side), ``clk_div2`` (read      edges have passed and it has seen    checker, other links go on
+                   side and stamp checker)        the write pointer cleared, write
+                                                  side after it, first word taken on
+                                                  the fifth or sixth ``lnk_clk{k}``
+                                                  edge after it rises
 ``presetn``        ``pclk``                       two ``pclk`` edges after it rises    the APB slave, core state is
                                                                                        kept
 ================== ============================== ==================================== ==============================
@@ -372,17 +390,22 @@ Each reset can be asserted alone, and the logic of the other two goes on.
 A reset is released only by edges of its clocks, so ``clk_fast`` must run
 for ``rst_n`` and ``lnk_clk{k}`` for link k. After the core reset the block
 keeps its own order. Every core domain leaves reset on the same
-``clk_div4`` edge, each link's FIFO write side two ``lnk_clk{k}`` edges
-later, and the APB side serves accesses from four ``pclk`` edges after
-``core_rst_n`` rises. A link whose clock is stopped therefore stays in
-reset. The points that matter to the chip are these:
+``clk_div4`` edge, each link's FIFO read side two ``clk_div2`` edges later
+once it has seen its write pointer cleared, the write side after the read
+side (the first word taken is the one on the fifth ``lnk_clk{k}`` edge
+after the partition's ``clk_fast`` copy of ``core_rst_n`` rises), and the
+APB side serves accesses from four ``pclk`` edges after ``core_rst_n``
+rises. A link whose clock is stopped therefore takes no word. The points
+that matter to the chip are these:
 
 * During the core reset ``arr_clk`` runs at the ``clk_fast`` rate,
   ``arr_ready`` and ``arr_phase`` are 0 and the array credits are ignored.
   ``arr_ready`` rises on the first ``clk_div4`` edge after the core leaves
   reset.
-* APB accesses end with PSLVERR, without effect, from at most two ``pclk``
-  edges after ``core_rst_n`` falls until the APB side serves again.
+* APB accesses end with PSLVERR, without effect, from the third ``pclk``
+  edge after ``core_rst_n`` falls until the APB side serves again. An
+  access whose acknowledge reached the APB side before the reset ends with
+  its answer.
 * After a scan shift every register but the clock generator's three is
   undefined, so functional operation starts with every reset (``rst_n``,
   ``presetn`` and each ``lnk_rst_n{k}``).
@@ -512,7 +535,7 @@ The register engine is reached over APB on ``pclk`` (100 MHz) with a 16-bit
 byte address and 32-bit data, and every register is 32 bits wide. The APB
 slave passes each access to the engine on ``clk_div4`` over a four-phase
 handshake, so every access has wait states (7 or 8 ``pclk`` cycles in
-simulation, setup phase included). The register map is in the Sainfoin-HD
+simulation, setup phase included, and up to 9 back to back). The register map is in the Sainfoin-HD
 interface description, section Register map, and the PSLVERR cases and the
 access timing are in its section APB access.
 
@@ -594,10 +617,10 @@ worst drop lies on the reorder SRAMs, whose power is the assumed one.
 ============================================ ========================== ======
 item                                         value                      run
 ============================================ ========================== ======
-static IR drop, top (limit 2%)               0.86% (6.04 mV)            O
-static IR drop, partition (limit 1%)         0.22% (1.51 mV)            O
-power on the workload at TT, top             128.086 mW                 O
-power on the workload at TT, one partition   5.203 mW                   O
+static IR drop, top (limit 2%)               0.74% (5.15 mV)            S
+static IR drop, partition (limit 1%)         0.15% (1.06 mV)            S
+power on the workload at TT, top             75.419 mW                  S
+power on the workload at TT, one partition   3.234 mW                   S
 lookup SRAM ``fakeram_256x64``, assumed      1.5 mW each, eight         setting
 reorder SRAM ``fakeregfile_128x64``, assumed 2.5 mW each, eight         setting
 ============================================ ========================== ======
@@ -607,28 +630,27 @@ Timing at sign-off
 
 Sign-off times the top with each partition replaced by its timing view, and
 the partition alone against its budgets, both on sign-off's own
-parasitics. Worst slacks of run O:
+parasitics. Worst slacks of run S:
 
 ====== ====== ============== ============== ============== ==============
 mode   corner top setup      top hold       partition      partition
                                             setup          hold
 ====== ====== ============== ============== ============== ==============
-func   SS     +42.8 ps       +28.5 ps       +86.8 ps       +39.3 ps
-func   TT     +285.5 ps      +19.3 ps       +178.4 ps      +21.8 ps
-func   FF     +419.9 ps      +12.2 ps       +225.4 ps      +9.9 ps
-shift  SS     +1,239.1 ps    +28.5 ps       +784.5 ps      +39.3 ps
-shift  TT     +1,419.1 ps    +19.3 ps       +1,124.0 ps    +21.8 ps
-shift  FF     +1,520.6 ps    +12.2 ps       +1,306.5 ps    +9.9 ps
+func   SS     +40.5 ps       +32.6 ps       +30.1 ps       +29.7 ps
+func   TT     +295.6 ps      +22.5 ps       +141.0 ps      +24.2 ps
+func   FF     +423.7 ps      +12.0 ps       +199.5 ps      +13.9 ps
+shift  SS     +1,275.8 ps    +32.6 ps       +820.3 ps      +41.6 ps
+shift  TT     +1,442.4 ps    +22.5 ps       +1,148.9 ps    +24.2 ps
+shift  FF     +1,536.7 ps    +12.0 ps       +1,324.3 ps    +13.9 ps
 ====== ====== ============== ============== ============== ==============
 
-The top's worst setup path now lies inside reorder buffer 3, from
+The top's worst setup path lies inside reorder buffer 3, from
 ``u_rob3/u_drain/drain_step`` to ``u_rob3/u_slots/in_window``, and its worst
-hold path at FF runs between two neighbouring scan flops of a stage-3
-switch (``out_data[118]`` to the scan input of ``out_data[119]``). The
-partition's worst setup path is its core reset (``rst_n`` to
-``rst_div4_n``), and its worst hold path at FF runs from ``lut1_rdata[6]``.
-Run L's top had +24.8 ps of setup at SS, and its partition +76.8 ps of
-setup and +10.5 ps of hold at FF.
+hold path at FF runs from the port ``rx6_data[39]`` into partition 3's link
+FIFO. The partition's worst setup path is its core reset (``rst_n`` to
+``rst_div4_n``), and its worst hold path at FF runs from ``cfg_wdata[0]``
+into the BIN register of link 1. Run O's top had +42.8 ps of setup at SS
+and +12.2 ps of hold at FF, and its partition +86.8 ps and +9.9 ps.
 
 Hold at the boundary
 --------------------
@@ -646,16 +668,17 @@ reports the paths through a partition pin on their own. Hold slack at FF:
 ========================================================= ============ ==========
 boundary and how it is timed                              hold slack   run
 ========================================================= ============ ==========
-block ports and all top paths (top sign-off)              +12.2 ps     O
-paths through a partition pin (flat, func and shift)      +41.6 ps     O
-all paths of the block (flat, func and shift)             +12.2 ps     O
-inside the partition (partition sign-off)                 +9.9 ps      O
+block ports and all top paths (top sign-off)              +12.0 ps     S
+paths through a partition pin (flat, func and shift)      +41.3 ps     S
+all paths of the block (flat, func and shift)             +14.0 ps     S
+inside the partition (partition sign-off)                 +13.9 ps     S
 ========================================================= ============ ==========
 
-In run O the worst hold path through a partition pin at FF runs from
-``u_part0/u_stage1.out_data[114]`` into a stage-2 switch on
-``clk_fast_gated``. The worst of the whole block is the stage-3 switch's
-scan path of the top's sign-off (see Timing at sign-off).
+The worst of the whole block in the top's sign-off is the link input
+``rx6_data[39]`` (see Timing at sign-off). The flat check times the
+partitions from their own netlists and wires, and there the worst hold on
+``lnk_clk6`` is +15.2 ps and that of the whole block +14.0 ps, on
+``clk_fast_gated``.
 
 Open items
 ----------

@@ -47,8 +47,12 @@ divided clock. The phase counter that gates ``clk_div2`` and ``clk_div4`` is
 held at 0 while the core reset is asserted and while ``scan_en`` is 1. In
 that time ``clk_div2``, ``clk_div4`` and ``arr_clk`` pulse on every
 ``clk_fast`` edge, so they run at the ``clk_fast`` rate. Every register on them
-is then in reset or shifting and ``arr_ready`` is 0. Note that ``scan_en``
+is then in reset or shifting. ``arr_ready`` is 0 in the core reset only, and
+stays 1 with ``scan_en`` alone. Note that ``scan_en``
 does this even with ``test_mode`` at 0, so it must stay 0 in functional mode.
+The core reset forces the counter to 0 on the second ``clk_fast`` edge after
+``rst_n`` falls, so the ``clk_div4`` period in progress lasts 2, 3 or 4
+``clk_fast`` edges before the clocks pulse on every edge.
 After either ends, ``clk_div2`` and ``clk_div4`` rise together on the first
 ``clk_fast`` edge and every fourth edge after it.
 
@@ -156,12 +160,15 @@ The acknowledge stays up until the engine sees the request fall. If the
 request falls before C3, the access is dropped, and it has had its effect only
 if it had passed C1.
 
-With ``pclk`` at 100 MHz and ``clk_fast`` at 1.125 GHz, every access took 7 or
+With ``pclk`` at 100 MHz and ``clk_fast`` at 1.125 GHz, an access took 7 or
 8 ``pclk`` cycles in the simulator, setup phase included, for reads and writes
-alike and also back to back. The spread comes from the two synchronisers.
-Back-to-back accesses had their C1 edges 20 to 25 ``clk_div4`` cycles apart
-(71 to 89 ns), because the slave starts a new request only once it has seen
-the previous acknowledge fall. Whatever the ``pclk`` rate, the engine's own
+alike, when an idle cycle separated it from the one before. The spread comes
+from the two synchronisers. Back to back, with the next setup phase on the
+edge after the access phase, 7 to 9 cycles, and about a third of the accesses
+took 9, because the slave starts a new request only once it has seen the
+previous acknowledge fall. Back-to-back accesses had their C1 edges 20 to 25
+``clk_div4`` cycles apart (71 to 89 ns), and accesses with an idle cycle
+between them 22 to 25 (78 to 89 ns). Whatever the ``pclk`` rate, the engine's own
 synchronisers keep successive C1 edges at least seven ``clk_div4`` cycles
 apart. An access refused because the core is in reset
 takes 3 ``pclk`` cycles (one wait state).
@@ -174,7 +181,8 @@ access                                                      outcome
 write to LINK_EN, START_STAMP or a BIN register, RUN = 1    PSLVERR, no effect
 read or write of a table, RUN = 1                           PSLVERR, no SRAM access
 any access while the core is in reset                       PSLVERR, no effect
-access waiting for its answer when a core reset arrives     PSLVERR
+access waiting for its acknowledge when a core reset comes  PSLVERR, or its answer if
+                                                            the acknowledge came first
 unmapped or unaligned address, any RUN                      no error, read 0
 write to ID or STATUS                                       no error, no effect
 =========================================================== =========================
@@ -202,7 +210,8 @@ rising edges of ``clk_div4``. Within a beat:
   slot 0 and carry the first copy of s + 1 in slot 1, or close two stamps.
 
 Outside a beat ``arr{j}_valid`` and ``arr{j}_eoe`` are 0 and
-``arr{j}_data`` keeps its last value.
+``arr{j}_data`` keeps its last value, through the core reset too. After
+power-up it holds whatever its flops came up with.
 
 Credits. The credit counter of each output is 8 bits. It is 0 after the core
 reset, rises by one on each ``clk_div4`` edge at which ``arr{j}_credit`` is 1,
@@ -229,6 +238,15 @@ edge on, including the edge itself, and ignored before it. The array is
 expected to return one credit per free entry once it has seen ``arr_ready``
 at 1, and to take its own credits as lost when ``arr_ready`` falls.
 
+Latency. With every clock at its rated frequency and no contention, a
+stamp's end-of-event slot reaches the array 30.8 to 33.2 ns after the
+``lnk_clk{k}`` edge that samples the stamp's last end-of-event word, over all
+links, when the stamp has no copies. Its copies go out first, one per
+``clk_div2`` cycle, and with the workload's nine copies per output and stamp
+the slot came 46.9 to 51.1 ns after that edge. Both ranges are from the
+simulator, over 19 stamps at each of the eight outputs and three seeds, up to
+the ``arr_clk`` edge at which the array samples the beat.
+
 Run control
 -----------
 
@@ -242,7 +260,8 @@ at least two ``clk_div4`` cycles before RUN is set. Separate APB accesses
 decide at least seven ``clk_div4`` cycles apart, so any sequence of APB
 writes meets this. Setting RUN clears every output's slots, horizon and stall bit,
 and every link rejoins as the specification describes. Writing 1 to CTRL
-while RUN is already 1 changes nothing.
+while RUN is already 1 changes nothing. A run with LINK_EN at 0 closes no
+stamp, and every link discards its words (DISCARDED).
 
 Clearing RUN takes effect at C1 of the write to CTRL.
 
@@ -309,12 +328,16 @@ or the fourth if the synchroniser's first stage goes metastable. That is two
 20 ns (7.1 + 12.8 ns). The clear needs ``lnk_clk{k}`` to be running, and
 waits for it otherwise. A read sees OVERFLOW through a Gray-coded copy, which
 lags the counter by one ``lnk_clk{k}`` edge and two or three ``clk_div4``
-edges. A read whose C2 comes more than 34 ns after the write's C1 therefore
-returns the cleared value (19.9 + 3.2 + 3 x 3.56 ns). With ``pclk`` at
-100 MHz accesses decide at least 20 ``clk_div4`` cycles apart, so any read
-that follows the write on APB sees the clear. In the simulator the counter was cleared 13.5 to 16.3 ns
-after C1, and the copy on the ``clk_div4`` side showed 0 from 24.9 to 28.4 ns
-after C1, over eight phases of ``lnk_clk0``. The other link counters are
+edges. The copy changes in one bit per ``lnk_clk{k}`` edge at most, so after a
+clear (or a reset) it walks down to the new count, the highest differing bit
+first, in as many edges as the old count's Gray code has bits set (b, at
+most 32). A read whose C2 comes more than 30.6 + 3.2b ns after the write's C1
+returns the cleared value (19.9 + 3.2b + 3 x 3.56 ns), and one before that a
+value between the new count and the old one. With ``pclk`` at
+100 MHz accesses decide at least 20 ``clk_div4`` cycles (71 ns) apart, so a
+read that follows the write on APB sees the clear whenever the old count was
+below 4,096 (b at most 12). In the simulator the counter was cleared 13.5 to
+16.3 ns after C1, over eight phases of ``lnk_clk0``. The other link counters are
 first 0 after the ``clk_div2`` edge that follows C2, as in the table.
 
 Resets
@@ -332,7 +355,7 @@ port                       during ``rst_n``                 during ``lnk_rst_n{k
 rx{k}                      words dropped, not counted       link k words dropped, not counted,    taken
                                                             other links taken
 APB                        PSLVERR, no effect               served                                PREADY held at 0
-arr{j}_valid, eoe, data    0                                go on                                 go on
+arr{j}_valid, eoe, data    valid, eoe 0, data kept          go on                                 go on
 arr{j}_credit              ignored, counter held at 0       counted                               counted
 arr_ready, arr_phase       0                                go on                                 go on
 arr_clk                    runs at the ``clk_fast`` rate    runs                                  runs
@@ -344,30 +367,45 @@ more. The result, ``core_rst_n``, falls on the first ``clk_fast`` edge after
 registers it once per domain, so all domains leave reset on the next edge,
 which is a ``clk_div4`` edge. It clears the configuration (RUN = 0), the
 counters, the network, the reorder buffers and the staging register. The
-link FIFOs are held on both sides, their write sides through a synchroniser
-into each ``lnk_clk{k}`` that asserts at once and releases two
-``lnk_clk{k}`` edges after the core. The registers on ``lnk_clk{k}``
+lookup tables keep their contents. The link FIFOs are held on both sides,
+their write sides through a synchroniser into each ``lnk_clk{k}`` that
+asserts at once. The read side leaves reset two ``clk_div2`` edges after the
+core once it has seen the write pointer cleared, and the write side waits
+for the read side through another synchroniser. The first word taken is the
+one on the fifth ``lnk_clk{k}`` edge after the partition's ``clk_fast`` copy
+of ``core_rst_n`` rises, one ``clk_fast`` cycle after ``core_rst_n`` (one edge
+more if a synchroniser goes metastable). The registers on ``lnk_clk{k}``
 (OVERFLOW among them) are cleared on the first ``lnk_clk{k}`` edge, so a link
-whose clock is stopped keeps its old OVERFLOW count until the clock runs.
-The APB side learns of the reset through a synchroniser, and answers PSLVERR
-from at most two ``pclk`` edges after ``core_rst_n`` falls until four
-``pclk`` edges after it rises. An access already waiting for its answer also
-ends with PSLVERR. So an access in the first cycle after ``rst_n`` rises ends
+whose clock is stopped keeps its old OVERFLOW count until the clock runs. Its
+Gray-coded copy then walks down as after a clear.
+The APB side learns of the reset through a synchroniser. It acts on it from
+the third ``pclk`` edge after ``core_rst_n`` falls and answers PSLVERR until
+four ``pclk`` edges after it rises. An access whose setup phase is on the
+first edge after the fall ends with PSLVERR on the fifth. An access already
+waiting for its acknowledge also ends with PSLVERR, unless the acknowledge
+reached the slave before the reset did. It then ends without PSLVERR and with
+its answer, because the engine's response registers keep their values
+through the core reset. So an access in the first cycle after ``rst_n`` rises ends
 with PSLVERR without effect, and the first accesses that are served find
 every register at its reset value. After the core reset, the engine waits to
 see the request low before it serves one, so no access is replayed.
 
 Link reset (``lnk_rst_n{k}``). It asserts at once on both sides of link k's
 FIFO, through a synchroniser into ``lnk_clk{k}`` for the write side and one
-into ``clk_div2`` for the read side and the stamp checker. Words are dropped
-and not counted (not in OVERFLOW either) until the write side is released, two
-``lnk_clk{k}`` edges after ``lnk_rst_n{k}`` rises. The read side is released
-two ``clk_div2`` edges after it rises. A word written in the short time
-between the two releases, if the write side is first, stays in the FIFO and
-is read once the read side is out. The link's counters keep their values.
+into ``clk_div2`` for the read side and the stamp checker. The read side
+leaves reset once two ``clk_div2`` edges have passed after ``lnk_rst_n{k}``
+rises and it has seen the write pointer cleared, which takes a
+``lnk_clk{k}`` edge during the reset. The write side waits for the read side,
+so words are dropped and not counted (not in OVERFLOW either) up to the
+fifth or sixth ``lnk_clk{k}`` edge after ``lnk_rst_n{k}`` rises, and the
+first word taken is the one on that edge (one edge later if a synchroniser
+goes metastable). A link whose clock is stopped keeps its write side in
+reset and takes no word until the clock runs again. The link's counters keep their values.
 The link rejoins at its first end-of-event word as the specification
-describes. Until then the outputs close no stamp past the link's last
-watermark. Other links, APB and the array link go on.
+describes, and that word is counted in EOE. Until then the outputs close no
+stamp past the link's last watermark. A rejoin at a stamp older than that
+watermark leaves the watermark where it was. Other links, APB and the array
+link go on.
 
 APB reset (``presetn``). It is synchronised into ``pclk`` and releases two
 ``pclk`` edges after ``presetn`` rises. Meanwhile PREADY is 0, and an access

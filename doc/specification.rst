@@ -115,7 +115,7 @@ the decision, a superset of the writes (the assertion ``write_in_window``
 in ``sfh_rob`` holds every write inside it). The SRAM pins keep their own
 enables, so the gates change no access.
 
-Clock tree targets, from the root at the west edge:
+Clock tree targets of the three core clocks, from the root at the west edge:
 
 =============================== ============= ============= =============
 target                          clk_fast      clk_div2      clk_div4
@@ -125,7 +125,10 @@ insertion delay, partition      595 ps        714 ps        714 ps
 skew within a domain            80 ps         80 ps         80 ps
 =============================== ============= ============= =============
 
-Skew across the partition boundary is at most 100 ps. Registers on a
+The link clocks ``lnk_clk0`` to ``lnk_clk7`` and ``pclk`` are held to the
+same skew, 80 ps within a level, and have no insertion target.
+``arr_clk`` is forwarded and reaches no register. Skew across the partition
+boundary is at most 100 ps for every clock. Registers on a
 crossing among the three clocks see the divided clock within 80 ps of
 ``clk_fast``, or 100 ps when the two registers are in different levels, at
 SS and at FF. The top tree therefore delivers each clock to a partition's
@@ -161,8 +164,13 @@ Resets:
    Synchronised into ``lnk_clk{k}`` for the FIFO's write side and into
    ``clk_div2`` for its read side and the link's stamp checker. Either side
    is also held by the core reset (a second synchroniser from ``core_rst_n``
-   into ``lnk_clk{k}``). Link k takes no word while either side is in reset.
-   Other links go on.
+   into ``lnk_clk{k}``). The write pointer has a synchronous reset, so the
+   read side leaves reset only once it has seen that pointer cleared, in a
+   sample taken two ``clk_div2`` edges after its reset inputs release. The
+   write side waits for the read side through a synchroniser that the write
+   side's own resets clear. Link k therefore takes no word while either side
+   is in reset, and a link whose clock is stopped keeps its write side in
+   reset. Other links go on.
 ``presetn``
    Synchronised into ``pclk``. Resets the APB slave and its half of the
    handshake. Core state is kept.
@@ -205,12 +213,17 @@ and counted (``DISCARDED``). The first word whose stamp is newer than
 ``last`` joins the link and is then handled as below. The join is clean when
 the last word discarded before it was the end-of-event word of ``last``
 (START_STAMP - 1). Otherwise earlier words of the joining word's stamp may
-have been missed, and the horizon is raised to the joining word's stamp.
+have been missed, and the horizon is raised to the joining word's stamp. A
+malformed word never joins, whatever its stamp field holds.
 
 Joining after a link reset. A link whose read side leaves reset during a run
 has lost its ``last``. It discards words until its first end-of-event word,
-with stamp e, which joins it: ``last`` becomes e, the horizon is raised to e
-and a watermark W = e goes out.
+with stamp e, which joins it: ``last`` becomes e, the horizon is raised to e,
+the word is counted in EOE and a watermark W = e goes out. e can be older
+than the link's last watermark before the reset, for example when the link
+repeats a word. The stage-1 switch then keeps the watermark it holds for the
+link, so the switch watermark does not stop, and copies of the link for
+stamps up to that watermark are counted as late or closed at the outputs.
 
 Once joined:
 
@@ -232,6 +245,15 @@ because the read side keeps reading the FIFO in order then. It is forgotten
 at a link or core reset. Note that before the join a repeated end-of-event
 word of START_STAMP - 1 looks exactly like the real one, so such a join is
 taken as clean.
+
+A well-formed word whose stamp lies far ahead of its link's stream, as a
+corrupted stamp field gives, is newer than ``last`` and is accepted, so a
+link must not send one. The rules then give the following. A hit 9 to 2039
+stamps ahead is dropped as early at the outputs and flags every stamp up to
+its own as incomplete. A hit 2040 to 2047 stamps ahead stalls its outputs
+until RUN is cleared and set. An end-of-event word far ahead becomes the
+link's ``last``, so the link's later words are stale, and their stamps close
+without its hits and without the incomplete flag.
 
 "Raises the horizon to s" means: if the horizon is not valid, it becomes s
 and valid; otherwise it becomes the newer of the two. Every watermark carries
@@ -317,10 +339,13 @@ in order. Each output arbitrates round-robin between the inputs that want it.
 An output can take a flit when it has a credit and sends no watermark in that
 cycle.
 
-Watermarks. Each switch keeps the last watermark of each input and, per
+Watermarks. Each switch keeps the newest watermark of each input and, per
 output, the last watermark it sent. A watermark flit at the head of an input
 is consumed in one cycle without using an output: it sets that input's stored
-watermark and, when its horizon is valid, raises the input's stored horizon.
+watermark when it is newer than the stored one, and, when its horizon is
+valid, raises the input's stored horizon. An older watermark, which only a
+rejoin after a link reset sends, leaves the stored one as it is, so stored
+watermarks never move back.
 A watermark flit needs a credit like any flit. The switch's watermark is the oldest of its
 enabled inputs' watermarks. An input is enabled when any of the links behind
 it is enabled (a static setting). When the switch's watermark is newer than
@@ -414,7 +439,11 @@ that reached it, and never lets it fall behind D - 1. When N - D reaches
 brings N there is itself dropped as early. A stalled output sets its sticky
 bit in ``STATUS``, drops every later copy as early, discards its slots and
 closes no stamp until RUN is cleared and set again. This keeps stamps from
-aliasing across the wrap when one link is silent for half a wrap.
+aliasing across the wrap when one link is silent for half a wrap. If the
+output stalls while D is being drained, the slots already decided still go
+out, at most four (the drain's queue and the read beside the SRAM), and
+nothing after them. D then gets no end-of-event slot unless it was among
+those four.
 
 Array link. The drain's slots go two per ``clk_div4`` beat
 (``arr{j}_data[63:0]`` first, ``[127:64]`` second, each with its bit of
@@ -453,8 +482,11 @@ apart, the leading links' copies of D + 8 arrive about two stamps after D
 closes, by which time the drain has read most of D, so they go into the
 lap. The bench sends the links 5 and 6 stamps apart without loss, and 8
 apart with every copy of a leading link from D + 8 on dropped as early
-(``test=skew``). The lap holds only as many copies of D + 8 as the drain
-has already read of D, so this holds for the bench's traffic and not for
+(``test=skew``). Its traffic is five hits and one end-of-event word per
+stamp on every link, back to back at one word per ``lnk_clk`` cycle, with
+1.8 outputs per hit spread evenly over the outputs, so nine copies per
+output and stamp. The lap holds only as many copies of D + 8 as the drain
+has already read of D, so this holds for that traffic and not for
 every traffic. At the full rate of this section, links 7 stamps apart lose
 copies that overtake the drain; the unit bench's ``skew7`` run counts
 them against its model.
@@ -623,12 +655,13 @@ registers. The second full pass, with the same RTL, new partition
 constraints and the partition's timing views on extracted wires, gives
 21,401 and 65,018 cells.
 
-Release 1.3 clocks each link FIFO word and pair buffer entry through a
-gate of its own, in place of the hold multiplexers that kept their value
-(section Clocking). Synthesis then gives 14,486 cells for the partition,
-with 5,838 registers, and 65,774 for the top, with 15,437. The FIFO depth
-is already the largest accepted, so the partition's planned size is
-corrected to 14,500 cells, and the whole block's to about 123,700.
+The link FIFO words and pair buffer entries are now clocked through gates
+of their own, in place of the hold multiplexers that kept their value
+(section Clocking). Synthesis of the current RTL (commit ``4d5e7c1``) gives
+14,736 cells for the partition, with 5,842 registers, and 66,398 for the
+top, with 15,437. The FIFO depth is already the largest accepted, so the
+partition's planned size is corrected to 14,700 cells, and the whole
+block's to about 125,300.
 
 Floorplan
 ---------
@@ -666,12 +699,12 @@ growth), so the strip came to 22.03 um and the die to 369.36 x 153.36 um
 (56,644.9 um2), and the routed levels fill 64.5% and 53.4%
 (``runs/second_full_pass.rst``).
 
-Release 1.3's gated partition needs less area, 3,043 um2 of cells with
-scan flops against 3,606. Its allowance for the tree and repair goes from
-3% to 7%, since the gates bring branches of their own, and the partition
-comes to 79.92 x 68.04 um. The die is then 369.36 x 145.80 um (53,852.7
-um2), and the routed levels fill 63.6% of the partition's core and
-54.5% of the top's free area (``runs/release_1.3.rst``).
+The gated partition needs less area, 3,075 um2 of cells with scan flops
+against 3,606 with hold multiplexers. Its allowance for the tree and repair
+is 7%, since the gates bring branches of their own, and the partition comes
+to 79.92 x 68.58 um. The die is then 369.36 x 146.88 um (54,251.6 um2), and
+the routed levels fill 64.8% of the partition's core and 54.6% of the top's
+free area (run S, ``runs/release_1.4.rst``).
 
 ======================= ============== ================
 item                    partition      top

@@ -51,6 +51,9 @@ respin R2, top                  final        +31.9   0          +14.7  92 edges 
 release 1.3 R, partition        sign-off     +28.1   0          +14.7  0          0      79.92 x 68.04
 release 1.3 R, top              final        +34.5   0          +13.8  62 edges   0      369.36 x 145.80
 release 1.3 R, top              sign-off     +43.5   0          +13.3  -- [7]     0      369.36 x 145.80
+release 1.4 S, partition        sign-off     +30.1   0          +13.9  0          0      79.92 x 68.58
+release 1.4 S, top              final        +33.6   0          +14.5  40 edges   0      369.36 x 146.88
+release 1.4 S, top              sign-off     +40.5   0          +12.0  -- [7]     0      369.36 x 146.88
 =============================== ============ ======= ========== ====== ========== ====== ==================
 
 [1] share of the die above capacity in the trial route (placement) or the
