@@ -7,6 +7,50 @@ out again from the mended RTL (run S). Nothing else changes in the design.
 The clock check now holds every clock to the skew targets, the link clocks
 and ``pclk`` included, and judges them on run S.
 
+Release run
+-----------
+
+Release 1.4 is commit ``51edcab``. A fresh clone of it, with ``build`` a
+link to an empty folder, was built and signed off by these two commands
+alone, with the sign-off's lock check run::
+
+   make signoff RELEASE=1
+   make handoff
+
+The run started at 08:59:52 UTC on 2026-12-23 on this machine (15 cores),
+``make signoff`` ended at 09:47:11, 47 minutes later, and ``make handoff``
+at 09:47:56. The steps, from the times of the files they wrote:
+
+================================================ ============ =========
+step                                             ended (UTC)  minutes
+================================================ ============ =========
+partition synthesis                              08:59:54     0.0
+partition layout to GDS, on eight threads        09:00:40     0.8
+partition views, one session per corner          09:00:59     0.3
+partition sign-off                               09:08:12     7.2
+top synthesis                                    09:08:21     0.2
+top layout to GDS, on eight threads              09:11:50     3.5
+top sign-off                                     09:40:00     28.2
+floorplan checks and ``make checks``             09:47:11     7.2
+``make handoff``                                 09:47:56     0.8
+================================================ ============ =========
+
+The verdicts as printed::
+
+   SIGNOFF PASS sfh_ingress: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sainfoin_hd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both took the release bars. The lock check passed at both levels (2 of 2
+items: the two limits files), and the record check compared 19 of 19
+figures at each level with ``runs/signoff.csv`` (run S's working sign-off)
+within tolerance. The layouts are run S's: the final DEF of each level has
+the same checksum as the working run's (``f1214bf7`` partition,
+``1528ab32`` top). ``make signoff`` then ended non-zero on the four-state
+check alone (``checks failed: check-fourstate``); the floorplan checks,
+latency, SLVT share, scan shift, flat timing and clock checks passed.
+``make handoff`` wrote 29 files and its check failed on the partition's
+3,428 gated registers in shift mode, as before (pending list).
+
 The four faults
 ---------------
 
