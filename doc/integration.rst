@@ -50,12 +50,15 @@ release 1.3's, so the lookup SRAMs stand at y = 80.688 um and the reorder
 SRAMs at y = 89.088 um, the north pins on the higher north edge, and the
 west pins move with the height. Function at the ports changes only in the
 cases the faults give (interface description, Resets and APB access). The
-hand-off views of release 1.4 hold its own positions, and the tables below
-stay run O's.
+hand-off views of release 1.4 hold its own positions. The outline and
+instance tables, the table of clock-tree targets, power, drop, timing and
+hold at the boundary below are run S's. The pin, supply, scan and
+spare-cell tables and the clock tree's segment figures stay run O's.
 
-Measured figures below are those of run O, the layout of release 1.1, in
-which both levels were built again from synthesis with the same RTL as
-release 1.0, a new clock tree at the top and spare cells. Where a figure
+Measured figures below name their run: run S, the layout of release 1.4,
+where the table or sentence says so, and otherwise run O, the layout of
+release 1.1, in which both levels were built again from synthesis with the
+same RTL as release 1.0, a new clock tree at the top and spare cells. Where a figure
 was not measured again on run O, the figure of run L (release 1.0) stands
 and is marked as run L's. Positions and sizes come from the routed DEF,
 clock arrivals from the clock check on the sign-off's extraction, and
@@ -68,14 +71,14 @@ Outline
 ============================ ================================================
 item                         value
 ============================ ================================================
-die, run O                   369.36 x 153.36 um (56,645.0 um2)
+die, run S                   369.36 x 146.88 um (54,251.6 um2)
 origin                       lower left corner of the die at (0, 0)
 rows                         site ``asap7sc7p5t``, 0.54 um inside the die edge
 routing layers               M1 to M7, nothing above M7
 supply pins                  VDD and VSS straps on M7
 signal pins, run O           1,810 (west 207, south 536, north 1,067)
-cells of the top, run O      64,090 from synthesis, buffers and ties aside,
-                             with 15,437 registers (130,000 planned)
+cells of the top, run S      66,398 from synthesis, buffers and ties aside,
+                             with 15,437 registers (66,400 planned)
 spare cells, run O           54 groups at the top and 9 in each partition
                              (see Spare cells)
 east edge                    no pins
@@ -97,16 +100,15 @@ their layouts. Sign-off takes them as black boxes drawn as their LEF pins.
 
 Inside the block the partitions stand in a row along the south edge, each
 under its own links' pins. The SRAM row stands above a horizontal channel,
-with all SRAM tops level at 131.328 um, and the north strip above it holds
-the array-link logic. Positions are those of run O's routed layout, the
-same as run L's.
+with all SRAM tops level at 122.688 um, and the north strip above it holds
+the array-link logic. Positions are those of run S's routed layout.
 
 =================================== ================== =============== ================================= ======
 instance                            master             size (um)       lower left (um)                   orient
 =================================== ================== =============== ================================= ======
-``u_part0`` to ``u_part3``          sfh_ingress        79.92 x 77.22   x = 9.936 + 89.856p, y = 2.16     R0
-``g_lut[k].u_lut_port.u_ram/u_ram`` fakeram_256x64     16.72 x 42      y = 89.328                        R0, MY
-``u_rob{j}/u_ram/u_ram``            fakeregfile_128x64 8.36 x 33.6     y = 97.728                        R0, MY
+``u_part0`` to ``u_part3``          sfh_ingress        79.92 x 68.58   x = 9.936 + 89.856p, y = 2.16     R0
+``g_lut[k].u_lut_port.u_ram/u_ram`` fakeram_256x64     16.72 x 42      y = 80.688                        R0, MY
+``u_rob{j}/u_ram/u_ram``            fakeregfile_128x64 8.36 x 33.6     y = 89.088                        R0, MY
 =================================== ================== =============== ================================= ======
 
 Over partition p stand lookup SRAMs 2p (R0) and 2p+1 (MY), then reorder
@@ -683,28 +685,30 @@ partitions from their own netlists and wires, and there the worst hold on
 Open items
 ----------
 
-Both levels of run O pass sign-off, and their figures are recorded in
-``runs/signoff.csv``. That was a recording run on the build tree, not a
-release run from a clean checkout like release 1.0's
-(``runs/release_1.0.rst``). The release 1.1 record is
-``runs/release_1.1.rst``. The clock insertion at the top, which run L
-missed, is met on run O (see Clock tree). This item is open:
+Both levels of run S pass sign-off, in its recording run and in release
+1.4's release run from a fresh clone, and their figures are recorded in
+``runs/signoff.csv`` (``runs/release_1.4.rst``). The clock insertion and
+skew targets are met on run S for every clock (see Clock tree). These items
+are open:
 
 =============================== ============================================ ============================================
 item                            state                                        reason
 =============================== ============================================ ============================================
 unknown test inputs             ``arr_clk`` is unknown after reset when      the gates' test enable is then unknown.
                                 ``test_mode`` and ``scan_en`` are unknown    With both at 0 no control output is unknown
+shift mode in OpenSTA           the partition's 3,428 gated registers are    OpenSTA disables the bank gates' rising
+                                unconstrained in its shift mode              ``CLK`` to ``GCLK`` arc when ``SE`` is held
+                                                                             at 1; the sign-off times them
 =============================== ============================================ ============================================
 
-Since run K the skew run passes with the next lap, and in run O's
+Since run K the skew run passes with the next lap, and in run S's
 sign-offs the gate-level runs, coverage and mutants ran again at both
-levels and pass. At the top 99.2% of lines and 98.1% of branches are
-covered and 29 of 30 mutants caught, and in the partition 99.5%, 99.0% and
+levels and pass. At the top 99.8% of lines and 99.2% of branches are
+covered and 30 of 30 mutants caught, and in the partition 99.6%, 99.0% and
 26 of 30. The M4 spacing markers at the SRAMs' pin edges went when the
-SRAMs were streamed as empty cells, and run O's top has no judged DRC
+SRAMs were streamed as empty cells, and run S's top has no judged DRC
 marker and passes LVS. The top's cell count is no longer an item, because
-its planned size is now 130,000 cells. The array link is timed against
+its planned size follows synthesis (specification, Sizes). The array link is timed against
 ``arr_clk`` at its pin.
 
 Links up to 6 stamps apart lose no copy in the chip bench's skew run, at
