@@ -1,4 +1,8 @@
-// OVERFLOW counter in the link clock, with a Gray-coded copy for clk_div4
+// OVERFLOW counter of one link. The link clock keeps only a three-bit Gray
+// count of overflowed words, and clk_div4 adds the steps it sees to the
+// 32-bit count, which it clears and resets itself. After the core reset the
+// link side clears the Gray count one bit an edge and then raises link_ready,
+// and clk_div4 counts only once it has seen link_ready low and then high.
 module sfh_ingress_overflow (
   input  logic        lnk_clk,
   input  logic        lnk_rst_n,
@@ -10,83 +14,91 @@ module sfh_ingress_overflow (
   output logic [31:0] value
 );
 
-  // clear crosses as a toggle
-  logic clear_toggle;
-  logic clear_toggle_sync;
-  logic clear_toggle_seen;
-  logic clear_lnk;
-
-  always_ff @(posedge clk_div4) begin
-    if (!rst_div4_n) begin
-      clear_toggle <= 1'b0;
-    end else if (clear) begin
-      clear_toggle <= !clear_toggle;
-    end
-  end
-
-  sfh_sync u_clear_sync (
-    .clk (lnk_clk),
-    .d   (clear_toggle),
-    .q   (clear_toggle_sync)
-  );
+  // reset sequence on the link side
+  logic [2:0] settle;
+  logic       link_ready;
 
   always_ff @(posedge lnk_clk) begin
     if (!lnk_rst_n) begin
-      clear_toggle_seen <= 1'b0;
+      settle <= '0;
+      link_ready <= 1'b0;
     end else begin
-      clear_toggle_seen <= clear_toggle_sync;
+      settle <= {settle[1:0], 1'b1};
+      link_ready <= settle[2];
     end
   end
 
-  assign clear_lnk = clear_toggle_sync != clear_toggle_seen;
+  // Gray count of overflowed words
+  logic [2:0] count_gray;
+  logic [2:0] count_binary;
+  logic [2:0] next_binary;
 
-  // count and Gray copy
-  logic [31:0] count;
-  logic [31:0] count_gray;
-  logic [31:0] count_gray_sync;
+  assign count_binary = {count_gray[2], ^count_gray[2:1], ^count_gray[2:0]};
+  assign next_binary = count_binary + 3'd1;
 
-  sfh_counter #(.WIDTH(32)) u_count (
-    .clk      (lnk_clk),
-    .rst_n    (lnk_rst_n),
-    .clear    (clear_lnk),
-    .event_in (overflow),
-    .value    (count)
-  );
-
-  // The copy steps towards the count's Gray code one bit an edge, the highest
-  // differing bit first, so it never changes in more than one bit, also when
-  // a clear or a reset drops the count. Counting up it follows at once; after
-  // a clear it walks down to the new count within 32 edges, and a read in
-  // that time gets a value between the new count and the old. It has no
-  // reset for the same reason.
-  logic [31:0] count_target;
-  logic [31:0] count_differ;
-  logic [31:0] count_step;
-
-  assign count_target = count ^ (count >> 1);
-  assign count_differ = count_target ^ count_gray;
-
-  always_comb begin
-    count_step = '0;
-    for (int i = 31; i >= 0; i--) begin
-      if (count_differ[i] && count_step == '0) begin
-        count_step[i] = 1'b1;
-      end
-    end
-  end
-
+  // The reset clears the bits one an edge, highest first, so the copy never
+  // changes in more than one bit, not even from an unknown power-up state.
   always_ff @(posedge lnk_clk) begin
-    count_gray <= count_gray ^ count_step;
+    if (!settle[0]) begin
+      count_gray[2] <= 1'b0;
+    end else if (!settle[1]) begin
+      count_gray[1] <= 1'b0;
+    end else if (!settle[2]) begin
+      count_gray[0] <= 1'b0;
+    end else if (overflow) begin
+      count_gray <= next_binary ^ (next_binary >> 1);
+    end
   end
 
-  sfh_sync #(.WIDTH(32)) u_count_sync (
+  // crossing into clk_div4
+  logic [2:0] gray_sync;
+  logic       ready_sync;
+
+  sfh_sync #(.WIDTH(3)) u_count_sync (
     .clk (clk_div4),
     .d   (count_gray),
-    .q   (count_gray_sync)
+    .q   (gray_sync)
   );
 
-  for (genvar i = 0; i < 32; i++) begin : g_binary
-    assign value[i] = ^count_gray_sync[31:i];
+  sfh_sync u_ready_sync (
+    .clk (clk_div4),
+    .d   (link_ready),
+    .q   (ready_sync)
+  );
+
+  // count on clk_div4
+  logic [2:0]  seen_binary;
+  logic [2:0]  last_binary;
+  logic [2:0]  step;
+  logic [32:0] sum;
+  logic        armed;
+  logic        counting;
+
+  assign seen_binary = {gray_sync[2], ^gray_sync[2:1], ^gray_sync[2:0]};
+  assign step = seen_binary - last_binary;
+  assign sum = {1'b0, value} + {30'd0, step};
+
+  // The link side may still hold its old state when this side leaves reset,
+  // or a stopped link clock may hold it for long, so the count waits for
+  // link_ready to fall and rise again. The Gray count is 0 from then on.
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n) begin
+      armed <= 1'b0;
+      counting <= 1'b0;
+      last_binary <= '0;
+      value <= '0;
+    end else begin
+      armed <= armed || !ready_sync;
+      counting <= armed && ready_sync;
+      if (counting) begin
+        last_binary <= seen_binary;
+      end
+      if (clear) begin
+        value <= '0;
+      end else if (counting) begin
+        value <= sum[32] ? '1 : sum[31:0];
+      end
+    end
   end
 
 endmodule

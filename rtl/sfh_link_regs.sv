@@ -1,6 +1,6 @@
-// Link counters and BIN registers of the partition on the cfg bus. Each
-// counter counts in its event's clock. The clk_div2 counters are read from
-// clk_div4 as timed synchronous paths, OVERFLOW through its Gray-coded copy.
+// Link counters and BIN registers of the partition on the cfg bus. The
+// clk_div2 counters are read from clk_div4 as timed synchronous paths, and
+// OVERFLOW counts on clk_div4 the steps of a Gray count on lnk_clk.
 module sfh_link_regs (
   input  logic             clk_div2,
   input  logic             clk_div4,

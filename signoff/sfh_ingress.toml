@@ -97,12 +97,12 @@ reason = "FIFO words, read on clk_div2 only from slots that the synchronised wri
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link_regs.g_link*.u_overflow.count_gray"]
-reason = "OVERFLOW count, Gray coded on lnk_clk, into a two-flop synchroniser on clk_div4; the copy steps one bit an edge towards the count, also on a clear or a reset, so it never changes in more than one bit"
+reason = "three-bit Gray count of overflowed words on lnk_clk into a two-flop synchroniser on clk_div4; it changes in one bit an edge at most, counting or in its reset sequence, which clears one bit an edge, and clk_div4 reads at most three steps between two of its edges"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link_regs.g_link*.u_overflow.clear_toggle"]
-reason = "OVERFLOW clear, a toggle on clk_div4, into a two-flop synchroniser on lnk_clk"
+from = ["u_link_regs.g_link*.u_overflow.link_ready"]
+reason = "OVERFLOW's link side out of its reset sequence, a level on lnk_clk, into a two-flop synchroniser on clk_div4; it rises one lnk_clk edge after the sequence's last step, and clk_div4 counts only after it has seen it low and then high"
 
 [[crossing]]
 scheme = "reset"
