@@ -139,7 +139,7 @@ test-layout:
 
 test:
 	@failed=""; \
-	for part in test-bench model-test test-layout equiv early-ingress early-top coverage; do \
+	for part in test-bench unit-fourstate unit-fourstate-self-test model-test test-layout equiv early-ingress early-top coverage; do \
 	  echo "== $$part"; \
 	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \

@@ -29,6 +29,17 @@ check-scan:
 	done; \
 	exit $$failed
 
+# The OVERFLOW counter's unit bench in the four-state simulator
+UNIT_FOURSTATE_BUILD ?= $(BUILD)/unit_fourstate
+
+.PHONY: unit-fourstate unit-fourstate-self-test
+
+unit-fourstate:
+	python3 scripts/unit_fourstate.py --simulator '$(FOURSTATE_SIM)' --build $(UNIT_FOURSTATE_BUILD)
+
+unit-fourstate-self-test:
+	python3 scripts/unit_fourstate.py --self-test --simulator '$(FOURSTATE_SIM)' --build $(UNIT_FOURSTATE_BUILD)
+
 .PHONY: check-flat-timing check-clocks
 
 check-flat-timing:
