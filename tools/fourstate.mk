@@ -1,4 +1,5 @@
-# Four-state simulator command for scripts/check_fourstate.py
+# Four-state simulator command for scripts/check_fourstate.py and
+# scripts/unit_fourstate.py
 # The script fills in {files}, {top} and {plusargs}. Registers start at X,
 # which is the simulator's default in four states.
 SIM ?= poppy
