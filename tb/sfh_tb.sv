@@ -503,6 +503,8 @@ module sfh_tb;
   longint beats_seen [OUTPUTS];
   longint full_predicted [OUTPUTS];
   longint early_predicted [OUTPUTS];
+  longint late_predicted [OUTPUTS];
+  longint closed_predicted [OUTPUTS];
   longint expected_delivered [OUTPUTS];
 
   // totals of a measured run
@@ -537,6 +539,8 @@ module sfh_tb;
       beats_seen[j] = 0;
       full_predicted[j] = 0;
       early_predicted[j] = 0;
+      late_predicted[j] = 0;
+      closed_predicted[j] = 0;
       expected_delivered[j] = 0;
     end
   endfunction
@@ -1164,9 +1168,9 @@ module sfh_tb;
     logic [31:0] value;
     longint expected_value [8];
     expected_value[OUT_COPIES] = delivered_copies[j];
-    expected_value[OUT_LATE] = 0;
+    expected_value[OUT_LATE] = late_predicted[j];
     expected_value[OUT_EARLY] = early_predicted[j];
-    expected_value[OUT_CLOSED] = 0;
+    expected_value[OUT_CLOSED] = closed_predicted[j];
     expected_value[OUT_FULL] = full_predicted[j];
     expected_value[OUT_STAMPS] = drained_stamps[j];
     expected_value[OUT_INCOMPLETE] = flagged_stamps[j];
@@ -3112,9 +3116,12 @@ module sfh_tb;
   // Links 0, 2, 5 and 7 send a little over 65,536 malformed words in one stamp, and links
   // 1, 3, 4 and 6, disabled, as many discarded words, a different number on each link. This
   // carries MALFORMED and DISCARDED of both lanes of a partition into their third byte. At
-  // one word per lnk_clk cycle it takes 210 us, and the watchdog is extended for it.
+  // one word per lnk_clk cycle it takes 210 us, and the watchdog is extended for it. The
+  // tasks below then carry every other link counter of every link past 255, and LATE,
+  // CLOSED and FULL of every output, in about 20 us more.
   task automatic test_counter_carry();
     logic [11:0] start;
+    logic [11:0] last;
     int remaining [LINKS];
     bit more;
     bit enabled;
@@ -3155,6 +3162,161 @@ module sfh_tb;
     wait_queues_empty();
     wait_drained(start + 1);
     check_all_counters();
+
+    stop_run();
+    carry_stamp_checker(last);
+    carry_late_and_closed(last);
+    carry_overflow(last);
+  endtask
+
+  localparam int CARRY_STAMPS = 260;
+  localparam int CARRY_NO_ROUTE_BIN = 5;
+  localparam int CARRY_BROADCAST_BIN = 6;
+  localparam int CARRY_AHEAD = 40;
+  localparam int CARRY_REJOIN_LINK = 0;
+  localparam int CARRY_REJOIN_HITS = 130;
+  localparam int CARRY_FLOOD_HITS = 420;
+  localparam int CARRY_FLOOD_IDLE = 200;
+
+  // Every link sends 260 words of each kind its stamp checker counts, with 260 discarded before
+  // the run. The malformed word in each stamp raises the horizon, so every stamp is flagged.
+  task automatic carry_stamp_checker(output logic [11:0] last);
+    logic [11:0] start;
+    logic [11:0] stamp;
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      push_discarded_words(k, CARRY_STAMPS);
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      write_entry(k, CARRY_NO_ROUTE_BIN, {make_route(8'h00), make_route(8'h00)});
+      write_entry(k, CARRY_BROADCAST_BIN, {make_route(8'hFF), make_route(8'hFF)});
+    end
+    apb_write(REG_LINK_EN, 32'hFF);
+    wait_queues_empty();
+
+    start = random_start();
+    start_run(start);
+    push_join(start);
+    for (int i = 0; i < CARRY_STAMPS; i++) begin
+      /* verilator unroll_disable */
+      stamp = start + 12'(i);
+      for (int k = 0; k < LINKS; k++) begin
+        /* verilator unroll_disable */
+        push_hit(k, stamp, CARRY_NO_ROUTE_BIN);
+        push_word(k, {i[0] ? 2'b11 : 2'b00, stamp, 50'($urandom)}, 1'b0, CLASS_MALFORMED);
+        push_eoe(k, stamp);
+        push_word(k, i[0] ? eoe_word(stamp) : hit_word(k, stamp, CARRY_NO_ROUTE_BIN), 1'b0, CLASS_STAMP_ERROR);
+      end
+      require_flag_all(stamp);
+    end
+    last = start + 12'(CARRY_STAMPS - 1);
+    wait_queues_empty();
+    wait_drained(last);
+  endtask
+
+  // The array returns no credits, so the outputs stop a few stamps past last while the
+  // watermark moves 40 stamps on. A reset then lets one link rejoin behind them and send hits
+  // to every output for a stamp already drained (late) and for one in the held window (closed).
+  // D stops four stamps past the next one the array expects, whose end-of-event slots wait in
+  // the drain's queue. The closed stamp is put six past it, which allows D two stamps more.
+  task automatic carry_late_and_closed(inout logic [11:0] last);
+    logic [11:0] nearest;
+    logic [11:0] furthest;
+    logic [11:0] closed;
+    for (int j = 0; j < OUTPUTS; j++) begin
+      array_hold[j] = 1'b1;
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      for (int i = 1; i <= CARRY_AHEAD; i++) begin
+        /* verilator unroll_disable */
+        push_eoe(k, last + 12'(i));
+      end
+    end
+    wait_queues_empty();
+    #200;
+
+    nearest = next_stamp[0];
+    furthest = next_stamp[0];
+    for (int j = 1; j < OUTPUTS; j++) begin
+      if (stamp_newer(nearest, next_stamp[j])) begin
+        nearest = next_stamp[j];
+      end
+      if (stamp_newer(next_stamp[j], furthest)) begin
+        furthest = next_stamp[j];
+      end
+    end
+    closed = furthest + 6;
+    if (!stamp_newer(nearest, last + 2) || stamp_newer(closed, nearest + 8)) begin
+      fail($sformatf("outputs held at stamps %0d to %0d after stamp %0d leave no room for late and closed copies", nearest, furthest, last));
+    end
+
+    lnk_rst_n[CARRY_REJOIN_LINK] = 1'b0;
+    #20;
+    lnk_rst_n[CARRY_REJOIN_LINK] = 1'b1;
+    #100;
+    push_word(CARRY_REJOIN_LINK, eoe_word(last + 1), 1'b0, CLASS_EOE);
+    for (int h = 0; h < CARRY_REJOIN_HITS; h++) begin
+      /* verilator unroll_disable */
+      push_word(CARRY_REJOIN_LINK, hit_word(CARRY_REJOIN_LINK, last + 2, CARRY_BROADCAST_BIN), 1'b0, CLASS_HIT);
+      push_word(CARRY_REJOIN_LINK, hit_word(CARRY_REJOIN_LINK, closed, CARRY_BROADCAST_BIN), 1'b0, CLASS_HIT);
+    end
+    for (int j = 0; j < OUTPUTS; j++) begin
+      late_predicted[j] += 2 * CARRY_REJOIN_HITS;
+      closed_predicted[j] += 2 * CARRY_REJOIN_HITS;
+    end
+    wait_queues_empty();
+    #100;
+
+    for (int j = 0; j < OUTPUTS; j++) begin
+      array_hold[j] = 1'b0;
+    end
+    last = last + 12'(CARRY_AHEAD + 1);
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      push_eoe(k, last);
+    end
+    wait_queues_empty();
+    wait_drained(last);
+  endtask
+
+  // Every link floods one stamp with hits to every output, about four times what an output
+  // can write, so every FIFO drops words. The bench cannot tell which words, so the hits that
+  // are missing from a link's HITS are moved to its OVERFLOW, and their copies are taken off
+  // every output's FULL.
+  task automatic carry_overflow(inout logic [11:0] last);
+    longint hits;
+    longint lost;
+    longint lost_total;
+    last = last + 1;
+    for (int k = 0; k < LINKS; k++) begin
+      /* verilator unroll_disable */
+      for (int h = 0; h < CARRY_FLOOD_HITS; h++) begin
+        /* verilator unroll_disable */
+        push_hit(k, last, CARRY_BROADCAST_BIN);
+      end
+      push_idle(k, CARRY_FLOOD_IDLE);
+      push_eoe(k, last);
+    end
+    wait_queues_empty();
+    wait_drained(last);
+
+    lost_total = 0;
+    for (int k = 0; k < LINKS; k++) begin
+      read_counter(link_register(k, LINK_HITS), hits);
+      lost = predicted[k][LINK_HITS] - hits;
+      if (lost < 256) begin
+        fail($sformatf("link %0d dropped %0d of %0d hits at its full FIFO, too few to carry OVERFLOW", k, lost, CARRY_FLOOD_HITS));
+      end
+      predicted[k][LINK_HITS] = hits;
+      predicted[k][LINK_OVERFLOW] += lost;
+      lost_total += lost;
+    end
+    for (int j = 0; j < OUTPUTS; j++) begin
+      full_predicted[j] -= 2 * lost_total;
+    end
+    check_all_counters();
   endtask
 
   //--------------------------------------------------------------------------
@@ -3180,7 +3342,7 @@ module sfh_tb;
     verbose = $test$plusargs("verbose");
     start_clocks();
 
-    // counter carry test, 210 us on its own
+    // counter carry test, 230 us on its own
     if (test_name == "counter_carry" || $test$plusargs("counter_carry")) begin
       watchdog_ns += 250000.0;
     end
