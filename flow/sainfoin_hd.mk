@@ -23,10 +23,11 @@ export MACRO_FAST_LIBS = $(PARTITION_VIEWS)/sfh_ingress_fast.lib \
 
 # floorplan
 export TOP_UTILIZATION = 56
-# Placement, the clock tree and repair at global route grew the top's cells
-# by 31% over synthesis (10,186 to 13,307 um2), so the strip is sized for
-# 56% at global route rather than at placement.
-export CELL_AREA_GROWTH = 31
+# Placement, the clock tree and repair grow the top's cells over synthesis,
+# so the strip is sized for 56% of the routed layout rather than of the
+# placement. The growth to the routed layout was 28.0% in run S and 24.6% in
+# run T, whose 31% allowance left 52.9%.
+export CELL_AREA_GROWTH = 28
 export SOUTH_GAP = 2.16
 export CHANNEL_HEIGHT = 10
 export SRAM_CHANNEL = 9.94
