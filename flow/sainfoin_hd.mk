@@ -121,6 +121,10 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL B
 # 8 to 15 ps off the placed tree at SS (runs/closure.rst).
 export CLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export CLOCK_GATES = u_clkgen.u_gate_*
+# The clock generator's own registers arrive no later than the latest
+# clk_fast_gated register (flow/cts_repair.tcl)
+export CLOCK_ROOT_CELLS = u_clkgen.*
+export CLOCK_ROOT_REFERENCE = clk_fast_gated
 # The three gates are one SLVT ICGx4, the size that the tree builder chose
 # for the fast gate's 9,600 registers and four partitions, so that the fast
 # and the divided clocks leave the generator with equal delays
