@@ -42,20 +42,18 @@ the west pins, spread over the height, move. On the workload at TT the
 block takes 75.9 mW in place of 128.1. The hand-off views of release
 1.3 hold its own positions, and the tables below stay run O's.
 
-Release 1.4 mends four faults at resets and crossings in the RTL and is
-laid out again from it (run S, ``runs/release_1.4.rst``). The ports, their
-order, edges and layers stay as before. The partition is 79.92 x 68.58 um
-and the die 369.36 x 146.88 um (54,251.6 um2), 1.08 um higher than
-release 1.3's, so the lookup SRAMs stand at y = 80.688 um and the reorder
-SRAMs at y = 89.088 um, the north pins on the higher north edge, and the
-west pins move with the height. Function at the ports changes only in the
-cases the faults give (interface description, Resets and APB access). The
-hand-off views of release 1.4 hold its own positions. The outline and
-instance tables, the table of clock-tree targets, power, drop, timing and
-hold at the boundary below are run S's. The pin, supply, scan and
-spare-cell tables and the clock tree's segment figures stay run O's.
+Release 1.5 is laid out from the current RTL (run T, ``runs/release_1.5.rst``),
+in which OVERFLOW is kept on ``clk_div4``. The ports, their order, edges and
+layers stay as before. The partition is 79.92 x 66.96 um and the die
+369.36 x 144.18 um (53,253.3 um2), so the lookup SRAMs stand at y = 78.96 um
+and the reorder SRAMs at y = 87.36 um, and the north and west pins move
+with the height. The hand-off views of release 1.5 hold its own positions.
+The outline and instance tables, the table of clock-tree targets, power,
+drop, timing and hold at the boundary below are run T's. The pin, supply,
+scan and spare-cell tables and the clock tree's segment figures stay run
+O's.
 
-Measured figures below name their run: run S, the layout of release 1.4,
+Measured figures below name their run: run T, the layout of release 1.5,
 where the table or sentence says so, and otherwise run O, the layout of
 release 1.1, in which both levels were built again from synthesis with the
 same RTL as release 1.0, a new clock tree at the top and spare cells. Where a figure
@@ -71,13 +69,13 @@ Outline
 ============================ ================================================
 item                         value
 ============================ ================================================
-die, run S                   369.36 x 146.88 um (54,251.6 um2)
+die, run T                   369.36 x 144.18 um (53,253.3 um2)
 origin                       lower left corner of the die at (0, 0)
 rows                         site ``asap7sc7p5t``, 0.54 um inside the die edge
 routing layers               M1 to M7, nothing above M7
 supply pins                  VDD and VSS straps on M7
 signal pins, run O           1,810 (west 207, south 536, north 1,067)
-cells of the top, run S      66,398 from synthesis, buffers and ties aside,
+cells of the top, run T      66,354 from synthesis, buffers and ties aside,
                              with 15,437 registers (66,400 planned)
 spare cells, run O           54 groups at the top and 9 in each partition
                              (see Spare cells)
@@ -100,15 +98,15 @@ their layouts. Sign-off takes them as black boxes drawn as their LEF pins.
 
 Inside the block the partitions stand in a row along the south edge, each
 under its own links' pins. The SRAM row stands above a horizontal channel,
-with all SRAM tops level at 122.688 um, and the north strip above it holds
-the array-link logic. Positions are those of run S's routed layout.
+with all SRAM tops level at 120.96 um, and the north strip above it holds
+the array-link logic. Positions are those of run T's routed layout.
 
 =================================== ================== =============== ================================= ======
 instance                            master             size (um)       lower left (um)                   orient
 =================================== ================== =============== ================================= ======
-``u_part0`` to ``u_part3``          sfh_ingress        79.92 x 68.58   x = 9.936 + 89.856p, y = 2.16     R0
-``g_lut[k].u_lut_port.u_ram/u_ram`` fakeram_256x64     16.72 x 42      y = 80.688                        R0, MY
-``u_rob{j}/u_ram/u_ram``            fakeregfile_128x64 8.36 x 33.6     y = 89.088                        R0, MY
+``u_part0`` to ``u_part3``          sfh_ingress        79.92 x 66.96   x = 9.936 + 89.856p, y = 2.16     R0
+``g_lut[k].u_lut_port.u_ram/u_ram`` fakeram_256x64     16.72 x 42      y = 78.96                         R0, MY
+``u_rob{j}/u_ram/u_ram``            fakeregfile_128x64 8.36 x 33.6     y = 87.36                         R0, MY
 =================================== ================== =============== ================================= ======
 
 Over partition p stand lookup SRAMs 2p (R0) and 2p+1 (MY), then reorder
@@ -333,32 +331,36 @@ those of ``make check-clocks`` on the sign-off's extraction of both levels,
 at SS and at FF.
 
 ================================================= ============== ============== ==============
-measure                                           target         run S, SS      run S, FF
+measure                                           target         run T, SS      run T, FF
 ================================================= ============== ============== ==============
-insertion at the top's registers, clk_fast        350 ps         323.1 ps       216.6 ps
-insertion at the top's registers, clk_fast_gated  350 ps         335.8 ps       225.1 ps
-insertion at the top's registers, clk_div2        420 ps         337.4 ps       230.0 ps
-insertion at the top's registers, clk_div4        420 ps         328.3 ps       224.5 ps
-insertion at the partitions' registers,           595 ps         321.5 ps       221.4 ps
+insertion at the top's registers, clk_fast        350 ps         327.3 ps       220.7 ps
+insertion at the top's registers, clk_fast_gated  350 ps         341.4 ps       235.4 ps
+insertion at the top's registers, clk_div2        420 ps         338.0 ps       234.4 ps
+insertion at the top's registers, clk_div4        420 ps         338.7 ps       233.4 ps
+insertion at the partitions' registers,           595 ps         336.6 ps       237.1 ps
 clk_fast_gated
-insertion at the partitions' registers, clk_div2  714 ps         322.6 ps       225.8 ps
-insertion at the partitions' registers, clk_div4  714 ps         317.1 ps       221.6 ps
-skew within a domain, core clocks, top            80 ps          23.4 ps        21.8 ps
-skew within a domain, core clocks, partition      80 ps          5.5 ps         9.2 ps
-skew within a domain, ``lnk_clk0`` to 7           80 ps          11.1 ps        11.5 ps
-skew within a domain, ``pclk``                    80 ps          1.6 ps         2.5 ps
-skew across the partition boundary                100 ps         29.7 ps        21.8 ps
-worst crossing pair between core clocks, within   80 ps          21.4 ps        22.9 ps
+insertion at the partitions' registers, clk_div2  714 ps         335.6 ps       233.8 ps
+insertion at the partitions' registers, clk_div4  714 ps         327.1 ps       228.7 ps
+skew within a domain, core clocks, top            80 ps          27.3 ps        19.2 ps
+skew within a domain, core clocks, partition      80 ps          8.2 ps         6.4 ps
+skew within a domain, ``lnk_clk0`` to 7           80 ps          6.0 ps         5.4 ps
+skew within a domain, ``pclk``                    80 ps          1.4 ps         1.6 ps
+skew across the partition boundary                100 ps         30.6 ps        19.9 ps
+worst crossing pair between core clocks, within   80 ps          25.1 ps        20.3 ps
 a level
-worst crossing pair between core clocks, across   100 ps         23.4 ps        15.1 ps
+worst crossing pair between core clocks, across   100 ps         16.8 ps        15.3 ps
 the boundary
-clock slew at TT (top sign-off)                   60 ps          39.6 ps
+clock slew at TT (top sign-off)                   60 ps          37.9 ps
 ================================================= ============== ============== ==============
 
-The figures are the clock check's and the top sign-off's on run S, the
-layout of release 1.4 (``runs/release_1.4.rst``). The targets are judged at
+The figures are the clock check's and the top sign-off's on run T, the
+layout of release 1.5 (``runs/release_1.5.rst``). The targets are judged at
 SS, and the check fails on every missed insertion target and on every skew
-over its limit, for every clock. On run S it passes. The partitions' targets count from
+over its limit, for every clock. On run T it passes. The tree builder
+balances the clock generator's own registers, which the root drives without
+a gate, against the gated branches through a chain of buffers, and the flow
+takes the chain's last buffer out while they arrive later than the latest
+gated register. The partitions' targets count from
 the top's pin. Run L missed the top's 350 ps target with 387.5 ps for
 ``clk_fast`` and 387.4 ps for ``clk_fast_gated``, and the release 1.1
 record (``runs/release_1.1.rst``) gives the changes segment by segment.
@@ -619,10 +621,10 @@ worst drop lies on the reorder SRAMs, whose power is the assumed one.
 ============================================ ========================== ======
 item                                         value                      run
 ============================================ ========================== ======
-static IR drop, top (limit 2%)               0.74% (5.15 mV)            S
-static IR drop, partition (limit 1%)         0.15% (1.06 mV)            S
-power on the workload at TT, top             75.419 mW                  S
-power on the workload at TT, one partition   3.234 mW                   S
+static IR drop, top (limit 2%)               0.73% (5.14 mV)            T
+static IR drop, partition (limit 1%)         0.24% (1.70 mV)            T
+power on the workload at TT, top             75.126 mW                  T
+power on the workload at TT, one partition   3.136 mW                   T
 lookup SRAM ``fakeram_256x64``, assumed      1.5 mW each, eight         setting
 reorder SRAM ``fakeregfile_128x64``, assumed 2.5 mW each, eight         setting
 ============================================ ========================== ======
@@ -632,27 +634,28 @@ Timing at sign-off
 
 Sign-off times the top with each partition replaced by its timing view, and
 the partition alone against its budgets, both on sign-off's own
-parasitics. Worst slacks of run S:
+parasitics. Worst slacks of run T:
 
 ====== ====== ============== ============== ============== ==============
 mode   corner top setup      top hold       partition      partition
                                             setup          hold
 ====== ====== ============== ============== ============== ==============
-func   SS     +40.5 ps       +32.6 ps       +30.1 ps       +29.7 ps
-func   TT     +295.6 ps      +22.5 ps       +141.0 ps      +24.2 ps
-func   FF     +423.7 ps      +12.0 ps       +199.5 ps      +13.9 ps
-shift  SS     +1,275.8 ps    +32.6 ps       +820.3 ps      +41.6 ps
-shift  TT     +1,442.4 ps    +22.5 ps       +1,148.9 ps    +24.2 ps
-shift  FF     +1,536.7 ps    +12.0 ps       +1,324.3 ps    +13.9 ps
+func   SS     +25.8 ps       +33.0 ps       +25.1 ps       +32.8 ps
+func   TT     +277.4 ps      +23.5 ps       +137.0 ps      +27.0 ps
+func   FF     +411.2 ps      +14.2 ps       +195.5 ps      +14.9 ps
+shift  SS     +1,476.7 ps    +33.0 ps       +735.8 ps      +42.5 ps
+shift  TT     +1,569.0 ps    +23.5 ps       +1,091.1 ps    +27.0 ps
+shift  FF     +1,616.9 ps    +14.2 ps       +1,281.8 ps    +14.9 ps
 ====== ====== ============== ============== ============== ==============
 
-The top's worst setup path lies inside reorder buffer 3, from
-``u_rob3/u_drain/drain_step`` to ``u_rob3/u_slots/in_window``, and its worst
-hold path at FF runs from the port ``rx6_data[39]`` into partition 3's link
-FIFO. The partition's worst setup path is its core reset (``rst_n`` to
-``rst_div4_n``), and its worst hold path at FF runs from ``cfg_wdata[0]``
-into the BIN register of link 1. Run O's top had +42.8 ps of setup at SS
-and +12.2 ps of hold at FF, and its partition +86.8 ps and +9.9 ps.
+The top's worst setup path runs from partition 1's network output into
+the horizon register of a stage-2 switch
+(``g_stage2[0].g_half[1].u_switch``), and its worst hold path at FF runs
+from the port ``rx6_data[45]`` into partition 3's link FIFO. The partition's
+worst setup path is its core reset (``rst_n`` to ``rst_div4_n``), and its
+worst hold path at FF runs between two words of link 0's FIFO. Run O's top
+had +42.8 ps of setup at SS and +12.2 ps of hold at FF, and its partition
++86.8 ps and +9.9 ps.
 
 Hold at the boundary
 --------------------
@@ -670,30 +673,35 @@ reports the paths through a partition pin on their own. Hold slack at FF:
 ========================================================= ============ ==========
 boundary and how it is timed                              hold slack   run
 ========================================================= ============ ==========
-block ports and all top paths (top sign-off)              +12.0 ps     S
-paths through a partition pin (flat, func and shift)      +41.3 ps     S
-all paths of the block (flat, func and shift)             +14.0 ps     S
-inside the partition (partition sign-off)                 +13.9 ps     S
+block ports and all top paths (top sign-off)              +14.2 ps     T
+paths through a partition pin (flat, func and shift)      +45.7 ps     T
+all paths of the block (flat, func and shift)             +14.2 ps     T
+inside the partition (partition sign-off)                 +14.9 ps     T
 ========================================================= ============ ==========
 
 The worst of the whole block in the top's sign-off is the link input
-``rx6_data[39]`` (see Timing at sign-off). The flat check times the
+``rx6_data[45]`` (see Timing at sign-off). The flat check times the
 partitions from their own netlists and wires, and there the worst hold on
-``lnk_clk6`` is +15.2 ps and that of the whole block +14.0 ps, on
+``lnk_clk6`` is +14.9 ps and that of the whole block +14.2 ps, on
 ``clk_fast_gated``.
 
 Open items
 ----------
 
-Both levels of run S pass sign-off, in its recording run and in release
-1.4's release run from a fresh clone, and their figures are recorded in
-``runs/signoff.csv`` (``runs/release_1.4.rst``). The clock insertion and
-skew targets are met on run S for every clock (see Clock tree). These items
-are open:
+Every check of the sign-off passes at both levels of run T but one: the
+partition's mutant draw over all modules catches 25 of 30 against 26, so
+both levels end SIGNOFF OPEN on that pending row. The mutant it misses shows
+only after 2^24 events of one counter, and the counter's unit bench covers
+it. The figures are recorded in ``runs/signoff.csv``
+(``runs/release_1.5.rst``). The clock insertion and skew targets are met on
+run T for every clock (see Clock tree). These items are open:
 
 =============================== ============================================ ============================================
 item                            state                                        reason
 =============================== ============================================ ============================================
+partition mutants               25 of 30 caught against 26                   one survivor needs 2^24 events of one
+                                                                             counter, beyond the bench's time; four
+                                                                             change nothing at the ports
 unknown test inputs             ``arr_clk`` is unknown after reset when      the gates' test enable is then unknown.
                                 ``test_mode`` and ``scan_en`` are unknown    With both at 0 no control output is unknown
 shift mode in OpenSTA           the partition's 3,428 gated registers are    OpenSTA disables the bank gates' rising
@@ -701,12 +709,12 @@ shift mode in OpenSTA           the partition's 3,428 gated registers are    Ope
                                                                              at 1; the sign-off times them
 =============================== ============================================ ============================================
 
-Since run K the skew run passes with the next lap, and in run S's
-sign-offs the gate-level runs, coverage and mutants ran again at both
-levels and pass. At the top 99.8% of lines and 99.2% of branches are
-covered and 30 of 30 mutants caught, and in the partition 99.6%, 99.0% and
-26 of 30. The M4 spacing markers at the SRAMs' pin edges went when the
-SRAMs were streamed as empty cells, and run S's top has no judged DRC
+Since run K the skew run passes with the next lap, and in run T's
+sign-offs the gate-level runs and coverage ran again at both levels and
+pass. At the top 99.8% of lines and 99.0% of branches are covered and 30 of
+30 mutants caught, and in the partition 99.6%, 98.6% and 25 of 30. The M4
+spacing markers at the SRAMs' pin edges went when the
+SRAMs were streamed as empty cells, and run T's top has no judged DRC
 marker and passes LVS. The top's cell count is no longer an item, because
 its planned size follows synthesis (specification, Sizes). The array link is timed against
 ``arr_clk`` at its pin.

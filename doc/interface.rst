@@ -51,8 +51,8 @@ is then in reset or shifting. ``arr_ready`` is 0 in the core reset only, and
 stays 1 with ``scan_en`` alone. Note that ``scan_en``
 does this even with ``test_mode`` at 0, so it must stay 0 in functional mode.
 The core reset forces the counter to 0 on the second ``clk_fast`` edge after
-``rst_n`` falls, so the ``clk_div4`` period in progress lasts 2, 3 or 4
-``clk_fast`` edges before the clocks pulse on every edge.
+``rst_n`` falls, so the ``clk_div4`` period in progress at that edge lasts 2,
+3 or 4 ``clk_fast`` edges before the clocks pulse on every edge.
 After either ends, ``clk_div2`` and ``clk_div4`` rise together on the first
 ``clk_fast`` edge and every fourth edge after it.
 
@@ -91,7 +91,7 @@ Link registers (offset from 0x0100 + 0x20k):
 ====== ============ ====== ===================== ==================================================
 offset name         access clock                 counts
 ====== ============ ====== ===================== ==================================================
-0x00   OVERFLOW     RC     lnk_clk{k}            words dropped because the FIFO was full
+0x00   OVERFLOW     RC     clk_div4              words dropped because the FIFO was full
 0x04   HITS         RC     clk_div2              hits accepted by the stamp checker
 0x08   EOE          RC     clk_div2              end-of-event words accepted
 0x0C   MALFORMED    RC     clk_div2              malformed words dropped
@@ -210,8 +210,9 @@ rising edges of ``clk_div4``. Within a beat:
   slot 0 and carry the first copy of s + 1 in slot 1, or close two stamps.
 
 Outside a beat ``arr{j}_valid`` and ``arr{j}_eoe`` are 0 and
-``arr{j}_data`` keeps its last value, through the core reset too. After
-power-up it holds whatever its flops came up with.
+``arr{j}_data`` keeps its last value, through the core reset too, except once
+as the core reset begins. After power-up it holds whatever its flops came up
+with.
 
 Credits. The credit counter of each output is 8 bits. It is 0 after the core
 reset, rises by one on each ``clk_div4`` edge at which ``arr{j}_credit`` is 1,
@@ -239,13 +240,17 @@ expected to return one credit per free entry once it has seen ``arr_ready``
 at 1, and to take its own credits as lost when ``arr_ready`` falls.
 
 Latency. With every clock at its rated frequency and no contention, a
-stamp's end-of-event slot reaches the array 30.8 to 33.2 ns after the
+stamp's end-of-event slot reaches the array 33.7 to 37.4 ns after the
 ``lnk_clk{k}`` edge that samples the stamp's last end-of-event word, over all
-links, when the stamp has no copies. Its copies go out first, one per
-``clk_div2`` cycle, and with the workload's nine copies per output and stamp
-the slot came 46.9 to 51.1 ns after that edge. Both ranges are from the
-simulator, over 19 stamps at each of the eight outputs and three seeds, up to
-the ``arr_clk`` edge at which the array samples the beat.
+links, when the stamp has no copies. The time runs up to the ``arr_clk`` edge
+at which the array samples the beat, the one after the edge that launches
+it. The range is one ``clk_div4`` period wide and comes from where the
+``lnk_clk{k}`` edge falls against ``clk_div2`` and ``clk_div4``, so it holds at
+every phase, and a synchroniser that goes metastable moves the slot within
+it. The stamp's copies go out first, one per ``clk_div2`` cycle, and with
+nine copies per output and stamp the slot came 49.8 to 53.9 ns after that
+edge. Both ranges are from the simulator, over 39 stamps at each output and
+300 random sets of link clock phases.
 
 Run control
 -----------
@@ -299,7 +304,6 @@ table staging register              low-half writes to different entries       t
 link or output counter              clear and count event on the same edge     the clear wins and the event is lost
 link or output counter              read sample and event on the same edge     the read returns the count before the event
 counter, read then clear            two APB accesses                           no atomic read-and-clear, so events between them are lost
-OVERFLOW of link k                  two clears while ``lnk_clk{k}`` is stopped the clears cancel and the count is kept
 RW* register or table               write while RUN = 1                        PSLVERR, no effect
 array credit counter of output j    credit and beat on the same edge           both apply, the count is unchanged
 array credit counter of output j    credit at 255 on an edge without a beat    the credit is dropped and the count stays at 255
@@ -318,27 +322,22 @@ COPIES, LATE, EARLY, CLOSED, FULL clk_fast    the four ``clk_fast`` edges after 
 STAMPS, INCOMPLETE                clk_div2    the ``clk_div2`` edge after C1, and C2         the count before C2
 BEATS                             clk_div4    C2                                             the count before C2
 HITS to DISCARDED                 clk_div2    the ``clk_div2`` edge after C2, and C3         the count before C2
-OVERFLOW                          lnk_clk{k}  one ``lnk_clk{k}`` edge, see below             its Gray-coded copy at C2
+OVERFLOW                          clk_div4    C3                                             the count before C2
 ================================= =========== ============================================== =======================
 
-A write to OVERFLOW of link k is passed to ``lnk_clk{k}`` as a toggle, which
-flips on C3. The counter is cleared on the third ``lnk_clk{k}`` edge after C3,
-or the fourth if the synchroniser's first stage goes metastable. That is two
-``clk_div4`` cycles plus at most four ``lnk_clk{k}`` cycles after C1, under
-20 ns (7.1 + 12.8 ns). The clear needs ``lnk_clk{k}`` to be running, and
-waits for it otherwise. A read sees OVERFLOW through a Gray-coded copy, which
-lags the counter by one ``lnk_clk{k}`` edge and two or three ``clk_div4``
-edges. The copy changes in one bit per ``lnk_clk{k}`` edge at most, so after a
-clear (or a reset) it walks down to the new count, the highest differing bit
-first, in as many edges as the old count's Gray code has bits set (b, at
-most 32). A read whose C2 comes more than 30.6 + 3.2b ns after the write's C1
-returns the cleared value (19.9 + 3.2b + 3 x 3.56 ns), and one before that a
-value between the new count and the old one. With ``pclk`` at
-100 MHz accesses decide at least 20 ``clk_div4`` cycles (71 ns) apart, so a
-read that follows the write on APB sees the clear whenever the old count was
-below 4,096 (b at most 12). In the simulator the counter was cleared 13.5 to
-16.3 ns after C1, over eight phases of ``lnk_clk0``. The other link counters are
-first 0 after the ``clk_div2`` edge that follows C2, as in the table.
+OVERFLOW is kept on ``clk_div4`` like BEATS, so its clear and its reads need
+no ``lnk_clk{k}``. The link side counts dropped words in a three-bit Gray code
+on ``lnk_clk{k}``, which steps on the edge that drops the word and changes in
+one bit per edge at most. It crosses through a two-flop synchroniser, and
+``clk_div4`` adds the steps it sees to OVERFLOW on the third ``clk_div4`` edge
+after the drop (the fourth if the synchroniser's first stage goes
+metastable), 7.1 to 14.2 ns later. A word dropped before C0 of a write to
+OVERFLOW is cleared with the count, one dropped after C1 is counted after
+the clear, and one dropped in between can be either. Any read whose C2 comes
+after the write's C3 returns the cleared value, with the words dropped since,
+so every read that follows the write on APB sees the clear. The other link
+counters are first 0 after the ``clk_div2`` edge that follows C2, as in the
+table.
 
 Resets
 ------
@@ -355,7 +354,10 @@ port                       during ``rst_n``                 during ``lnk_rst_n{k
 rx{k}                      words dropped, not counted       link k words dropped, not counted,    taken
                                                             other links taken
 APB                        PSLVERR, no effect               served                                PREADY held at 0
-arr{j}_valid, eoe, data    valid, eoe 0, data kept          go on                                 go on
+arr{j}_valid, eoe, data    valid, eoe 0; data can change    go on                                 go on
+                           once, on the third or fourth
+                           ``clk_fast`` edge after
+                           ``rst_n`` falls
 arr{j}_credit              ignored, counter held at 0       counted                               counted
 arr_ready, arr_phase       0                                go on                                 go on
 arr_clk                    runs at the ``clk_fast`` rate    runs                                  runs
@@ -374,10 +376,12 @@ core once it has seen the write pointer cleared, and the write side waits
 for the read side through another synchroniser. The first word taken is the
 one on the fifth ``lnk_clk{k}`` edge after the partition's ``clk_fast`` copy
 of ``core_rst_n`` rises, one ``clk_fast`` cycle after ``core_rst_n`` (one edge
-more if a synchroniser goes metastable). The registers on ``lnk_clk{k}``
-(OVERFLOW among them) are cleared on the first ``lnk_clk{k}`` edge, so a link
-whose clock is stopped keeps its old OVERFLOW count until the clock runs. Its
-Gray-coded copy then walks down as after a clear.
+more if a synchroniser goes metastable). OVERFLOW is cleared with the other counters,
+whether ``lnk_clk{k}`` runs or not. Its link side clears the Gray count one bit
+per edge in the three ``lnk_clk{k}`` edges after the write side's synchroniser
+releases, and OVERFLOW counts the words dropped from the next edge on, the
+sixth after the ``clk_fast`` copy rises. A link whose clock is stopped reads 0
+and counts again once its clock has run for those edges.
 The APB side learns of the reset through a synchroniser. It acts on it from
 the third ``pclk`` edge after ``core_rst_n`` falls and answers PSLVERR until
 four ``pclk`` edges after it rises. An access whose setup phase is on the

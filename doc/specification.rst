@@ -189,9 +189,11 @@ Link FIFO
 ``sfh_link_fifo`` holds ``FIFO_DEPTH`` words (16 planned, 12 to 24 accepted)
 of 51 bits: link word bits 63:14 and a lost flag. It is written on
 ``lnk_clk{k}`` when ``rx{k}_valid`` is 1 and the write side is out of reset.
-A word that arrives while the FIFO is full is dropped, counted in the
-``lnk_clk{k}`` domain (``OVERFLOW``) and marks the next word that is written
-(lost flag = 1). Pointers cross as Gray codes through two-flop synchronisers.
+A word that arrives while the FIFO is full is dropped, counted in
+``OVERFLOW`` and marks the next word that is written (lost flag = 1).
+``OVERFLOW`` is kept on ``clk_div4``, which adds the steps of a three-bit Gray
+count of dropped words on ``lnk_clk{k}``. Pointers cross as Gray codes
+through two-flop synchronisers.
 
 The read side is on ``clk_div2``. While the dispatcher is stopped (RUN = 0)
 or the link is disabled, the read side takes one word each cycle and
@@ -502,7 +504,7 @@ effect, while the core side is in reset, and the core side drops a request
 whose level falls before it is served. The register map is in the interface
 description. One staging register, shared by the eight tables, holds the
 low half of an entry until its high half is written. Counters are 32 bits, saturate at all ones, count in their
-event's clock and clear when written. Tables, link enables, START_STAMP and
+event's clock (``OVERFLOW`` in ``clk_div4``) and clear when written. Tables, link enables, START_STAMP and
 the BIN registers can be written only while RUN is 0, and START_STAMP at
 least two ``clk_div4`` cycles before RUN is set; otherwise the access
 ends with PSLVERR and has no effect.
@@ -657,11 +659,12 @@ constraints and the partition's timing views on extracted wires, gives
 
 The link FIFO words and pair buffer entries are now clocked through gates
 of their own, in place of the hold multiplexers that kept their value
-(section Clocking). Synthesis of the current RTL (commit ``4d5e7c1``) gives
-14,736 cells for the partition, with 5,842 registers, and 66,398 for the
-top, with 15,437. The FIFO depth is already the largest accepted, so the
-partition's planned size is corrected to 14,700 cells, and the whole
-block's to about 125,300.
+(section Clocking), and OVERFLOW keeps only a three-bit Gray count on each
+link clock. Synthesis of the current RTL (commit ``f74f8fa``) gives 14,344
+cells for the partition, with 5,674 registers, and 66,354 for the top, with
+15,437. The FIFO depth is already the largest accepted, so the partition's
+planned size is corrected to 14,300 cells, and the whole block's to about
+123,700.
 
 Floorplan
 ---------
@@ -701,10 +704,12 @@ growth), so the strip came to 22.03 um and the die to 369.36 x 153.36 um
 
 The gated partition needs less area, 3,075 um2 of cells with scan flops
 against 3,606 with hold multiplexers. Its allowance for the tree and repair
-is 7%, since the gates bring branches of their own, and the partition comes
-to 79.92 x 68.58 um. The die is then 369.36 x 146.88 um (54,251.6 um2), and
-the routed levels fill 64.8% of the partition's core and 54.6% of the top's
-free area (run S, ``runs/release_1.4.rst``).
+is 7%, since the gates bring branches of their own, and with OVERFLOW on
+``clk_div4`` the partition comes to 79.92 x 66.96 um. The top's cells grew
+28.0% and 24.6% from synthesis to the routed layout in runs S and T, so the
+north strip allows 28%. The die is then 369.36 x 144.18 um (53,253.3 um2),
+and the routed levels fill 64.7% of the partition's core and 55.0% of the
+top's free area (run T, ``runs/release_1.5.rst``).
 
 ======================= ============== ================
 item                    partition      top

@@ -54,6 +54,11 @@ release 1.3 R, top              sign-off     +43.5   0          +13.3  -- [7]   
 release 1.4 S, partition        sign-off     +30.1   0          +13.9  0          0      79.92 x 68.58
 release 1.4 S, top              final        +33.6   0          +14.5  40 edges   0      369.36 x 146.88
 release 1.4 S, top              sign-off     +40.5   0          +12.0  -- [7]     0      369.36 x 146.88
+release 1.5 T, partition        sign-off     +25.1   0          +14.9  0          0      79.92 x 66.96
+release 1.5 T, top at 31% [8]   sign-off     +39.5   0          +6.8   51 edges   0      369.36 x 145.80
+release 1.5 T, top at 28% [8]   final        +26.7   0          +14.6  49 edges   0      369.36 x 144.18
+release 1.5 T, top              final        +13.6   0          +14.7  59 edges   0      369.36 x 144.18
+release 1.5 T, top              sign-off     +25.8   0          +14.2  -- [7]     0      369.36 x 144.18
 =============================== ============ ======= ========== ====== ========== ====== ==================
 
 [1] share of the die above capacity in the trial route (placement) or the
@@ -78,6 +83,11 @@ its routed cells filled 66.6% of the core. R2 has the 7% allowance, R the
 
 [7] the final row's first global route.
 
+[8] the top's outline allowed 31% and then 28% growth of its cells from
+synthesis; the first filled 52.9% of its free area against 56 +- 3, and
+the second put the clock generator's registers at 352.7 ps against the
+350 ps target (``release_1.5.rst``).
+
 From the full pass on, slack is at every corner (the worst of SS and FF for
 hold) with propagated clocks, from sign-off where the stage says so, and
 DRC counts the router's markers. The top's trial at 17.7 um was stopped
@@ -86,7 +96,7 @@ after five detailed-route iterations.
 Records: ``first_placement.rst``, ``top_floorplan.rst``, ``top_repeater.rst``,
 ``first_full_pass.rst``, ``coverage.rst``, ``top_closure.rst``,
 ``second_full_pass.rst``, ``closure.rst``, ``release_1.0.rst``,
-``release_1.1.rst``, ``eco_1.2.rst``, ``power_1.3.rst``, ``release_1.3.rst``. The partition of release 1.1 is the
+``release_1.1.rst``, ``eco_1.2.rst``, ``power_1.3.rst``, ``release_1.3.rst``, ``release_1.4.rst``, ``release_1.5.rst``. The partition of release 1.1 is the
 same in runs M to Q. The closure
 runs A to G use the full pass's netlists and routed partition. Run A was
 stopped after detailed routing, so its slack is the global route's. Run F
