@@ -6,6 +6,38 @@ out again from the mended RTL (run T). Nothing else changes in the design.
 The interface description also corrects three statements of release 1.4
 about the array link.
 
+Release run
+-----------
+
+Release 1.5 is commit ``927908c``, whose documents commit ``e65da4e``
+follows without a change to the build. A fresh clone of it, with
+``build`` a link to an empty folder, was built and signed off by these two
+commands alone::
+
+   make signoff RELEASE=1
+   make handoff
+
+The run started at 15:31:05 UTC on 2026-12-23 on this machine (15 cores),
+``make signoff`` ended at 16:26:51, 56 minutes later, and ``make handoff``
+at 16:27:38. The working sign-off's checks ran beside it for its first ten
+minutes. It printed::
+
+   SIGNOFF FAIL sfh_ingress (not signed off): 26 passed; failed: mutants; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL sainfoin_hd (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+With the release bars nothing may stay open, so the partition's mutant
+draw (see Mutants) fails, and the top's level check with it. Every other
+check passed at both levels, and the record check compared 19 of 19
+figures at each level with ``runs/signoff.csv`` within tolerance. The lock
+check did not run: the clone stood outside the project's folder, where the
+locked files are not found, and the check says so ("there is no
+../shared/lock"). The working sign-off's lock check passed at both levels
+(2 of 2). The layouts are run T's: the final DEF of each level has the
+same checksum as the working run's (``70fbda84`` partition, ``55010b4b``
+top). ``make signoff`` then ended non-zero on the four-state check among
+the project's checks, as before, and ``make handoff`` on its check of the
+partition's gated registers in shift mode (pending list).
+
 OVERFLOW
 --------
 
