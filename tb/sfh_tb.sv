@@ -5,6 +5,7 @@ module sfh_tb;
 
   localparam int LINKS = 8;
   localparam int OUTPUTS = 8;
+  localparam int PARTITIONS = 4;
   // Wider than the design's scan ports, so the bench needs no change when chains are added
   localparam int SCAN_WIDTH = 64;
   localparam int SLOT_ENTRIES = 16;
@@ -1735,10 +1736,16 @@ module sfh_tb;
     end
   endtask
 
-  // Leading links in lead[] start the given number of stamps ahead. Link stale_link follows
-  // stamp stale_at with two stale hits, three stamps old and of stamp stale_at.
+  typedef enum int {
+    LOSS_NONE,
+    LOSS_STALE,
+    LOSS_MALFORMED
+  } loss_t;
+
+  // Leading links in lead[] start the given number of stamps ahead. A link with a loss sends it
+  // after stamp loss_at[k]: two stale hits, three stamps old and of that stamp, or one malformed word.
   task automatic push_skewed(logic [11:0] start, int stamps, bit lead [LINKS], int skew,
-                             int stale_link = -1, int stale_at = 0);
+                             loss_t loss [LINKS], int loss_at [LINKS]);
     for (int k = 0; k < LINKS; k++) begin
       /* verilator unroll_disable */
       if (!lead[k]) begin
@@ -1748,9 +1755,12 @@ module sfh_tb;
       for (int i = 0; i < stamps; i++) begin
         /* verilator unroll_disable */
         push_standard_stamp(k, start + 12'(i));
-        if (k == stale_link && i == stale_at) begin
+        if (i == loss_at[k] && loss[k] == LOSS_STALE) begin
           push_word(k, hit_word(k, start + 12'(i - 3), 0), 1'b0, CLASS_STAMP_ERROR);
           push_word(k, hit_word(k, start + 12'(i), 1), 1'b0, CLASS_STAMP_ERROR);
+        end
+        if (i == loss_at[k] && loss[k] == LOSS_MALFORMED) begin
+          push_word(k, {2'b11, start + 12'(i + 1), 50'($urandom)}, 1'b0, CLASS_MALFORMED);
         end
       end
     end
@@ -1758,7 +1768,11 @@ module sfh_tb;
 
   task automatic test_skew();
     logic [11:0] start;
+    logic [11:0] horizon;
     bit lead [LINKS];
+    loss_t loss [LINKS];
+    int loss_at [LINKS];
+    int link;
     power_up();
     program_standard();
 
@@ -1771,11 +1785,14 @@ module sfh_tb;
       start_run(start);
       for (int k = 0; k < LINKS; k++) begin
         lead[k] = (k < 4);
+        loss[k] = LOSS_NONE;
       end
+      loss[3] = LOSS_STALE;
+      loss_at[3] = 10;
       require_flag_all(start + 9);
       require_flag_all(start + 10);
       allow_all_outputs(start + 10);
-      push_skewed(start, 30, lead, skew, 3, 10);
+      push_skewed(start, 30, lead, skew, loss, loss_at);
       wait_queues_empty();
       wait_drained(start + 29);
       stop_run();
@@ -1795,12 +1812,50 @@ module sfh_tb;
     for (int k = 0; k < LINKS; k++) begin
       lead[k] = (k % 2 == 0);
       early_watch[k] = lead[k];
+      loss[k] = LOSS_NONE;
     end
-    push_skewed(start, 30, lead, 8);
+    push_skewed(start, 30, lead, 8, loss, loss_at);
     wait_queues_empty();
     wait_drained(start + 29);
     for (int k = 0; k < LINKS; k++) begin
       early_watch[k] = 1'b0;
+      check_link_counters(k);
+    end
+    for (int j = 0; j < OUTPUTS; j++) begin
+      check_output_counters(j);
+    end
+
+    // six stamps inside each partition, with a loss on the leading link
+    // The loss raises the leading link's horizon h, which then waits at one input of the
+    // partition's switch while the switch watermark follows the lagging link, about five
+    // stamps behind, so several watermarks on each output carry h ahead of their own stamp.
+    // A stale hit of stamp i gives h = i, and a malformed word after stamp i gives h = i + 1.
+    // Every output flags the stamps from the horizon's arrival up to h, with h - 1 and h for
+    // certain. Each pass leads with the other link of every partition.
+    for (int pass = 0; pass < 2; pass++) begin
+      /* verilator unroll_disable */
+      stop_run();
+      start = start + 40;
+      start_run(start);
+      for (int k = 0; k < LINKS; k++) begin
+        lead[k] = (k % 2 == pass);
+        loss[k] = LOSS_NONE;
+      end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        /* verilator unroll_disable */
+        link = 2 * p + pass;
+        loss[link] = (p + pass) % 2 == 0 ? LOSS_STALE : LOSS_MALFORMED;
+        loss_at[link] = 8 + 4 * p;
+        horizon = start + 12'(loss_at[link]) + (loss[link] == LOSS_MALFORMED ? 12'd1 : 12'd0);
+        require_flag_all(horizon - 1);
+        require_flag_all(horizon);
+        allow_all_outputs(horizon);
+      end
+      push_skewed(start, 30, lead, 6, loss, loss_at);
+      wait_queues_empty();
+      wait_drained(start + 29);
+    end
+    for (int k = 0; k < LINKS; k++) begin
       check_link_counters(k);
     end
     for (int j = 0; j < OUTPUTS; j++) begin
