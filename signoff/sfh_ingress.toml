@@ -83,6 +83,12 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# The partition alone, whose network outputs are then ports of the bench's dut
+[[extra_bench]]
+top = "sfh_ingress_net_tb"
+files = ["tb/sfh_net_monitor.sv", "tb/sfh_ingress_net_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3 +throttle", "+seed=4 +throttle"]
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
