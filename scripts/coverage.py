@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Line and branch coverage of the RTL over the chip bench and the unit benches."""
+"""Line and branch coverage of the RTL over the chip bench, the partition bench and the unit benches."""
 
 import argparse
 import hashlib
@@ -9,12 +9,15 @@ import shutil
 import subprocess
 import sys
 import time
+import tomllib
 from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHIP_BENCH = "chip"
 UNIT_BENCHES = "tb/unit/*_tb.sv"
+# benches of the partition alone, listed for the sign-off beside the chip bench
+PARTITION_CONFIG = "signoff/sfh_ingress.toml"
 MIN_PCT = 90.0
 BUILD_TIMEOUT = 900
 RUN_TIMEOUT = 300
@@ -42,6 +45,7 @@ class Bench:
     runs: list
     threads: int = 1
     fault_runs: list = field(default_factory=list)
+    ends_with_verdict: bool = False
 
 
 @dataclass
@@ -76,7 +80,7 @@ def chip_bench(source_root):
     runs = [entry.split() + [f"+period_ns={period}"] for entry in bench["plusargs"]]
     if not runs:
         raise CoverageError("design.json names no bench runs")
-    return Bench(CHIP_BENCH, bench["top"], files, runs, threads=2)
+    return Bench(CHIP_BENCH, bench["top"], files, runs, threads=2, ends_with_verdict=True)
 
 
 def unit_benches(source_root):
@@ -94,8 +98,23 @@ def unit_benches(source_root):
     return benches
 
 
+def partition_benches(source_root):
+    config = tomllib.loads((source_root / PARTITION_CONFIG).read_text())
+    period = design(source_root)["clocks"][0]["period_ns"]
+    benches = []
+    for entry in config.get("extra_bench", []):
+        files = [source_root / name for name in entry["files"]]
+        runs = [arguments.split() + [f"+period_ns={period}"] for arguments in entry["plusargs"]]
+        if not runs:
+            raise CoverageError(f"{PARTITION_CONFIG}: {entry['top']} has no runs")
+        benches.append(Bench(entry["top"], entry["top"], files, runs, ends_with_verdict=True))
+    if not benches:
+        raise CoverageError(f"{PARTITION_CONFIG} lists no partition bench")
+    return benches
+
+
 def all_benches(source_root):
-    return [chip_bench(source_root)] + unit_benches(source_root)
+    return [chip_bench(source_root)] + partition_benches(source_root) + unit_benches(source_root)
 
 
 # builds, each skipped when its inputs and command are unchanged
@@ -166,9 +185,11 @@ def build_all(benches, source_root, build, jobs):
 
 # runs
 
-def verdict(bench, log_text, status):
+def verdict(bench, log_text, status, ends_with_verdict=None):
     lines = [line for line in log_text.splitlines() if not line.startswith("- ")]
-    if bench == CHIP_BENCH:
+    if ends_with_verdict is None:
+        ends_with_verdict = bench == CHIP_BENCH
+    if ends_with_verdict:
         if "BENCH FAIL" in lines or any("%Error" in line for line in lines):
             return "fail"
         if lines and lines[-1] == "BENCH PASS" and status == 0:
@@ -213,14 +234,19 @@ def run_all(benches, source_root, build, out, jobs, pick):
                 run.verdict = "timed out"
             else:
                 log.flush()
-                run.verdict = verdict(run.bench, run.log.read_text(errors="replace"), process.returncode)
+                run.verdict = verdict(run.bench, run.log.read_text(errors="replace"), process.returncode,
+                                      bench_of(benches, run.bench).ends_with_verdict)
             log.close()
             active.remove(entry)
     return runs
 
 
+def bench_of(benches, name):
+    return next(bench for bench in benches if bench.name == name)
+
+
 def bench_top(benches, name):
-    return next(bench.top for bench in benches if bench.name == name)
+    return bench_of(benches, name).top
 
 
 # coverage points
@@ -485,6 +511,8 @@ def self_test(source_root, build, jobs, minimum):
     # a run that ends without a verdict
     if verdict(CHIP_BENCH, "0.0 ns: run workload\n", 0) != "no verdict":
         misses.append("a chip run without BENCH PASS was taken as a verdict")
+    if verdict("partition", "BENCH FAIL\nBENCH PASS\n", 0, True) != "fail":
+        misses.append("a partition run with BENCH FAIL was taken as a pass")
     if verdict("unit", "test=x errors 0\n", 0) != "no verdict":
         misses.append("a unit run without PASS was taken as a verdict")
 
