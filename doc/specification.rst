@@ -484,7 +484,10 @@ apart, the leading links' copies of D + 8 arrive about two stamps after D
 closes, by which time the drain has read most of D, so they go into the
 lap. The bench sends the links 5 and 6 stamps apart without loss, and 8
 apart with every copy of a leading link from D + 8 on dropped as early
-(``test=skew``). Its traffic is five hits and one end-of-event word per
+(``test=skew``). It also sends the two links of each partition 6 stamps
+apart with a word lost on the leading one, so that the partition's horizon
+leads its switch watermark for several watermarks, and the partition bench
+checks those watermarks at the partition's network outputs. Its traffic is five hits and one end-of-event word per
 stamp on every link, back to back at one word per ``lnk_clk`` cycle, with
 1.8 outputs per hit spread evenly over the outputs, so nine copies per
 output and stamp. The lap holds only as many copies of D + 8 as the drain

@@ -12,7 +12,7 @@ uncommitted switch edits::
    python3 scripts/coverage.py --self-test --source build/coverage/src --build build/coverage
 
 ``make coverage`` and ``make coverage-self-test`` run the same on the
-checkout itself. Since commit ``ea25a32`` they also take the four runs of
+checkout itself. Since commit ``d104097`` they also take the four runs of
 the partition bench that the partition's sign-off lists as
 ``[[extra_bench]]``, and at that commit all benches together covered 100.0%
 of the lines and 99.2% of the branches. The whole target took 245 s with four jobs, most of it the

@@ -225,9 +225,111 @@ partition       25 of 30    18 of 20   0, 2, 7, 22, 24 (all), 92, 99
 top             30 of 30    17 of 20   95, 98, 106 (control)
 =============== =========== ========== ===================================
 
+Partition bench
+---------------
+
+Survivor 7 of the partition's draw takes a stored input horizon of the
+stage-1 switch as covered at once. The switch then clears the horizon after
+one watermark has gone out on both outputs, while the switch watermark is
+still older than it, and the next watermark on each output leaves without
+it. The specification says the stored horizon stays until a watermark at
+or past it has gone out on both outputs (Network, Watermarks). The chip's
+ports cannot show the fault, because stage 2 and the reorder buffers keep
+the horizon until their own watermarks pass it, and the sign-off does not
+let a bench reach inside its dut. A first try bound a monitor into every
+partition from the chip bench, and the sign-off's design check failed on
+it (``bench/inside``), so the monitor moved to a bench of its own.
+
+``tb/sfh_ingress_net_tb.sv`` drives one partition at its ports as the top
+does: the three core clocks in phase, link clocks at 3.199 and 3.201 ns
+with a random phase, the configuration bus on ``clk_div4`` with RUN,
+START_STAMP and LINK_EN, lookup data on the ``clk_div2`` edge after each
+request, and one credit back for each flit on a network output, from a
+three-entry receiver. ``tb/sfh_net_monitor.sv`` watches both network
+outputs. Within a run, watermarks only move forward, a horizon ahead of its
+watermark comes again in every later watermark until one reaches it,
+watermark flits carry nothing beside W and the horizon, and every copy
+leaves before the watermark that closes its stamp. Each of the bench's four
+runs (``+seed=1`` to ``+seed=4``, the last two with a receiver that retires
+one flit in four late) has three passes. In the first two, one link leads
+the other by six stamps and loses a word (two stale hits or one malformed
+word), first link 0 and then link 1. The horizon then leads the switch
+watermark, and the bench requires at least four such watermarks on each
+output. It also checks every copy against the lookup tables, the horizon's
+value and when it first and last appears, the credit loop, the last
+watermark of each pass and the link counters. The third pass stops a clean
+run while both links still send. A run takes about 0.03 s.
+
+The sign-off counts the bench beside the chip bench through an
+``[[extra_bench]]`` entry in ``signoff/sfh_ingress.toml``, and ``make
+coverage`` runs it too. The chip bench's skew run gained the same traffic
+over the whole chip: two passes of 30 stamps in which one link of each
+partition leads the other by six stamps and loses a word after stamp 8,
+12, 16 or 20, so that every output must flag the stamps h - 1 and h of each
+horizon h (commit ``73e3e75``).
+
+A scratch copy of the RTL in which both switch inputs take their horizon
+as covered at once failed every run of the partition bench, on dropped
+horizons, on the first watermark at or past the horizon without it, and on
+too few leading watermarks. Scratch copies with swapped output masks, the
+newest input watermark taken in place of the oldest, STAMP_ERRORS never
+counted, requests not gated by RUN, and four credits in place of three
+failed it as well (the last only in the runs with the slow receiver).
+
+================================ ============ ============ =====================
+partition draw                   all          control      survivors
+================================ ============ ============ =====================
+chip bench (run T's sign-off)    25 of 30     18 of 20     0, 2, 7, 22, 24; 92, 99
+chip and partition benches       26 of 30     18 of 20     0, 2, 22, 24; 92, 99
+================================ ============ ============ =====================
+
+The sign-off names the run that catches survivor 7
+(``sfh_ingress_net_tb.seed=4,throttle``). It also notes that at a release
+only the design's own bench binds, and that bench alone catches 83.3% of
+the draw over all modules, below the 85% bar. A release run would
+therefore end SIGNOFF FAIL on the partition's draw, and none was made.
+
+Second sign-off of run T
+------------------------
+
+``make signoff`` with ``--record`` ran again at commit ``948f7b8`` on this
+machine from 20:17 to 21:09 UTC, after the partition bench went in. It
+rebuilt nothing: the final DEF of each level kept run T's checksum
+(``70fbda84`` partition, ``55010b4b`` top). It printed::
+
+   SIGNOFF PASS sfh_ingress: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sainfoin_hd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The lock check passed at both levels, and the figures written to
+``runs/signoff.csv`` equal the first sign-off's. The partition's mutant
+check printed::
+
+   pass all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   pass control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+   note: all: 83.3% by the design's own bench alone, which is what binds at a release
+
+Its coverage rose to 100% of lines and 99.1% of branches (99.6% and 98.6%
+by the chip bench alone). The floorplan checks and ``make checks`` gave
+run T's figures again, and the four-state check failed as before.
+
 Unchecked
 ---------
 
 No bench counts OVERFLOW or a 32-bit counter to saturation. The chip
 bench's counter carry run takes about 13 s of the bench's 40 s, and under a
 loaded machine the sign-off noted that all runs together took 42 s.
+
+The partition bench has known gaps. It sends one loss a pass, and its exact
+horizon checks assume that. It never overflows a link FIFO, resets a link,
+disables a link, resets the core during a run or shifts scan, so the
+monitor's handling of a link that rejoins after its own reset is not
+exercised there. Its bound on how far a watermark may run ahead counts
+from the time a word was put on the link, so it is loose by the lane's
+latency, and a watermark that leaves one cycle late (survivor 0) passes.
+Its credit check catches a flit sent without a credit but not a partition
+that waits longer than it needs to, and its receiver is simpler than the
+stage-2 switch. The monitor checks watermark flits and the order of copies
+against them. It cannot check that the horizon is the newest of the
+switch's inputs, only that it is not older than the one before, and an
+unknown valid or kind bit passes it. The partition bench runs on the RTL
+alone: the gate-level check runs only the chip bench.
