@@ -249,10 +249,11 @@ four-phase handshake for APB), and each crossing path is bounded to one
 
 ``arr_clk`` is ``clk_div4`` itself, taken from the output of its gate and
 forwarded to the array beside the array link, so that the array samples
-each beat on the same edge that launches it. It leaves at the west end of
-the north edge, and the pins of output 7 lie 323 to 369 um from it. The
-array link is timed against ``arr_clk`` at its pin, so the skew between
-``arr_clk`` and the data pins is part of the timing (see Port budgets).
+each beat on the ``arr_clk`` edge after the one that launches it. It leaves
+at the west end of the north edge, and the pins of output 7 lie 323 to 369
+um from it. The array link is timed against ``arr_clk`` at its pin, so the
+skew between ``arr_clk`` and the data pins is part of the timing (see Port
+budgets).
 
 Clock tree
 ----------

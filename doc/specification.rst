@@ -85,9 +85,9 @@ shift mode (``test_mode`` = 1, ``scan_en`` = 1) the test enable opens all
 three gates.
 
 ``arr_clk`` is the gated ``clk_div4`` forwarded to the array beside the array
-link, so that the array samples its beats on the same edge that launches
-them. ``arr_phase`` toggles each ``clk_div4`` cycle and ``arr_ready`` is 1
-once the core is out of reset.
+link, so that the array samples each beat on the ``arr_clk`` edge after the
+one that launches it. ``arr_phase`` toggles each ``clk_div4`` cycle and
+``arr_ready`` is 1 once the core is out of reset.
 
 Register banks that load seldom and the SRAMs' clock pins sit behind
 clock gates of their own, so that they are clocked only when they load or
